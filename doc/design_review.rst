@@ -1,0 +1,114 @@
+========================
+ITASCA-HPD design review
+========================
+
+1. Failing cases and fixes
+==========================
+
+The architecture plan of the HPD was reviewed against the requirements before any
+design work, by working concrete cases through it. Cases R1 to R7 failed the plan
+as first written. Cases R8 to R12 were found later, when the loop and the reset
+rules were worked through in detail, and each is settled in the specification. No
+requirement was eased. The last column names the testbench run that covers each
+case (``hpd_tb +test=NAME``), or the flow check that does. The testbench
+is being written, so that column names the intended run, and the results table of
+the README shows which runs have passed.
+
+The cases, their fixes and their coverage are listed below.
+
++-----+----------------------------------------+----------+------------------------------------+--------------------------------+
+| ID  | Failing case                           | Severity | Fix                                | Covered by                     |
++=====+========================================+==========+====================================+================================+
+| R1  | With one sample of each lane per       | high     | Lane 0 in capture words 0 to 127   | hpd_tb +test=workload          |
+|     | capture word, port B had to be read    |          | and lane 1 in 128 to 255, two      | (loop_latency_cycles against   |
+|     | 256 times for the lane 0 element at    |          | samples per word, written in       | the locked goal),              |
+|     | any L, so the planned 136-cycle        |          | alternate clk_mon cycles. Lane 0   | specification section 7        |
+|     | demodulation was impossible. The loop  |          | is read in 128 cycles, L is 1 or   |                                |
+|     | took 828 to 834 cycles, only 22 inside |          | 2, and the done path is budgeted   |                                |
+|     | 856 at L = 2 and over the bound at L = |          | at 12 cycles. The loop takes 706   |                                |
+|     | 3 and 4. The done path also left out   |          | cycles at L = 2 and 834 at L = 1.  |                                |
+|     | the falling-edge capture, retime and   |          |                                    |                                |
+|     | write.                                 |          |                                    |                                |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------+
+| R2  | After one core-side AHB read both      | high     | Both ends of every toggle crossing | hpd_tb +test=reset_core,       |
+|     | bridge toggles are 1. hresetn alone    |          | are cleared by their own reset and | hpd_tb +test=reset_mon,        |
+|     | clears the hclk side, whose            |          | by the partner reset, synchronized | hpd_tb +test=reset_ahb,        |
+|     | synchronizer then sees the acknowledge |          | into their domain. A transfer in   | hpd_tb +test=reset_min         |
+|     | at 1 and ends the next read at once    |          | flight is reported as aborted.     |                                |
+|     | with stale data. rst_core_n alone does |          |                                    |                                |
+|     | the same to the capture done toggle    |          |                                    |                                |
+|     | (an old capture applied twice), and    |          |                                    |                                |
+|     | rst_mon_n alone to the start toggle    |          |                                    |                                |
+|     | (port A writing while port B reads).   |          |                                    |                                |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------+
+| R3  | clk_mon3 stops during a capture. The   | medium   | The timeout counts from the        | hpd_tb +test=hazards (one      |
+|     | lockstep passes waited for a           |          | capture start, with a default of   | monitor clock stopped during   |
+|     | 2,048-cycle timeout, longer than the   |          | 768 cycles against about 703, and  | capture, commit time of the    |
+|     | 2,000-cycle pulse interval, so the     |          | the passes start without the late  | other partitions,              |
+|     | healthy partitions committed about     |          | partition.                         | capture_aborted)               |
+|     | 1,900 cycles after their last sample   |          |                                    |                                |
+|     | and their elements met the next        |          |                                    |                                |
+|     | strobes during the rebuild.            |          |                                    |                                |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------+
+| R4  | After rst_core_n is released while     | medium   | The regional enables reset to on,  | hpd_tb +test=reset_core (a     |
+|     | idle, all regional gates are off, so   |          | and a gate closes only after its   | coefficient access in the      |
+|     | the partition reset synchronizers get  |          | partition reports sts_reset_done.  | first cycle after the release  |
+|     | no edges. The first coefficient write  |          |                                    | while idle, then the first     |
+|     | or firing opens a gate, reaches a      |          |                                    | firing)                        |
+|     | partition still in reset and is lost.  |          |                                    |                                |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------+
+| R5  | With rst_core_n held, a read of a      | medium   | A core-side transfer gets ERROR at | hpd_tb +test=reset_core (read  |
+|     | core-side register held hreadyout low  |          | once while the core side is in     | with rst_core_n held),         |
+|     | for the whole reset and stalled the    |          | reset, HSTATUS.CORE_RESET is       | hpd_tb +test=hazards (longest  |
+|     | only AHB master, which may be the      |          | readable on hclk, and a waiting    | wait during a setup change)    |
+|     | agent that releases the reset. A host  |          | access is served between passes,   |                                |
+|     | access during a setup-change rebuild   |          | so no wait exceeds one pass (272   |                                |
+|     | waited about 2,200 cycles.             |          | cycles). A stopped clk_core with   |                                |
+|     |                                        |          | rst_core_n high is excluded by an  |                                |
+|     |                                        |          | integration requirement.           |                                |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------+
+| R6  | TopMetal2 runs horizontally like the   | medium   | Vertical TopMetal1 straps over the | unconnected-supply check of    |
+|     | Metal1 rails, at a 4 um pitch against  |          | top band and the south strip, and  | the flow in CI, grid and IR    |
+|     | 3.78 um rows, so most top rows and the |          | a Metal5 grid over the template    | checks of signoff on hpd_top   |
+|     | vertical Metal4 supply pins of the     |          | SRAMs.                             |                                |
+|     | template SRAMs had no path to the      |          |                                    |                                |
+|     | grid.                                  |          |                                    |                                |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------+
+| R7  | About 215,000 um2 of loop-band logic   | medium   | Band heights set from the unit     | placed density per band in the |
+|     | in a 240 um band is about 95% local    |          | areas (loop about 420 um, playback | run record of the first        |
+|     | density, while the I/O rows held under |          | about 220 um, I/O rows about 70 um | placement, floorplan check in  |
+|     | 10%. No signal can cross u_coef        |          | each) and set again from the trial | CI                             |
+|     | vertically, so spilled cells would     |          | synthesis.                         |                                |
+|     | detour through the east channel.       |          |                                    |                                |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------+
+| R8  | The two lane elements of a partition   | high     | Capture starts on the first strobe | hpd_tb +test=offsets           |
+|     | strobe at different times but share    |          | of the two lane elements. The      |                                |
+|     | one capture start, so one fixed phase  |          | offset of the other is counted in  |                                |
+|     | offset is wrong for one of them and    |          | clk_core cycles and its reference  |                                |
+|     | its loop diverges.                     |          | phase is rotated by offset x       |                                |
+|     |                                        |          | STEP_CORE. Offsets up to 255       |                                |
+|     |                                        |          | cycles are accepted, and a later   |                                |
+|     |                                        |          | strobe skips the lane.             |                                |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------+
+| R9  | A setup change during a loop makes the | medium   | Setup and shape are latched at the | hpd_tb +test=hazards           |
+|     | update correct the coefficients of the |          | arm, and a REBUILD is held until   |                                |
+|     | wrong setup.                           |          | the loop ends.                     |                                |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------+
+| R10 | A strobe that comes early, while its   | high     | A strobe for an element whose      | hpd_tb +test=hazards           |
+|     | element is being rebuilt, plays a      |          | rebuild is pending or running      |                                |
+|     | half-written waveform.                 |          | plays zeros and sets overrun. A    |                                |
+|     |                                        |          | pass starts only when its element  |                                |
+|     |                                        |          | is not playing.                    |                                |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------+
+| R11 | A capture that timed out and finishes  | high     | After a timeout the core side      | hpd_tb +test=hazards (late     |
+|     | late can be taken for the capture of   |          | sends an abort to the clk_mon side | done after an abort),          |
+|     | the next firing.                       |          | and discards done until the abort  | hpd_tb +test=reset_min         |
+|     |                                        |          | is acknowledged. An arm in between |                                |
+|     |                                        |          | sets capture_missed.               |                                |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------+
+| R12 | The first AHB transfer after hresetn   | medium   | hresetn is specified as released   | hpd_tb +test=reset_ahb,        |
+|     | can be lost behind a reset             |          | synchronously to hclk and drives   | hpd_tb +test=reset_min         |
+|     | synchronizer on hclk.                  |          | the AHB slave flops directly, with |                                |
+|     |                                        |          | recovery and removal timed at the  |                                |
+|     |                                        |          | port.                              |                                |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------+
