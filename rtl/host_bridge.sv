@@ -1,0 +1,142 @@
+// ------------------------------------------------------------------
+// host_bridge.sv : hclk to clk_core request and acknowledge toggles
+// ------------------------------------------------------------------
+module host_bridge (
+  input  logic        hclk,
+  input  logic        hresetn,
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+  input  logic        rst_core_sync_n,
+  input  logic        test_mode,
+
+  // hclk side
+  input  logic        load,
+  input  logic        request,
+  input  logic [13:0] address,
+  input  logic        write,
+  input  logic [31:0] write_data,
+  output logic        core_in_reset,
+  output logic        done,
+  output logic        error,
+  output logic [31:0] read_data,
+
+  // clk_core side
+  output logic        host_req,
+  output logic [13:0] host_address,
+  output logic        host_write,
+  output logic [31:0] host_wdata,
+  input  logic        host_ack,
+  input  logic        host_error,
+  input  logic [31:0] host_rdata
+);
+
+  logic        core_reset_hclk_n;
+  logic        hclk_side_rst_n;
+  logic        host_reset_core_n;
+  logic        core_side_rst_n;
+  logic        core_reset_q;
+
+  logic        request_toggle_q;
+  logic [13:0] address_q;
+  logic        write_q;
+  logic [31:0] write_data_q;
+  logic        request_level;
+  logic        ack_toggle_q;
+  logic        error_q;
+  logic [31:0] read_data_q;
+
+  // ------------------------------------------------------------------
+  // Partner resets
+  // ------------------------------------------------------------------
+  // Each end is cleared by its own reset and by the partner's, so a reset
+  // of one side alone never leaves the toggles unequal.
+  reset_sync u_core_reset_sync (
+    .clk       (hclk),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_reset_hclk_n)
+  );
+
+  reset_sync u_host_reset_sync (
+    .clk       (clk_core),
+    .rst_in_n  (hresetn),
+    .test_mode (test_mode),
+    .rst_out_n (host_reset_core_n)
+  );
+
+  assign hclk_side_rst_n = hresetn & core_reset_hclk_n;
+  assign core_side_rst_n = rst_core_sync_n & host_reset_core_n;
+
+  // The synchronizer output asserts asynchronously, so it is sampled once
+  // before the slave's state machine uses it as data.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      core_reset_q <= 1'b0;
+    end else begin
+      core_reset_q <= ~core_reset_hclk_n;
+    end
+  end
+
+  assign core_in_reset = core_reset_q;
+
+  // ------------------------------------------------------------------
+  // hclk side
+  // ------------------------------------------------------------------
+  always_ff @(posedge hclk or negedge hclk_side_rst_n) begin
+    if (!hclk_side_rst_n) begin
+      request_toggle_q <= 1'b0;
+      address_q        <= 14'h0;
+      write_q          <= 1'b0;
+      write_data_q     <= 32'h0;
+    end else begin
+      if (load) begin
+        address_q <= address;
+        write_q   <= write;
+      end
+      if (request) begin
+        request_toggle_q <= ~request_toggle_q;
+        write_data_q     <= write_data;
+      end
+    end
+  end
+
+  sync_toggle u_ack_sync (
+    .clk       (hclk),
+    .rst_n     (hclk_side_rst_n),
+    .toggle_in (ack_toggle_q),
+    .level     (),
+    .pulse     (done)
+  );
+
+  assign error     = error_q;
+  assign read_data = read_data_q;
+
+  // ------------------------------------------------------------------
+  // clk_core side
+  // ------------------------------------------------------------------
+  sync_toggle u_request_sync (
+    .clk       (clk_core),
+    .rst_n     (core_side_rst_n),
+    .toggle_in (request_toggle_q),
+    .level     (request_level),
+    .pulse     ()
+  );
+
+  always_ff @(posedge clk_core or negedge core_side_rst_n) begin
+    if (!core_side_rst_n) begin
+      ack_toggle_q <= 1'b0;
+      error_q      <= 1'b0;
+      read_data_q  <= 32'h0;
+    end else if (host_ack) begin
+      ack_toggle_q <= ~ack_toggle_q;
+      error_q      <= host_error;
+      read_data_q  <= host_rdata;
+    end
+  end
+
+  assign host_req     = request_level ^ ack_toggle_q;
+  assign host_address = address_q;
+  assign host_write   = write_q;
+  assign host_wdata   = write_data_q;
+
+endmodule
