@@ -1,0 +1,11 @@
+# ------------------------------------------------------------------
+# ocv.sdc : on-chip variation derates for every mode
+# ------------------------------------------------------------------
+
+# cells
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+
+# nets
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay

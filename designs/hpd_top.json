@@ -1,0 +1,153 @@
+{
+  "top": "hpd_top",
+  "files": [
+    "rtl/hpd_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_bit.sv",
+    "rtl/sync_toggle.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_wave.sv",
+    "rtl/sram_capture.sv",
+    "rtl/sram_coef.sv",
+    "rtl/playback.sv",
+    "rtl/capture.sv",
+    "rtl/demod.sv",
+    "rtl/update.sv",
+    "rtl/rebuild.sv",
+    "rtl/part_ctrl.sv",
+    "rtl/hpd_part.sv",
+    "rtl/sram_template.sv",
+    "rtl/ahb_regs.sv",
+    "rtl/host_bridge.sv",
+    "rtl/sequencer.sv",
+    "rtl/template.sv",
+    "rtl/fire_in.sv",
+    "rtl/region_gates.sv",
+    "rtl/hpd_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "clk_mon0",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "clk_mon1",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "clk_mon2",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "clk_mon3",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_mon0_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_mon1_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_mon2_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_mon3_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "hpd_tb",
+    "files": [
+      "tb/hpd_tb_pkg.sv",
+      "tb/hpd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/adc_lanes.hex",
+      "tests/cases/adc_saturation.hex",
+      "tests/cases/adc_variants.hex",
+      "tests/cases/adc_workload.hex",
+      "tests/cases/coef_setups.hex",
+      "tests/cases/loop_equal.hex",
+      "tests/cases/loop_lanes.hex",
+      "tests/cases/loop_offsets.hex",
+      "tests/cases/loop_saturation.hex",
+      "tests/cases/loop_variants.hex",
+      "tests/cases/loop_workload.hex",
+      "tests/cases/params.hex",
+      "tests/cases/phase_lanes.hex",
+      "tests/cases/template_shape0.hex",
+      "tests/cases/template_shape1.hex",
+      "tests/cases/wave_shape0_setup0.hex",
+      "tests/cases/wave_shape0_setup1.hex",
+      "tests/cases/wave_shape1_setup2.hex",
+      "tests/cases/wave_shape1_setup3.hex"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=errors",
+      "+test=regs"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/hpd_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "hpd_part"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/hpd_top_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_wave_bits_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

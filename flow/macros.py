@@ -1,0 +1,171 @@
+# ------------------------------------------------------------------
+# macros.py : SRAM and partition placement by bands
+# ------------------------------------------------------------------
+
+import itertools
+import os
+import sys
+
+import odb
+from openroad import Design, Tech
+
+tech = Tech()
+design = Design(tech)
+design.readDb(os.environ["STAGE_IN"])
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+level = os.environ["DESIGN"]
+
+core = block.getCoreArea()
+die = block.getDieArea()
+row_height = 3.78
+halo = float(os.environ["MACRO_HALO"])
+
+
+def um(value):
+    return value / dbu
+
+
+def to_dbu(value):
+    return int(round(value * dbu))
+
+
+def snap_row(y):
+    rows = round((y - um(core.yMin())) / row_height)
+    return um(core.yMin()) + rows * row_height
+
+
+def find_one(master_prefix, name_part=""):
+    found = [inst for inst in block.getInsts()
+             if inst.getMaster().getName().startswith(master_prefix)
+             and name_part in inst.getName()]
+    if len(found) != 1:
+        sys.exit(f"macros: expected one {master_prefix} instance matching '{name_part}', "
+                 f"found {[inst.getName() for inst in found]}")
+    return found[0]
+
+
+def place(inst, x, y, orient):
+    inst.setOrient(orient)
+    inst.setLocation(to_dbu(x), to_dbu(y))
+    inst.setPlacementStatus("FIRM")
+    box = inst.getBBox()
+    print(f"{inst.getName():24s} {inst.getMaster().getName():34s} {orient:3s}"
+          f" x {um(box.xMin()):8.2f} .. {um(box.xMax()):8.2f}"
+          f"  y {um(box.yMin()):8.2f} .. {um(box.yMax()):8.2f}")
+
+
+def height(inst):
+    return um(inst.getMaster().getHeight())
+
+
+def width(inst):
+    return um(inst.getMaster().getWidth())
+
+
+if level == "hpd_part":
+    # ------------------------------------------------------------------
+    # Partition: SRAMs flush with the west edge, pins facing their logic
+    # ------------------------------------------------------------------
+
+    wave0 = find_one("RM_IHPSG13_1P_256x64", "u_wave0")
+    wave1 = find_one("RM_IHPSG13_1P_256x64", "u_wave1")
+    capture = find_one("RM_IHPSG13_2P_256x32")
+    coef = find_one("RM_IHPSG13_1P_64x64")
+
+    # Band heights in proportion to the cell area of the units that
+    # fill them: playback between the waveform SRAMs, the loop units
+    # between the capture and coefficient SRAMs.
+    playback_area = 0.0
+    loop_area = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or "/" not in inst.getName():
+            continue
+        area = um(master.getWidth()) * um(master.getHeight())
+        if inst.getName().startswith("u_playback/"):
+            playback_area += area
+        else:
+            loop_area += area
+
+    io_row = 70.0
+    stack_gap = 4.0
+    srams = height(wave0) + height(wave1) + height(capture) + height(coef)
+    free = um(core.dy()) - srams - stack_gap - 2 * io_row
+    playback_band = free * playback_area / (playback_area + loop_area)
+    print(f"unit area: playback {playback_area:.0f} um2, loop {loop_area:.0f} um2")
+    print(f"bands: south {io_row:.1f}, playback {playback_band:.1f}, "
+          f"loop {free - playback_band:.1f}, north {io_row:.1f} um")
+
+    west = um(core.xMin())
+    y = snap_row(um(core.yMin()) + io_row)
+    place(wave0, west, y, "MX")
+    y = snap_row(y + height(wave0) + playback_band)
+    place(wave1, west, y, "R0")
+    y = y + height(wave1) + stack_gap
+    place(capture, west, y, "MX")
+    y = um(core.yMax()) - io_row - height(coef)
+    place(coef, west, y, "R0")
+    macros = [wave0, wave1, capture, coef]
+    orientations = {"MX", "R0"}
+
+else:
+    # ------------------------------------------------------------------
+    # Top: partitions along the south edge, template SRAMs at the north
+    # ------------------------------------------------------------------
+
+    partitions = sorted([inst for inst in block.getInsts()
+                         if inst.getMaster().getName() == "hpd_part"],
+                        key=lambda inst: inst.getName())
+    if [inst.getName() for inst in partitions] != [f"u_part{p}" for p in range(4)]:
+        sys.exit(f"macros: partitions found {[inst.getName() for inst in partitions]}")
+    template0 = find_one("RM_IHPSG13_1P_256x48", "u_tpl0")
+    template1 = find_one("RM_IHPSG13_1P_256x48", "u_tpl1")
+
+    south = 15.0
+    side = 25.0
+    channel = 30.0
+    north = 25.0
+    centre_gap = 120.0
+    for index, inst in enumerate(partitions):
+        place(inst, side + index * (width(inst) + channel), south, "R0")
+
+    centre = um(die.xMax()) / 2
+    y = um(die.yMax()) - north - height(template0)
+    place(template0, centre - centre_gap / 2 - width(template0), y, "R0")
+    place(template1, centre + centre_gap / 2, y, "R0")
+    macros = partitions + [template0, template1]
+    orientations = {"R0"}
+
+# ------------------------------------------------------------------
+# Legality
+# ------------------------------------------------------------------
+
+grid = block.getTech().getManufacturingGrid()
+faults = []
+for inst in macros:
+    box = inst.getBBox()
+    if not (core.xMin() <= box.xMin() and box.xMax() <= core.xMax()
+            and core.yMin() <= box.yMin() and box.yMax() <= core.yMax()):
+        faults.append(f"{inst.getName()} lies outside the core")
+    if box.xMin() % grid or box.yMin() % grid:
+        faults.append(f"{inst.getName()} is off the manufacturing grid")
+    if inst.getOrient() not in orientations:
+        faults.append(f"{inst.getName()} has orientation {inst.getOrient()}")
+for first, second in itertools.combinations(macros, 2):
+    a = first.getBBox()
+    b = second.getBBox()
+    if a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax():
+        faults.append(f"{first.getName()} overlaps {second.getName()}")
+unplaced = [inst.getName() for inst in block.getInsts()
+            if inst.getMaster().isBlock() and inst not in macros]
+if unplaced:
+    faults.append(f"macros left unplaced: {unplaced}")
+if faults:
+    sys.exit("macros: " + "; ".join(faults))
+
+# Rows under the macros and their halos are removed, so no cell can
+# be placed there.
+design.evalTclString(f"cut_rows -halo_width_x {halo} -halo_width_y {halo}")
+
+design.writeDb(os.environ["STAGE_OUT"])

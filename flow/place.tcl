@@ -1,0 +1,17 @@
+# ------------------------------------------------------------------
+# place.tcl : global placement
+# ------------------------------------------------------------------
+
+read_db $::env(STAGE_IN)
+source flow/timing.tcl
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
+
+# Ports get their own buffers, so every port that switches has a cell
+# of known drive beside its pin.
+buffer_ports
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+write_db $::env(STAGE_OUT)

@@ -1,0 +1,19 @@
+# ------------------------------------------------------------------
+# place_detail.tcl : electrical repair and detailed placement
+# ------------------------------------------------------------------
+
+read_db $::env(STAGE_IN)
+source flow/timing.tcl
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+write_db $::env(STAGE_OUT)

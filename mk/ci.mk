@@ -1,0 +1,66 @@
+# ------------------------------------------------------------------
+# ci.mk : checks that run on every landing
+# ------------------------------------------------------------------
+
+CI_DIR      := $(BUILD)/ci
+CI_CORES    ?= 4
+PART_PLACED := $(PART_DIR)/place_global.odb
+TOP_SYNTH   := $(TOP_DIR)/synth.v
+SIGNOFF_RUN := signoff run -j $(CI_CORES)
+FLOORPLAN   := openroad -python -exit scripts/check_floorplan.py
+
+.PHONY: ci ci-model ci-function ci-early ci-floorplan
+
+ci: ci-model ci-function ci-flow ci-early ci-floorplan
+
+# ------------------------------------------------------------------
+# Reference model
+# ------------------------------------------------------------------
+
+# pytest exits with 5 when it collects nothing, which is a failure here
+ci-model:
+	@status=0; python3 -m pytest -q model || status=$$?; \
+	  if [ $$status -eq 5 ]; then echo "ci-model: pytest found no test in model/"; exit 1; fi; \
+	  exit $$status
+
+# ------------------------------------------------------------------
+# Design description and testbench on the RTL
+# ------------------------------------------------------------------
+
+ci-function:
+	$(SIGNOFF_RUN) signoff/hpd_part.toml --only lock,design,bench --out $(CI_DIR)/hpd_part_function
+	$(SIGNOFF_RUN) signoff/hpd_top.toml --only lock,design,bench --out $(CI_DIR)/hpd_top_function
+
+# ------------------------------------------------------------------
+# Constraints: placed partition, synthesized top
+# ------------------------------------------------------------------
+
+# The top's synthesis reads the partition's timing view, which the flow
+# writes for the slow corner alone, so every corner takes that view.
+PART_VIEW  := $(PART_DIR)/hpd_part.lib
+PART_VIEWS := $(foreach corner,slow typical fast,-D part_lib_$(corner)=$(PART_VIEW))
+
+ci-early: $(PART_PLACED) $(ABSTRACT) $(TOP_SYNTH)
+	$(SIGNOFF_RUN) signoff/hpd_part.toml --early $(PART_PLACED) --out $(CI_DIR)/hpd_part_early
+	$(SIGNOFF_RUN) signoff/hpd_top.toml --early $(TOP_SYNTH) $(PART_VIEWS) --out $(CI_DIR)/hpd_top_early
+
+# ------------------------------------------------------------------
+# Floorplan and scan of the placed partition
+# ------------------------------------------------------------------
+
+# Each bad input must be rejected, and for the reason it was made for
+define reject
+	@if $(1) > $(2) 2>&1; then cat $(2); echo "ci-floorplan: $(3) passed"; exit 1; fi
+	@grep -q -- "$(4)" $(2) || { cat $(2); echo "ci-floorplan: $(3) failed without '$(4)'"; exit 1; }
+	@echo "ci-floorplan: $(3) rejected as expected"
+endef
+
+BAD_SETTINGS := tests/cases/floorplan_bad_settings.mk
+BAD_DB       := $(CI_DIR)/floorplan_bad.odb
+
+ci-floorplan: $(PART_PLACED)
+	@mkdir -p $(CI_DIR)
+	$(FLOORPLAN) $(PART_PLACED) --settings Makefile
+	$(call reject,$(FLOORPLAN) $(PART_PLACED) --settings $(BAD_SETTINGS),$(CI_DIR)/bad_settings.log,bad settings,FAIL  top layer)
+	env STAGE_IN=$(PART_PLACED) STAGE_OUT=$(BAD_DB) $(OPENROAD) tests/cases/floorplan_bad_macro.tcl
+	$(call reject,$(FLOORPLAN) $(BAD_DB) --settings Makefile,$(CI_DIR)/bad_macro.log,flipped macro,FAIL  orientation)

@@ -1,0 +1,2302 @@
+// ------------------------------------------------------------------
+// hpd_tb.sv : self-checking top-level testbench of hpd_top
+// ------------------------------------------------------------------
+module hpd_tb;
+
+  import hpd_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int     FIRE_WIDTH   = 4;
+  localparam int     SLOTS        = 16;
+  localparam longint NONE         = -1000000;
+  localparam int     PLAY_NORMAL  = 0;
+  localparam int     PLAY_ZERO    = 1;
+  localparam int     PLAY_UNKNOWN = 2;
+  localparam int     ADC_QUIET    = 0;
+  localparam int     ADC_DRIVER   = 1;
+  localparam int     ADC_FILE     = 2;
+  localparam int     HCLK_RISE_PS = 2200;
+  localparam int     MON_RISE_PS [4] = '{600, 5600, 10600, 15600};  // 0.6 + 5 p ns
+  localparam int     SAT_FILE     = 0;
+  localparam int     VAR_FILE     = 1;
+
+  // ------------------------------------------------------------------
+  // Run options
+  // ------------------------------------------------------------------
+  string       test_name = "";
+  string       group     = "";
+  int unsigned seed      = 1;
+  real         period_ns = 7.5;
+  int unsigned rand_state;
+
+  function automatic int unsigned rand32();
+    rand_state = rand_state ^ (rand_state << 13);
+    rand_state = rand_state ^ (rand_state >> 17);
+    rand_state = rand_state ^ (rand_state << 5);
+    return rand_state;
+  endfunction
+
+  function automatic int rand_range(int low, int high);
+    return low + int'(rand32() % (high - low + 1));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Clocks
+  // ------------------------------------------------------------------
+  logic   clk_core = 1'b0;
+  longint cyc      = -1;
+  logic   hclk     = 1'b0;
+  logic   mon_wave [4];
+  logic   mon_pass [4] = '{default: 1'b1};
+  logic   mon_run  [4];
+  wire    clk_mon  [4];
+
+  initial begin
+    real half;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 7.5;
+    half = period_ns / 2.0;
+    forever begin
+      #(half);
+      clk_core = ~clk_core;
+      if (clk_core)
+        cyc = cyc + 1;
+    end
+  end
+
+  initial begin
+    #(HCLK_RISE_PS / 1000.0);
+    forever begin
+      hclk = 1'b1;
+      #12.5;
+      hclk = 1'b0;
+      #12.5;
+    end
+  end
+
+  // A stopped monitor clock stays low and restarts on its own grid of edges.
+  for (genvar p = 0; p < 4; p++) begin : g_clock
+    initial begin
+      mon_wave[p] = 1'b0;
+      mon_run[p]  = 1'b1;
+      #(0.6 + 5.0 * p);
+      forever begin
+        mon_wave[p] = 1'b1;
+        #10;
+        mon_wave[p] = 1'b0;
+        #10;
+      end
+    end
+
+    always @(negedge mon_wave[p])
+      mon_pass[p] <= mon_run[p];
+
+    assign clk_mon[p] = mon_wave[p] & mon_pass[p];
+  end
+
+  // The time goes through a realtime variable: a cast of $realtime * 1000.0
+  // straight to an integer loses the fraction in this simulator.
+  function automatic longint now_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  function automatic longint now_ns();
+    return now_ps() / 1000;
+  endfunction
+
+  function automatic longint edge_ps(longint k);
+    return longint'((real'(k) + 0.5) * period_ns * 1000.0);
+  endfunction
+
+  task automatic wait_edge(longint k);
+    while (cyc < k)
+      @(posedge clk_core);
+  endtask
+
+  task automatic wait_cycles(longint n);
+    wait_edge(cyc + n);
+  endtask
+
+  function automatic longint next_base(longint margin);
+    longint base;
+    base = cyc + margin;
+    return (base + 7) / 8 * 8;
+  endfunction
+
+  function automatic longint ceil_cycles(longint ps);
+    real cycles;
+    cycles = real'(ps) / (period_ns * 1000.0);
+    return longint'($ceil(cycles));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Device under test
+  // ------------------------------------------------------------------
+  logic         rst_core_n = 1'b0;
+  logic         hresetn    = 1'b0;
+  logic         rst_mon_n [4];
+  logic [23:0]  mon_data  [4];
+  logic [31:0]  fire       = '0;
+  wire  [511:0] wave_out;
+  logic         hsel       = 1'b0;
+  logic [15:0]  haddr      = '0;
+  logic [1:0]   htrans     = T_IDLE;
+  logic         hwrite     = 1'b0;
+  logic [2:0]   hsize      = S_WORD;
+  logic [31:0]  hwdata     = '0;
+  logic         fabric_hold = 1'b0;
+  wire          hready;
+  wire  [31:0]  hrdata;
+  wire          hreadyout;
+  wire          hresp;
+  logic         scan_en    = 1'b0;
+  logic         test_mode  = 1'b0;
+  logic [9:0]   scan_in    = '0;
+  wire  [9:0]   scan_out;
+
+  initial begin
+    for (int p = 0; p < 4; p++) begin
+      rst_mon_n[p] = 1'b0;
+      mon_data[p]  = '0;
+    end
+  end
+
+  assign hready = fabric_hold ? 1'b0 : hreadyout;
+
+  hpd_top dut (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .hclk       (hclk),
+    .hresetn    (hresetn),
+    .clk_mon0   (clk_mon[0]),
+    .clk_mon1   (clk_mon[1]),
+    .clk_mon2   (clk_mon[2]),
+    .clk_mon3   (clk_mon[3]),
+    .rst_mon0_n (rst_mon_n[0]),
+    .rst_mon1_n (rst_mon_n[1]),
+    .rst_mon2_n (rst_mon_n[2]),
+    .rst_mon3_n (rst_mon_n[3]),
+    .mon0_data  (mon_data[0]),
+    .mon1_data  (mon_data[1]),
+    .mon2_data  (mon_data[2]),
+    .mon3_data  (mon_data[3]),
+    .fire       (fire),
+    .wave_out   (wave_out),
+    .hsel       (hsel),
+    .haddr      (haddr),
+    .htrans     (htrans),
+    .hwrite     (hwrite),
+    .hsize      (hsize),
+    .hwdata     (hwdata),
+    .hready     (hready),
+    .hrdata     (hrdata),
+    .hreadyout  (hreadyout),
+    .hresp      (hresp),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // ------------------------------------------------------------------
+  // Reporting
+  // ------------------------------------------------------------------
+  int errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 80)
+      $display("%12.1f ns  ERROR  %s", $realtime, message);
+    else if (errors == 81)
+      $display("%12.1f ns  further errors are counted, not printed", $realtime);
+  endfunction
+
+  function automatic void info(string message);
+    $display("%12.1f ns  %s", $realtime, message);
+  endfunction
+
+  task automatic finish_run();
+    #1;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Case files
+  // ------------------------------------------------------------------
+  logic [31:0] params       [0:127];
+  logic [47:0] tpl_file0    [0:255];
+  logic [47:0] tpl_file1    [0:255];
+  logic [31:0] coef_file    [0:127];
+  logic [15:0] wave_file0   [0:8191];
+  logic [15:0] wave_file1   [0:8191];
+  logic [15:0] wave_file2   [0:8191];
+  logic [15:0] wave_file3   [0:8191];
+  logic [31:0] loop_work    [0:2879];
+  logic [31:0] loop_lanes   [0:10079];
+  logic [31:0] loop_sat     [0:119];
+  logic [31:0] loop_var     [0:575];
+  logic [31:0] loop_offsets [0:839];
+  logic [31:0] loop_equal   [0:119];
+  logic [11:0] adc_work     [0:2239];
+  logic [11:0] adc_lanes    [0:2239];
+  logic [11:0] adc_sat      [0:559];
+  logic [11:0] adc_var      [0:2239];
+  logic [15:0] phase_lanes  [0:23];
+
+  function automatic bit case_file(string name);
+    int handle;
+    handle = $fopen({"tests/cases/", name}, "r");
+    if (handle == 0) begin
+      fail({"case file tests/cases/", name, " cannot be read"});
+      return 0;
+    end
+    $fclose(handle);
+    return 1;
+  endfunction
+
+  task automatic load_cases();
+    bit ok;
+    ok = 1;
+    ok &= case_file("params.hex");
+    ok &= case_file("template_shape0.hex");
+    ok &= case_file("template_shape1.hex");
+    ok &= case_file("coef_setups.hex");
+    ok &= case_file("wave_shape0_setup0.hex");
+    ok &= case_file("wave_shape0_setup1.hex");
+    ok &= case_file("wave_shape1_setup3.hex");
+    ok &= case_file("wave_shape1_setup2.hex");
+    ok &= case_file("loop_workload.hex");
+    ok &= case_file("loop_lanes.hex");
+    ok &= case_file("loop_saturation.hex");
+    ok &= case_file("loop_variants.hex");
+    ok &= case_file("loop_offsets.hex");
+    ok &= case_file("loop_equal.hex");
+    ok &= case_file("adc_workload.hex");
+    ok &= case_file("adc_lanes.hex");
+    ok &= case_file("adc_saturation.hex");
+    ok &= case_file("adc_variants.hex");
+    ok &= case_file("phase_lanes.hex");
+    if (!ok)
+      finish_run();
+    $readmemh("tests/cases/params.hex", params);
+    $readmemh("tests/cases/template_shape0.hex", tpl_file0);
+    $readmemh("tests/cases/template_shape1.hex", tpl_file1);
+    $readmemh("tests/cases/coef_setups.hex", coef_file);
+    $readmemh("tests/cases/wave_shape0_setup0.hex", wave_file0);
+    $readmemh("tests/cases/wave_shape0_setup1.hex", wave_file1);
+    $readmemh("tests/cases/wave_shape1_setup3.hex", wave_file2);
+    $readmemh("tests/cases/wave_shape1_setup2.hex", wave_file3);
+    $readmemh("tests/cases/loop_workload.hex", loop_work);
+    $readmemh("tests/cases/loop_lanes.hex", loop_lanes);
+    $readmemh("tests/cases/loop_saturation.hex", loop_sat);
+    $readmemh("tests/cases/loop_variants.hex", loop_var);
+    $readmemh("tests/cases/loop_offsets.hex", loop_offsets);
+    $readmemh("tests/cases/loop_equal.hex", loop_equal);
+    $readmemh("tests/cases/adc_workload.hex", adc_work);
+    $readmemh("tests/cases/adc_lanes.hex", adc_lanes);
+    $readmemh("tests/cases/adc_saturation.hex", adc_sat);
+    $readmemh("tests/cases/adc_variants.hex", adc_var);
+    $readmemh("tests/cases/phase_lanes.hex", phase_lanes);
+
+    // the layout and the clock plan of the files must match this bench
+    if (params[P_END] !== END_MARKER || params[P_ALIGNMENTS] != ALIGN || params[P_ADC_COUNT] != ADC_COUNT)
+      fail("tests/cases/params.hex does not match the testbench layout");
+    if (params[P_W_FIRINGS] != 6 || params[P_A_FIRINGS] != 7 || params[P_V_COUNT] != 4
+        || params[P_OFFSET_COUNT] != 7)
+      fail("tests/cases/params.hex scenario sizes do not match the testbench");
+    if (params[P_HCLK_RISE] != HCLK_RISE_PS)
+      fail("tests/cases/params.hex hclk phase differs from the testbench clocks");
+    for (int p = 0; p < 4; p++)
+      if (params[P_MON_RISE + p] != MON_RISE_PS[p])
+        fail("tests/cases/params.hex clk_mon phase differs from the testbench clocks");
+    if (edge_ps(0) != longint'(params[P_CORE_RISE]))
+      info("note: clk_core period differs from the case files, closed-loop checks will not match");
+    if (errors != 0)
+      finish_run();
+  endtask
+
+  function automatic logic [47:0] tpl_from_file(int shape, int n);
+    return shape == 0 ? tpl_file0[n] : tpl_file1[n];
+  endfunction
+
+  function automatic logic [31:0] coef_from_file(int setup, int element);
+    return coef_file[setup * 32 + element];
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Register shadows
+  // ------------------------------------------------------------------
+  logic [31:0] ctrl_q;
+  logic [31:0] cap_delay_q;
+  logic [31:0] step_mon_q;
+  logic [31:0] step_core_q;
+  logic [31:0] phase_q;
+  logic [31:0] gain_q;
+  logic [31:0] tissue_q;
+  logic [31:0] timeout_q;
+  int          loops_q;
+  bit          abort_q;
+  bit          run_q;
+  int          mac_lanes = 0;
+  logic [31:0] coef_q     [16][32];
+  bit          coef_known [16][32];
+  logic [47:0] tpl_q      [2][256];
+  bit [1:0]    tpl_known  [2][256];
+  bit          conv_q     [32];
+  bit          overrun_q  [32];
+  bit          missed_q   [4];
+  bit          aborted_q  [4];
+  logic [31:0] amp_q      [4][2];
+
+  function automatic void core_reset_shadow();
+    ctrl_q      = '0;
+    cap_delay_q = '0;
+    step_mon_q  = '0;
+    step_core_q = '0;
+    phase_q     = '0;
+    gain_q      = '0;
+    tissue_q    = '0;
+    timeout_q   = TIMEOUT_RESET;
+    loops_q     = 0;
+    run_q       = 1'b0;
+    for (int e = 0; e < 32; e++) begin
+      conv_q[e]    = 1'b0;
+      overrun_q[e] = 1'b0;
+    end
+    for (int p = 0; p < 4; p++) begin
+      missed_q[p]  = 1'b0;
+      aborted_q[p] = 1'b0;
+      amp_q[p][0]  = '0;
+      amp_q[p][1]  = '0;
+    end
+  endfunction
+
+  initial begin
+    core_reset_shadow();
+    abort_q = 1'b0;
+    for (int s = 0; s < 16; s++)
+      for (int e = 0; e < 32; e++)
+        coef_known[s][e] = 1'b0;
+    for (int s = 0; s < 2; s++)
+      for (int n = 0; n < 256; n++)
+        tpl_known[s][n] = 2'b00;
+  end
+
+  always @(negedge rst_core_n)
+    core_reset_shadow();
+
+  function automatic logic [31:0] part_status_q(int p);
+    logic [31:0] value;
+    value = '0;
+    for (int e = 0; e < 8; e++) begin
+      value[e]     = conv_q[8 * p + e];
+      value[8 + e] = overrun_q[8 * p + e];
+    end
+    value[16] = missed_q[p];
+    value[17] = aborted_q[p];
+    return value;
+  endfunction
+
+  function automatic logic [15:0] coef_addr(int setup, int element);
+    return A_COEF | 16'((element / 8) << 9) | 16'(setup << 5) | 16'((element % 8) << 2);
+  endfunction
+
+  function automatic logic [15:0] tpl_addr(int shape, int n, int upper);
+    return A_TEMPLATE | 16'(shape << 11) | 16'(n << 3) | 16'(upper << 2);
+  endfunction
+
+  function automatic logic [15:0] capture_addr(int p, int word);
+    return A_CAPTURE | 16'(p << 10) | 16'(word << 2);
+  endfunction
+
+  function automatic logic [15:0] amp_addr(int p, int lane);
+    return A_AMP + 16'(8 * p + 4 * lane);
+  endfunction
+
+  function automatic logic [31:0] ctrl_word(bit run, bit adapt, int setup, int shape, int lane0, int lane1);
+    return {13'd0, 3'(lane1), 1'b0, 3'(lane0), 3'd0, 1'(shape), 4'(setup), 2'd0, adapt, run};
+  endfunction
+
+  function automatic void shadow_write(logic [15:0] addr, logic [31:0] data);
+    int p;
+    if (addr == A_CTRL) begin
+      ctrl_q = data & CTRL_MASK;
+      run_q  = data[0];
+    end
+    else if (addr == A_CAP_DELAY)
+      cap_delay_q = data & 32'hFF;
+    else if (addr == A_STEP_MON)
+      step_mon_q = data & 32'hFFFF;
+    else if (addr == A_STEP_CORE)
+      step_core_q = data & 32'hFFFF;
+    else if (addr == A_PHASE_START)
+      phase_q = data & 32'hFFFF;
+    else if (addr == A_GAIN)
+      gain_q = data;
+    else if (addr == A_TISSUE)
+      tissue_q = data;
+    else if (addr == A_TIMEOUT)
+      timeout_q = data & 32'h7FF;
+    else if (addr == A_HSTATUS) begin
+      if (data[1])
+        abort_q = 1'b0;
+    end
+    else if (addr >= A_PART_STATUS && addr < A_PART_STATUS + 16) begin
+      p = (addr - A_PART_STATUS) / 4;
+      for (int e = 0; e < 8; e++)
+        if (data[8 + e])
+          overrun_q[8 * p + e] = 1'b0;
+      if (data[16])
+        missed_q[p] = 1'b0;
+      if (data[17])
+        aborted_q[p] = 1'b0;
+    end
+    else if (addr >= A_TEMPLATE && addr < A_TEMPLATE + 16'h1000) begin
+      int shape;
+      int n;
+      shape = addr[11];
+      n     = addr[10:3];
+      if (addr[2]) begin
+        tpl_q[shape][n][47:32] = data[15:0];
+        tpl_known[shape][n][1] = 1'b1;
+      end
+      else begin
+        tpl_q[shape][n][31:0]  = data;
+        tpl_known[shape][n][0] = 1'b1;
+      end
+    end
+    else if (addr >= A_COEF && addr < A_COEF + 16'h0800) begin
+      coef_q[addr[8:5]][8 * addr[10:9] + addr[4:2]]     = data;
+      coef_known[addr[8:5]][8 * addr[10:9] + addr[4:2]] = 1'b1;
+    end
+  endfunction
+
+  // Expected read value of an address, where the bench knows it.
+  function automatic bit shadow_read(logic [15:0] addr, output logic [31:0] value);
+    value = '0;
+    if (addr == A_ID)
+      value = ID_VALUE;
+    else if (addr == A_HSTATUS)
+      value = {30'd0, abort_q, 1'b0};
+    else if (addr == A_CONFIG) begin
+      value = 32'(mac_lanes);
+      return mac_lanes != 0;
+    end
+    else if (addr == A_CTRL)
+      value = ctrl_q;
+    else if (addr == A_CMD)
+      value = '0;
+    else if (addr == A_CAP_DELAY)
+      value = cap_delay_q;
+    else if (addr == A_STEP_MON)
+      value = step_mon_q;
+    else if (addr == A_STEP_CORE)
+      value = step_core_q;
+    else if (addr == A_PHASE_START)
+      value = phase_q;
+    else if (addr == A_GAIN)
+      value = gain_q;
+    else if (addr == A_TISSUE)
+      value = tissue_q;
+    else if (addr == A_TIMEOUT)
+      value = timeout_q;
+    else if (addr >= A_PART_STATUS && addr < A_PART_STATUS + 16)
+      value = part_status_q((addr - A_PART_STATUS) / 4);
+    else if (addr >= A_AMP && addr < A_AMP + 32)
+      value = amp_q[(addr - A_AMP) / 8][addr[2]];
+    else if (addr >= A_TEMPLATE && addr < A_TEMPLATE + 16'h1000) begin
+      if (!tpl_known[addr[11]][addr[10:3]][addr[2]])
+        return 0;
+      value = addr[2] ? {16'd0, tpl_q[addr[11]][addr[10:3]][47:32]} : tpl_q[addr[11]][addr[10:3]][31:0];
+    end
+    else if (addr >= A_COEF && addr < A_COEF + 16'h0800) begin
+      if (!coef_known[addr[8:5]][8 * addr[10:9] + addr[4:2]])
+        return 0;
+      value = coef_q[addr[8:5]][8 * addr[10:9] + addr[4:2]];
+    end
+    else
+      return 0;
+    return 1;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Fire strobes
+  // ------------------------------------------------------------------
+  longint fire_q    [32][$];
+  logic   fire_hold [32];
+
+  initial
+    for (int e = 0; e < 32; e++)
+      fire_hold[e] = 1'b0;
+
+  // Strobes change 0.8 ns after a clk_core edge for the edge that follows.
+  always @(posedge clk_core) begin
+    longint upcoming;
+    logic   level;
+    #0.8;
+    upcoming = cyc + 1;
+    for (int e = 0; e < 32; e++) begin
+      level = fire_hold[e];
+      while (fire_q[e].size() > 0 && fire_q[e][0] + FIRE_WIDTH <= upcoming)
+        void'(fire_q[e].pop_front());
+      foreach (fire_q[e][i])
+        if (fire_q[e][i] <= upcoming && upcoming < fire_q[e][i] + FIRE_WIDTH)
+          level = 1'b1;
+      fire[e] = level;
+    end
+  end
+
+  // First sampled high at clk_core edge k; at least two edges ahead.
+  task automatic strobe(int element, longint k);
+    if (k < cyc + 2)
+      fail($sformatf("testbench strobe of element %0d scheduled too late", element));
+    fire_q[element].push_back(k);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Waveform checker
+  // ------------------------------------------------------------------
+  logic signed [15:0] sram_wave  [32][256];
+  bit                 sram_known [32];
+  bit                 zero_next  [32];
+  longint             play_strobe [32][2];
+  int                 play_mode   [32][2];
+  logic signed [15:0] play_wave   [32][2][256];
+  int                 play_latest [32];
+  logic [31:0]        fire_seen = '0;
+  bit                 checker_on = 1'b0;
+  longint             meas_from = NONE;
+  longint             meas_to = NONE;
+  longint             meas_cycles = 0;
+  longint             meas_valid = 0;
+  int                 wave_reports = 0;
+  longint             last_start [32];
+  int                 playbacks = 0;
+
+  initial
+    for (int e = 0; e < 32; e++) begin
+      sram_known[e]     = 1'b0;
+      zero_next[e]      = 1'b0;
+      play_strobe[e][0] = NONE;
+      play_strobe[e][1] = NONE;
+      play_latest[e]    = 0;
+      last_start[e]     = NONE;
+    end
+
+  function automatic void stop_playback();
+    for (int e = 0; e < 32; e++) begin
+      play_strobe[e][0] = NONE;
+      play_strobe[e][1] = NONE;
+    end
+  endfunction
+
+  function automatic void strobe_seen(int e, longint m);
+    int slot;
+    if (!checker_on || !run_q)
+      return;
+    if (play_strobe[e][play_latest[e]] != NONE && m < play_strobe[e][play_latest[e]] + 256) begin
+      overrun_q[e] = 1'b1;
+      return;
+    end
+    slot = 1 - play_latest[e];
+    play_latest[e]       = slot;
+    play_strobe[e][slot] = m;
+    last_start[e]        = m;
+    playbacks++;
+    if (zero_next[e]) begin
+      play_mode[e][slot] = PLAY_ZERO;
+      overrun_q[e]       = 1'b1;
+      zero_next[e]       = 1'b0;
+    end
+    else if (!sram_known[e])
+      play_mode[e][slot] = PLAY_UNKNOWN;
+    else begin
+      play_mode[e][slot] = PLAY_NORMAL;
+      for (int n = 0; n < 256; n++)
+        play_wave[e][slot][n] = sram_wave[e][n];
+    end
+  endfunction
+
+  always @(posedge clk_core) begin
+    logic [31:0] rising;
+    rising    = fire & ~fire_seen;
+    fire_seen = fire;
+    if (rst_core_n === 1'b1)
+      for (int e = 0; e < 32; e++)
+        if (rising[e])
+          strobe_seen(e, cyc);
+  end
+
+  always @(negedge clk_core) begin
+    longint             m;
+    int                 valid;
+    int                 slot;
+    int                 mode;
+    logic signed [15:0] got;
+    logic signed [15:0] want;
+    bit                 check;
+    if (checker_on) begin
+      m     = cyc;
+      valid = 0;
+      if (rst_core_n !== 1'b1)
+        stop_playback();
+      for (int e = 0; e < 32; e++) begin
+        got   = wave_out[16 * e +: 16];
+        want  = '0;
+        check = 1'b1;
+        mode  = -1;
+        for (int k = 0; k < 2; k++)
+          if (play_strobe[e][k] != NONE && m >= play_strobe[e][k] + 8 && m < play_strobe[e][k] + 264) begin
+            slot = k;
+            mode = play_mode[e][k];
+          end
+        if (mode == PLAY_NORMAL)
+          want = play_wave[e][slot][m - play_strobe[e][slot] - 8];
+        else if (mode == PLAY_UNKNOWN)
+          check = 1'b0;
+        if (check && got !== want) begin
+          wave_reports++;
+          if (wave_reports <= 12)
+            fail($sformatf("wave_out element %0d at edge %0d: expected %0d, seen %0d (%s)", e, m, want,
+                           got, mode < 0 ? "not playing" : $sformatf("sample %0d of the strobe at edge %0d",
+                           m - play_strobe[e][slot] - 8, play_strobe[e][slot])));
+          else
+            errors++;
+        end
+        else if (mode == PLAY_NORMAL)
+          valid++;
+      end
+      if (m >= meas_from && m <= meas_to) begin
+        meas_cycles += 1;
+        meas_valid  += valid;
+      end
+    end
+  end
+
+  function automatic void set_wave(int e, int shape, logic [31:0] coef, bit known);
+    bit tpl_ok;
+    tpl_ok = 1'b1;
+    for (int n = 0; n < 256; n++) begin
+      sram_wave[e][n] = rebuild_sample(tpl_q[shape][n], coef);
+      tpl_ok &= (tpl_known[shape][n] == 2'b11);
+    end
+    sram_known[e] = known & tpl_ok;
+  endfunction
+
+  function automatic void apply_rebuild(int setup, int shape);
+    for (int e = 0; e < 32; e++)
+      set_wave(e, shape, coef_q[setup][e], coef_known[setup][e]);
+  endfunction
+
+  function automatic void forget_waves();
+    for (int e = 0; e < 32; e++)
+      sram_known[e] = 1'b0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Monitor ADC driver
+  // ------------------------------------------------------------------
+  typedef struct {
+    longint t0_ps;
+    longint t0_edge;
+    int     mode;
+    int     firing;
+    int     element [2];
+    int     file;
+    int     base [2];
+    int     slot;
+  } adc_plan_t;
+
+  adc_plan_t   adc_plan   [4][$];
+  logic [11:0] driven     [4][SLOTS][2][ADC_COUNT];
+  int          driven_top [4][SLOTS];
+  int          slot_next  [4];
+  int          quiet_index [4];
+
+  initial
+    for (int p = 0; p < 4; p++) begin
+      slot_next[p]   = 0;
+      quiet_index[p] = 0;
+    end
+
+  function automatic longint first_fall_after(int p, longint t);
+    longint fall;
+    longint gap;
+    fall = 600 + 5000 * p + 10000;
+    gap  = (fall - t - 1) % 20000;
+    if (gap < 0)
+      gap += 20000;
+    return t + 1 + gap;
+  endfunction
+
+  // Sample i is taken on the i-th falling edge of clk_mon<p> after edge t0_edge.
+  function automatic int adc_add(int p, longint t0_edge, int mode, int firing, int element0, int element1,
+                                 int file, int base0, int base1);
+    adc_plan_t plan;
+    plan.t0_edge    = t0_edge;
+    plan.t0_ps      = edge_ps(t0_edge);
+    plan.mode       = mode;
+    plan.firing     = firing;
+    plan.element[0] = element0;
+    plan.element[1] = element1;
+    plan.file       = file;
+    plan.base[0]    = base0;
+    plan.base[1]    = base1;
+    plan.slot       = slot_next[p];
+    slot_next[p]    = (slot_next[p] + 1) % SLOTS;
+    driven_top[p][plan.slot] = -1;
+    adc_plan[p].push_back(plan);
+    while (adc_plan[p].size() > 12)
+      void'(adc_plan[p].pop_front());
+    return plan.slot;
+  endfunction
+
+  function automatic logic [11:0] file_sample(int file, int index);
+    return file == SAT_FILE ? adc_sat[index] : adc_var[index];
+  endfunction
+
+  for (genvar p = 0; p < 4; p++) begin : g_adc
+    always @(posedge clk_mon[p]) begin
+      longint      fall;
+      longint      first;
+      int          plan;
+      int          index;
+      logic [11:0] value [2];
+      fall = now_ps() + 10000;
+      plan = -1;
+      for (int n = adc_plan[p].size() - 1; n >= 0; n--)
+        if (plan < 0 && adc_plan[p][n].t0_ps < fall)
+          plan = n;
+      index = 0;
+      if (plan >= 0) begin
+        first = first_fall_after(p, adc_plan[p][plan].t0_ps);
+        index = int'((fall - first) / 20000);
+      end
+      for (int k = 0; k < 2; k++) begin
+        if (plan < 0 || adc_plan[p][plan].mode == ADC_QUIET)
+          value[k] = 12'(adc_noise(p, k, 999, quiet_index[p]));
+        else if (adc_plan[p][plan].mode == ADC_DRIVER)
+          value[k] = driver_adc($signed(wave_out[16 * adc_plan[p][plan].element[k] +: 16]),
+                                adc_noise(p, k, adc_plan[p][plan].firing, index),
+                                int'(params[P_DRV_LINEAR]), int'(params[P_DRV_SQUARE]));
+        else if (index < ADC_COUNT)
+          value[k] = file_sample(adc_plan[p][plan].file, adc_plan[p][plan].base[k] + index);
+        else
+          value[k] = '0;
+        if (plan >= 0 && index < ADC_COUNT) begin
+          driven[p][adc_plan[p][plan].slot][k][index] = value[k];
+          if (k == 1)
+            driven_top[p][adc_plan[p][plan].slot] = index;
+        end
+      end
+      quiet_index[p]++;
+      #3;
+      mon_data[p] = {value[1], value[0]};
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // AHB-Lite master
+  // ------------------------------------------------------------------
+  typedef struct {
+    bit          write;
+    logic [15:0] addr;
+    logic [31:0] wdata;
+    logic [2:0]  size;
+    logic [1:0]  trans;
+    logic [31:0] rdata;
+    bit          error;
+    bit          done;
+    int          waits;
+    longint      accept_ps;
+    longint      done_ps;
+  } xfer_t;
+
+  xfer_t xq [$];
+  bit    engine_dp      = 1'b0;
+  bit    ahb_abort      = 1'b0;
+  bit    ahb_monitor_on = 1'b0;
+  int    max_waits      = 0;
+
+  function automatic xfer_t xfer(bit write, logic [15:0] addr, logic [31:0] wdata = '0,
+                                 logic [2:0] size = S_WORD, logic [1:0] trans = T_NONSEQ);
+    xfer_t t;
+    t.write     = write;
+    t.addr      = addr;
+    t.wdata     = wdata;
+    t.size      = size;
+    t.trans     = trans;
+    t.rdata     = '0;
+    t.error     = 1'b0;
+    t.done      = 1'b0;
+    t.waits     = 0;
+    t.accept_ps = -1;
+    t.done_ps   = -1;
+    return t;
+  endfunction
+
+  // Runs the transfers in xq from a drive point (3 ns after a rising hclk edge)
+  // and returns at the drive point after the last one completes.
+  task automatic ahb_engine(bit pipelined);
+    int next;
+    int data;
+    int shown;
+    int finishing;
+    bit error_first;
+    bit accepted;
+    next        = 0;
+    data        = -1;
+    error_first = 1'b0;
+    while ((next < xq.size() || data >= 0) && !ahb_abort) begin
+      shown = -1;
+      if (next < xq.size() && (pipelined || data < 0)) begin
+        shown  = next;
+        hsel   = 1'b1;
+        haddr  = xq[next].addr;
+        htrans = xq[next].trans;
+        hwrite = xq[next].write;
+        hsize  = xq[next].size;
+      end
+      else begin
+        hsel   = 1'b0;
+        htrans = T_IDLE;
+        hwrite = 1'b0;
+      end
+      if (data >= 0)
+        hwdata = xq[data].wdata;
+      engine_dp = data >= 0;
+      @(negedge hclk);
+      if (ahb_abort)
+        break;
+      finishing = -1;
+      if (data >= 0) begin
+        if (hreadyout !== 1'b1) begin
+          if (hresp === 1'b1) begin
+            if (error_first)
+              fail($sformatf("AHB 0x%04h: ERROR first cycle repeated", xq[data].addr));
+            error_first = 1'b1;
+          end
+          else begin
+            if (error_first)
+              fail($sformatf("AHB 0x%04h: ERROR first cycle not followed by the second", xq[data].addr));
+            error_first = 1'b0;
+            xq[data].waits++;
+          end
+          if (!xq[data].trans[1])
+            fail($sformatf("AHB 0x%04h: IDLE or BUSY transfer not answered at once", xq[data].addr));
+        end
+        else begin
+          if (hresp === 1'b1 && !error_first)
+            fail($sformatf("AHB 0x%04h: ERROR without its first cycle", xq[data].addr));
+          if (hresp !== 1'b1 && error_first)
+            fail($sformatf("AHB 0x%04h: ERROR first cycle ended with OKAY", xq[data].addr));
+          if (hresp === 1'b1 && !xq[data].trans[1])
+            fail($sformatf("AHB 0x%04h: IDLE or BUSY transfer got ERROR", xq[data].addr));
+          xq[data].rdata = hrdata;
+          xq[data].error = hresp === 1'b1;
+          xq[data].done  = 1'b1;
+          finishing      = data;
+          error_first    = 1'b0;
+        end
+      end
+      accepted = shown >= 0 && hready === 1'b1;
+      @(posedge hclk);
+      if (finishing >= 0) begin
+        xq[finishing].done_ps = now_ps();
+        if (xq[finishing].waits > max_waits && xq[finishing].trans[1])
+          max_waits = xq[finishing].waits;
+        data = -1;
+      end
+      if (accepted) begin
+        data                = shown;
+        xq[data].accept_ps  = now_ps();
+        next++;
+      end
+      #3;
+    end
+    hsel      = 1'b0;
+    htrans    = T_IDLE;
+    hwrite    = 1'b0;
+    engine_dp = 1'b0;
+  endtask
+
+  // Outside its own data phases the slave must be ready with OKAY, also in hresetn.
+  always @(negedge hclk)
+    if (ahb_monitor_on && !engine_dp) begin
+      if (hreadyout !== 1'b1 || hresp !== 1'b0)
+        fail($sformatf("AHB slave shows hreadyout %b hresp %b outside a data phase", hreadyout, hresp));
+      if (hresetn !== 1'b1 && hrdata !== '0)
+        fail("hrdata not 0 during hresetn");
+    end
+
+  task automatic ahb_sync();
+    @(posedge hclk);
+    #3;
+  endtask
+
+  task automatic access(bit write, logic [15:0] addr, logic [31:0] wdata, output xfer_t result,
+                        input logic [2:0] size = S_WORD, input logic [1:0] trans = T_NONSEQ);
+    xq.delete();
+    xq.push_back(xfer(write, addr, wdata, size, trans));
+    ahb_sync();
+    ahb_engine(0);
+    result = xq[0];
+    if (result.done && result.trans[1] && result.waits > 100)
+      fail($sformatf("AHB 0x%04h held hreadyout low for %0d hclk cycles", addr, result.waits));
+  endtask
+
+  // Same, from the current moment, which must lie in the first half of an hclk cycle.
+  task automatic access_now(bit write, logic [15:0] addr, logic [31:0] wdata, output xfer_t result);
+    xq.delete();
+    xq.push_back(xfer(write, addr, wdata));
+    ahb_engine(0);
+    result = xq[0];
+  endtask
+
+  function automatic bit hclk_side(logic [15:0] addr);
+    return addr == A_ID || addr == A_HSTATUS || addr == A_CONFIG;
+  endfunction
+
+  function automatic void check_zero_wait(xfer_t r);
+    if (hclk_side(r.addr) && r.waits != 0)
+      fail($sformatf("hclk-side register 0x%04h answered with %0d wait states", r.addr, r.waits));
+  endfunction
+
+  task automatic wr(logic [15:0] addr, logic [31:0] data);
+    xfer_t r;
+    access(1, addr, data, r);
+    check_zero_wait(r);
+    if (r.error)
+      fail($sformatf("write of 0x%08h to 0x%04h got ERROR", data, addr));
+    else
+      shadow_write(addr, data);
+  endtask
+
+  task automatic rd(logic [15:0] addr, output logic [31:0] data);
+    xfer_t r;
+    access(0, addr, '0, r);
+    check_zero_wait(r);
+    if (r.error)
+      fail($sformatf("read of 0x%04h got ERROR", addr));
+    data = r.rdata;
+  endtask
+
+  task automatic rd_expect(logic [15:0] addr, logic [31:0] expected, string what = "",
+                           logic [31:0] mask = '1);
+    logic [31:0] data;
+    rd(addr, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("read of 0x%04h %s: expected 0x%08h, seen 0x%08h", addr, what, expected & mask,
+                     data & mask));
+  endtask
+
+  // Reads an address whose value the shadows know.
+  task automatic rd_check(logic [15:0] addr, string what = "");
+    logic [31:0] expected;
+    if (!shadow_read(addr, expected))
+      fail($sformatf("testbench has no expected value for 0x%04h", addr));
+    else
+      rd_expect(addr, expected, what);
+  endtask
+
+  // A transfer that must get ERROR; hclk_decided ones without wait states.
+  task automatic expect_error(bit write, logic [15:0] addr, logic [2:0] size = S_WORD, bit hclk_decided = 1,
+                              string what = "");
+    xfer_t r;
+    access(write, addr, 32'hA5A5_5A5A, r, size);
+    if (!r.error)
+      fail($sformatf("%s %s of 0x%04h size %0d: OKAY where ERROR is due", what, write ? "write" : "read",
+                     addr, size));
+    else if (hclk_decided && r.waits != 0)
+      fail($sformatf("%s ERROR for 0x%04h came after %0d wait states, not at once", what, addr, r.waits));
+  endtask
+
+  task automatic poll_core_ready(longint max_polls = 40);
+    logic [31:0] data;
+    for (int n = 0; n < max_polls; n++) begin
+      rd(A_HSTATUS, data);
+      if (!data[0])
+        return;
+    end
+    fail("HSTATUS.CORE_RESET stays 1 after the core reset was released");
+  endtask
+
+  task automatic read_seq(output logic [31:0] status);
+    rd(A_SEQ_STATUS, status);
+    if (status[7:4] != 0 || status[31:21] != 0)
+      fail($sformatf("SEQ_STATUS reserved bits set: 0x%08h", status));
+  endtask
+
+  // Waits until SEQ_STATUS.LOOPS reaches target; seen_ps is the completion of that poll.
+  task automatic wait_loops(int target, longint deadline, output longint seen_ps);
+    xfer_t       r;
+    logic [31:0] status;
+    seen_ps = -1;
+    while (cyc < deadline) begin
+      access(0, A_SEQ_STATUS, '0, r);
+      if (r.error)
+        fail("read of SEQ_STATUS got ERROR");
+      status = r.rdata;
+      if (status[15:8] == 8'(target)) begin
+        seen_ps = r.done_ps;
+        loops_q = target;
+        return;
+      end
+      if (status[15:8] != 8'(target - 1))
+        fail($sformatf("SEQ_STATUS.LOOPS is %0d, expected %0d or %0d", status[15:8], target - 1, target));
+    end
+    fail($sformatf("loop %0d not counted by edge %0d", target, deadline));
+    loops_q = target;
+  endtask
+
+  // Waits for a rebuild to end; the sequencer may then be armed again.
+  task automatic wait_rebuild_end(longint max_cycles, output bit seen_rebuilding);
+    logic [31:0] status;
+    longint      deadline;
+    deadline        = cyc + max_cycles;
+    seen_rebuilding = 1'b0;
+    forever begin
+      read_seq(status);
+      if (status[3])
+        seen_rebuilding = 1'b1;
+      if (!status[3] && !status[2] && (!status[0] || status[1]))
+        return;
+      if (cyc > deadline) begin
+        fail($sformatf("rebuild not finished within %0d cycles, SEQ_STATUS 0x%08h", max_cycles, status));
+        return;
+      end
+    end
+  endtask
+
+  task automatic rebuild_all();
+    bit seen;
+    wr(A_CMD, 32'h1);
+    wait_rebuild_end(4000, seen);
+    if (!seen)
+      fail("SEQ_STATUS.REBUILDING never read as 1 during a rebuild");
+    apply_rebuild(ctrl_q[7:4], ctrl_q[8]);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets
+  // ------------------------------------------------------------------
+  task automatic power_up();
+    rst_core_n = 1'b0;
+    hresetn    = 1'b0;
+    for (int p = 0; p < 4; p++)
+      rst_mon_n[p] = 1'b0;
+    #100;
+    rst_core_n = 1'b1;
+    for (int p = 0; p < 4; p++)
+      rst_mon_n[p] = 1'b1;
+    ahb_sync();
+    hresetn        = 1'b1;
+    checker_on     = 1'b1;
+    ahb_monitor_on = 1'b1;
+    poll_core_ready();
+  endtask
+
+  // Background reset pulses: a test sets the time (ps) and the length.
+  longint core_reset_at  = NONE;
+  longint core_reset_len = 100000;
+  longint core_reset_ps  = NONE;
+  longint hreset_at      = NONE;
+  longint hreset_len     = 100000;
+  longint hreset_ps      = NONE;
+  longint mon_reset_at  [4] = '{NONE, NONE, NONE, NONE};
+  longint mon_reset_len [4] = '{100000, 100000, 100000, 100000};
+
+  initial forever begin
+    wait (core_reset_at != NONE);
+    if (core_reset_at > now_ps())
+      #((core_reset_at - now_ps()) / 1000.0);
+    rst_core_n    = 1'b0;
+    core_reset_ps = now_ps();
+    #(core_reset_len / 1000.0);
+    rst_core_n    = 1'b1;
+    core_reset_at = NONE;
+  end
+
+  // hresetn is released at the first drive point after its length.
+  initial forever begin
+    wait (hreset_at != NONE);
+    if (hreset_at > now_ps())
+      #((hreset_at - now_ps()) / 1000.0);
+    hresetn   = 1'b0;
+    ahb_abort = 1'b1;
+    hreset_ps = now_ps();
+    forever begin
+      @(posedge hclk);
+      #3;
+      if (now_ps() - hreset_ps >= hreset_len)
+        break;
+    end
+    hresetn   = 1'b1;
+    hreset_at = NONE;
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_mon_reset
+    initial forever begin
+      wait (mon_reset_at[p] != NONE);
+      if (mon_reset_at[p] > now_ps())
+        #((mon_reset_at[p] - now_ps()) / 1000.0);
+      rst_mon_n[p] = 1'b0;
+      #(mon_reset_len[p] / 1000.0);
+      rst_mon_n[p]    = 1'b1;
+      mon_reset_at[p] = NONE;
+    end
+  end
+
+  task automatic wait_resets_done();
+    wait (core_reset_at == NONE && hreset_at == NONE && mon_reset_at[0] == NONE && mon_reset_at[1] == NONE
+          && mon_reset_at[2] == NONE && mon_reset_at[3] == NONE);
+  endtask
+
+  // Strobes sampled at the next clk_core edge.
+  task automatic fire_now(logic [31:0] mask);
+    for (int e = 0; e < 32; e++)
+      if (mask[e]) begin
+        fire[e] = 1'b1;
+        fire_q[e].push_back(cyc + 1);
+      end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Templates, coefficients and settings
+  // ------------------------------------------------------------------
+  task automatic run_queue(string what);
+    ahb_sync();
+    ahb_engine(1);
+    foreach (xq[i]) begin
+      if (!xq[i].done || xq[i].error)
+        fail($sformatf("%s: transfer to 0x%04h failed", what, xq[i].addr));
+      else if (xq[i].write)
+        shadow_write(xq[i].addr, xq[i].wdata);
+    end
+  endtask
+
+  task automatic load_template(int shape);
+    logic [47:0] word;
+    xq.delete();
+    for (int n = 0; n < 256; n++) begin
+      word = tpl_from_file(shape, n);
+      xq.push_back(xfer(1, tpl_addr(shape, n, 0), word[31:0]));
+      xq.push_back(xfer(1, tpl_addr(shape, n, 1), {16'd0, word[47:32]}));
+    end
+    run_queue("template load");
+  endtask
+
+  // Writes setup `setup` with the coefficients of file setup `source`.
+  task automatic load_setup(int setup, int source);
+    xq.delete();
+    for (int e = 0; e < 32; e++)
+      xq.push_back(xfer(1, coef_addr(setup, e), coef_from_file(source, e)));
+    run_queue("coefficient load");
+  endtask
+
+  task automatic program_loop(int cap_delay, logic [31:0] phase, logic [31:0] gain, logic [31:0] timeout);
+    xq.delete();
+    xq.push_back(xfer(1, A_CAP_DELAY, 32'(cap_delay)));
+    xq.push_back(xfer(1, A_STEP_MON, params[P_STEP_MON]));
+    xq.push_back(xfer(1, A_STEP_CORE, params[P_STEP_CORE]));
+    xq.push_back(xfer(1, A_PHASE_START, phase));
+    xq.push_back(xfer(1, A_GAIN, gain));
+    xq.push_back(xfer(1, A_TISSUE, params[P_TISSUE]));
+    xq.push_back(xfer(1, A_TIMEOUT, timeout));
+    run_queue("loop settings");
+  endtask
+
+  // Every rebuilt waveform of the bench's arithmetic against the reference model.
+  task automatic self_check_rebuild();
+    logic [47:0] word;
+    logic [15:0] want;
+    int          shape;
+    int          setup;
+    int          bad;
+    bad = 0;
+    for (int w = 0; w < 4; w++) begin
+      shape = w < 2 ? 0 : 1;
+      setup = w == 0 ? 0 : w == 1 ? 1 : w == 2 ? 3 : 2;
+      for (int e = 0; e < 32; e++)
+        for (int n = 0; n < 256; n++) begin
+          word = tpl_from_file(shape, n);
+          want = w == 0 ? wave_file0[256 * e + n] : w == 1 ? wave_file1[256 * e + n]
+               : w == 2 ? wave_file2[256 * e + n] : wave_file3[256 * e + n];
+          if (rebuild_sample(word, coef_from_file(setup, e)) !== want)
+            bad++;
+        end
+    end
+    if (bad != 0)
+      fail($sformatf("testbench rebuild differs from the reference model in %0d samples", bad));
+  endtask
+
+  // Elements of the firing pattern: fire every element in the mask at base + delay.
+  task automatic fire_all(longint base, logic [31:0] mask, bit focused);
+    for (int e = 0; e < 32; e++)
+      if (mask[e])
+        strobe(e, base + (focused ? longint'(params[P_DELAY + e]) : 0));
+  endtask
+
+  task automatic wait_quiet();
+    longint last;
+    last = NONE;
+    for (int e = 0; e < 32; e++)
+      for (int k = 0; k < 2; k++)
+        if (play_strobe[e][k] > last)
+          last = play_strobe[e][k];
+    if (last != NONE)
+      wait_edge(last + 300);
+  endtask
+
+  // Plays every element once and checks it against the waveform shadows.
+  task automatic play_check(logic [31:0] mask = '1);
+    longint base;
+    base = next_base(8);
+    fire_all(base, mask, 1);
+    wait_edge(base + 340);
+  endtask
+
+  task automatic check_part_status(int p, string what = "");
+    rd_check(A_PART_STATUS + 16'(4 * p), what);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Capture alignment and loop results
+  // ------------------------------------------------------------------
+  task automatic find_alignment(int p, int slot, output int j0);
+    logic [31:0] word [4];
+    int          hits;
+    bit          hit;
+    rd(capture_addr(p, 0), word[0]);
+    rd(capture_addr(p, 1), word[1]);
+    rd(capture_addr(p, 128), word[2]);
+    rd(capture_addr(p, 129), word[3]);
+    for (int n = 0; n < 4; n++)
+      if (word[n][31:24] != 0)
+        fail($sformatf("capture word of partition %0d has bits 31:24 set: 0x%08h", p, word[n]));
+    hits = 0;
+    j0      = -1;
+    if (driven_top[p][slot] < ALIGN + 3)
+      fail($sformatf("testbench drove only %0d samples to partition %0d", driven_top[p][slot] + 1, p));
+    for (int j = 0; j < ALIGN; j++) begin
+      hit = 1'b1;
+      for (int k = 0; k < 2; k++) begin
+        hit &= word[2 * k][23:0] == {driven[p][slot][k][j + 1], driven[p][slot][k][j]};
+        hit &= word[2 * k + 1][23:0] == {driven[p][slot][k][j + 3], driven[p][slot][k][j + 2]};
+      end
+      if (hit) begin
+        hits++;
+        j0 = j;
+      end
+    end
+    if (hits != 1) begin
+      fail($sformatf("capture of partition %0d hits %0d alignments of the driven samples (words %h %h %h %h)",
+                     p, hits, word[0], word[1], word[2], word[3]));
+      j0 = -1;
+    end
+  endtask
+
+  task automatic check_capture(int p, int slot, int j0);
+    logic [31:0] word;
+    logic [31:0] want;
+    int          bad;
+    bad = 0;
+    for (int w = 0; w < 256; w++) begin
+      rd(capture_addr(p, w), word);
+      want = {8'd0, driven[p][slot][w / 128][j0 + 2 * (w % 128) + 1], driven[p][slot][w / 128][j0 + 2 * (w % 128)]};
+      if (word !== want) begin
+        bad++;
+        if (bad <= 3)
+          fail($sformatf("capture word %0d of partition %0d: expected 0x%08h, seen 0x%08h", w, p, want, word));
+      end
+    end
+  endtask
+
+  // Records a lane update in the shadows: amplitude, coefficient, convergence, waveform.
+  function automatic void lane_update(int p, int lane, int setup, int element, int shape, logic [31:0] amp,
+                                      logic [31:0] coef, bit converged);
+    amp_q[p][lane]            = amp;
+    coef_q[setup][element]     = coef;
+    coef_known[setup][element] = 1'b1;
+    conv_q[element]            = converged;
+    set_wave(element, shape, coef, 1'b1);
+  endfunction
+
+  task automatic check_lane_registers(int p, int setup, int element0, int element1, string what);
+    rd_check(amp_addr(p, 0), {what, " amplitude lane 0"});
+    rd_check(amp_addr(p, 1), {what, " amplitude lane 1"});
+    rd_check(coef_addr(setup, element0), {what, " coefficient lane 0"});
+    rd_check(coef_addr(setup, element1), {what, " coefficient lane 1"});
+    check_part_status(p, what);
+  endtask
+
+  // ------------------------------------------------------------------
+  // File-driven loops (variant and saturation data)
+  // ------------------------------------------------------------------
+  int var_lane [2];
+  int var_slot [4];
+  int var_j0   [4];
+
+  function automatic logic [31:0] var_word(int variant, int j0, int w);
+    return loop_var[(variant * ALIGN + j0) * 6 + w];
+  endfunction
+
+  task automatic variant_coefs(int setup, logic [3:0] parts = 4'hF);
+    xq.delete();
+    for (int p = 0; p < 4; p++)
+      if (parts[p]) begin
+        xq.push_back(xfer(1, coef_addr(setup, 8 * p + var_lane[0]), params[P_V_COEF0]));
+        xq.push_back(xfer(1, coef_addr(setup, 8 * p + var_lane[1]), params[P_V_COEF1]));
+      end
+    run_queue("variant coefficients");
+  endtask
+
+  task automatic variant_prepare(int setup, int shape, bit run, bit adapt);
+    var_lane[0] = params[P_V_LANE0];
+    var_lane[1] = params[P_V_LANE1];
+    program_loop(params[P_V_CAP_DELAY], params[P_V_PHASE], params[P_V_GAIN], TIMEOUT_RESET);
+    variant_coefs(setup);
+    wr(A_CTRL, ctrl_word(run, adapt, setup, shape, var_lane[0], var_lane[1]));
+  endtask
+
+  // Strobes lane 0 at base and lane 1 at base + delay in the partitions of the mask,
+  // and plays the variant's samples to every partition from the first lane strobe.
+  task automatic variant_fire(longint base, int variant, logic [3:0] parts = 4'hF,
+                              longint delay = params[P_V_LANE1_DELAY], bit all_elements = 1);
+    longint t0;
+    for (int p = 0; p < 4; p++) begin
+      t0 = delay < 0 ? base + delay : base;
+      if (parts[p]) begin
+        strobe(8 * p + var_lane[0], base);
+        strobe(8 * p + var_lane[1], base + delay);
+      end
+      var_slot[p] = adc_add(p, t0, ADC_FILE, variant, 8 * p + var_lane[0], 8 * p + var_lane[1], VAR_FILE,
+                            (variant * 2) * ADC_COUNT, (variant * 2 + 1) * ADC_COUNT);
+    end
+    if (all_elements)
+      for (int e = 0; e < 32; e++)
+        if (e % 8 != var_lane[0] && e % 8 != var_lane[1])
+          strobe(e, base + 2);
+  endtask
+
+  // Checks partition p after a variant loop; updated selects the lanes that must
+  // have been updated, the others must be unchanged.
+  task automatic variant_check(int p, int variant, int setup, int shape, logic [1:0] updated, string what);
+    int j0;
+    j0 = -1;
+    if (updated != 0) begin
+      find_alignment(p, var_slot[p], j0);
+      var_j0[p] = j0;
+    end
+    if (j0 >= 0 || updated == 0)
+      for (int k = 0; k < 2; k++)
+        if (updated[k])
+          lane_update(p, k, setup, 8 * p + var_lane[k], shape, var_word(variant, j0, k), var_word(variant, j0, 2 + k),
+                      var_word(variant, j0, 4) >> k);
+    check_lane_registers(p, setup, 8 * p + var_lane[0], 8 * p + var_lane[1],
+                         $sformatf("%s partition %0d variant %0d j0 %0d", what, p, variant, j0));
+  endtask
+
+  // Outcome left open (a reset in the loop): flags set means both lanes skipped,
+  // flags clear means both updated by the model.
+  task automatic variant_check_open(int p, int variant, int setup, int shape, string what);
+    logic [31:0] status;
+    rd(A_PART_STATUS + 16'(4 * p), status);
+    missed_q[p]  = status[16];
+    aborted_q[p] = status[17];
+    if (status[17:16] != 0)
+      variant_check(p, variant, setup, shape, 2'b00, what);
+    else
+      variant_check(p, variant, setup, shape, 2'b11, what);
+    if (status[17:16] != 0)
+      wr(A_PART_STATUS + 16'(4 * p), 32'h0003_0000);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Main
+  // ------------------------------------------------------------------
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("group=%s", group));
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 7.5;
+    rand_state = seed * 32'h9E37_79B9 + 32'h1234_5677;
+    if (rand_state == 0)
+      rand_state = 1;
+    load_cases();
+    self_check_rebuild();
+    info($sformatf("test %s %s seed %0d, clk_core %0.3f ns", test_name, group, seed, period_ns));
+    run_test();
+    finish_run();
+  end
+
+  initial begin
+    #(3_000_000);
+    fail("watchdog: the run did not finish within 3 ms of simulated time");
+    finish_run();
+  end
+
+  task automatic run_test();
+    case (test_name)
+      "workload":   test_workload();
+      "idle":       test_idle();
+      "regs":       test_regs();
+      "errors":     test_errors();
+      "reset_core": test_reset_core();
+      "reset_mon":  test_reset_mon();
+      "reset_ahb":  test_reset_ahb();
+      default:      fail({"unknown test ", test_name});
+    endcase
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test: workload
+  // ------------------------------------------------------------------
+  task automatic alignment_lane0(int p, int slot, output int j0);
+    logic [31:0] word [2];
+    int          hits;
+    rd(capture_addr(p, 0), word[0]);
+    rd(capture_addr(p, 1), word[1]);
+    hits = 0;
+    j0      = -1;
+    for (int j = 0; j < ALIGN; j++)
+      if (word[0] == {8'd0, driven[p][slot][0][j + 1], driven[p][slot][0][j]}
+          && word[1] == {8'd0, driven[p][slot][0][j + 3], driven[p][slot][0][j + 2]}) begin
+        hits++;
+        j0 = j;
+      end
+    if (hits != 1) begin
+      fail($sformatf("lane 0 capture of partition %0d hits %0d alignments (words %h %h)", p, hits,
+                     word[0], word[1]));
+      j0 = -1;
+    end
+  endtask
+
+  task automatic alignment_lane1(int p, int slot, int j0);
+    logic [31:0] word [2];
+    rd(capture_addr(p, 128), word[0]);
+    rd(capture_addr(p, 129), word[1]);
+    if (j0 >= 0 && (word[0] != {8'd0, driven[p][slot][1][j0 + 1], driven[p][slot][1][j0]}
+                    || word[1] != {8'd0, driven[p][slot][1][j0 + 3], driven[p][slot][1][j0 + 2]}))
+      fail($sformatf("lane 1 capture of partition %0d does not start at the lane 0 alignment %0d", p, j0));
+  endtask
+
+  function automatic logic [31:0] work_word(int p, int j0, int firing, int w);
+    return loop_work[((p * ALIGN + j0) * int'(params[P_W_FIRINGS]) + firing) * LOOP_WORDS + w];
+  endfunction
+
+  task automatic workload_run(int firings, bit figures);
+    int          shape;
+    int          setup;
+    int          lane [2];
+    int          cap_delay;
+    int          element;
+    int          j0 [4];
+    int          found;
+    int          slot [4][8];
+    longint      base;
+    longint      fire_base;
+    longint      t0 [4][8];
+    longint      lower_ps;
+    longint      seen_ps;
+    longint      latency;
+    longint      worst_latency;
+    longint      first_play;
+    longint      last_play;
+    longint      delay;
+    real         bits;
+    real         worst_bits;
+    logic [31:0] status;
+
+    shape     = params[P_W_SHAPE];
+    setup     = params[P_W_SETUP];
+    lane[0]   = params[P_W_LANE0];
+    lane[1]   = params[P_W_LANE1];
+    cap_delay = params[P_W_CAP_DELAY];
+
+    power_up();
+    load_template(shape);
+    load_setup(setup, setup);
+    program_loop(cap_delay, params[P_W_PHASE], params[P_W_GAIN], TIMEOUT_RESET);
+    wr(A_CTRL, ctrl_word(0, 0, setup, shape, lane[0], lane[1]));
+    rebuild_all();
+    rd(A_CONFIG, status);
+    mac_lanes = status[3:0];
+    if (status[31:4] != 0 || (mac_lanes != 1 && mac_lanes != 2))
+      fail($sformatf("CONFIG reads 0x%08h, MAC_LANES must be 1 or 2", status));
+
+    wr(A_CTRL, ctrl_word(1, 1, setup, shape, lane[0], lane[1]));
+    read_seq(status);
+    if (status[1:0] != 2'b11 || status[19:16] != 4'(setup) || status[20] != 1'(shape))
+      fail($sformatf("SEQ_STATUS after arming is 0x%08h", status));
+
+    // firing pattern of every firing at the shortest pulse interval
+    base = next_base(40);
+    first_play = 0;
+    last_play  = 1000;
+    for (int e = 0; e < 32; e++) begin
+      delay = params[P_DELAY + e];
+      if (delay > first_play)
+        first_play = delay;
+      if (delay < last_play)
+        last_play = delay;
+    end
+    for (int f = 0; f < firings; f++) begin
+      fire_base = base + 2000 * f;
+      fire_all(fire_base, '1, 1);
+      for (int p = 0; p < 4; p++) begin
+        t0[p][f] = fire_base + longint'(params[P_DELAY + 8 * p + lane[0]]);
+        if (fire_base + longint'(params[P_DELAY + 8 * p + lane[1]]) < t0[p][f])
+          t0[p][f] = fire_base + longint'(params[P_DELAY + 8 * p + lane[1]]);
+        slot[p][f] = adc_add(p, t0[p][f], ADC_DRIVER, f, 8 * p + lane[0], 8 * p + lane[1], 0, 0, 0);
+      end
+    end
+    if (figures)
+      $display("FIGURE workload_start_ns %0d", longint'(edge_ps(base) / 1000));
+
+    worst_latency = 0;
+    worst_bits    = 1.0e9;
+    for (int f = 0; f < firings; f++) begin
+      fire_base   = base + 2000 * f;
+      meas_from   = fire_base + first_play + 8;
+      meas_to     = fire_base + last_play + 8 + 255;
+      meas_cycles = 0;
+      meas_valid  = 0;
+      if (f == firings - 1) begin
+        wait_edge(fire_base + 60);
+        wr(A_CTRL, ctrl_word(1, 0, setup, shape, lane[0], lane[1]));
+      end
+      wait_edge(fire_base + 650);
+      wait_loops(loops_q + 1, fire_base + 1990, seen_ps);
+
+      lower_ps = 0;
+      for (int p = 0; p < 4; p++)
+        if (edge_ps(t0[p][f]) > lower_ps)
+          lower_ps = edge_ps(t0[p][f]);
+      lower_ps += longint'(real'(cap_delay) * period_ns * 1000.0) + 255 * 20000;
+      latency = ceil_cycles(seen_ps - lower_ps);
+      if (latency > worst_latency)
+        worst_latency = latency;
+      if (meas_cycles > 0) begin
+        bits = 16.0 * real'(meas_valid) / real'(meas_cycles);
+        if (bits < worst_bits)
+          worst_bits = bits;
+      end
+
+      // alignment from lane 0, then the waveforms for the next firing
+      for (int p = 0; p < 4; p++) begin
+        alignment_lane0(p, slot[p][f], found);
+        if (f == 0)
+          j0[p] = found;
+        else if (found != j0[p]) begin
+          fail($sformatf("capture alignment of partition %0d moved from %0d to %0d", p, j0[p], found));
+          j0[p] = found;
+        end
+        for (int k = 0; k < 2; k++) begin
+          element = 8 * p + lane[k];
+          if (j0[p] < 0)
+            sram_known[element] = 1'b0;
+          else
+            lane_update(p, k, setup, element, shape, work_word(p, j0[p], f, k), work_word(p, j0[p], f, 2 + k),
+                        work_word(p, j0[p], f, 4) >> k);
+        end
+      end
+      for (int p = 0; p < 4; p++)
+        alignment_lane1(p, slot[p][f], j0[p]);
+      if (f == 0)
+        for (int p = 0; p < 4; p++)
+          for (int k = 0; k < 2; k++)
+            for (int i = 0; i < ADC_COUNT; i++)
+              if (driven[p][slot[p][f]][k][i] !== adc_work[(2 * p + k) * ADC_COUNT + i]) begin
+                fail($sformatf("driver model of partition %0d lane %0d differs from the reference model at sample %0d (%0d, %0d)",
+                               p, k, i, $signed(driven[p][slot[p][f]][k][i]), $signed(adc_work[(2 * p + k) * ADC_COUNT + i])));
+                break;
+              end
+      for (int p = 0; p < 4; p++)
+        check_lane_registers(p, setup, 8 * p + lane[0], 8 * p + lane[1],
+                             $sformatf("workload firing %0d partition %0d j0 %0d", f, p, j0[p]));
+    end
+    meas_from = NONE;
+    meas_to   = NONE;
+    read_seq(status);
+    if (status[3:0] != 0)
+      fail($sformatf("SEQ_STATUS after the last loop with ADAPT cleared is 0x%08h", status));
+    if (figures) begin
+      $display("FIGURE workload_end_ns %0d", now_ns());
+      $display("FIGURE wave_bits_per_cycle %0d", longint'(worst_bits));
+      $display("FIGURE loop_latency_cycles %0d", worst_latency);
+      $display("FIGURE mac_lanes %0d", mac_lanes);
+      $display("FIGURE cycles %0d", cyc);
+    end
+    info($sformatf("workload: %0d firings, alignments %0d %0d %0d %0d, latency bound %0d cycles, %0.1f bits per cycle",
+                   firings, j0[0], j0[1], j0[2], j0[3], worst_latency, worst_bits));
+  endtask
+
+  task automatic test_workload();
+    workload_run(params[P_W_FIRINGS], 1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test: idle
+  // ------------------------------------------------------------------
+  task automatic test_idle();
+    logic [31:0] status;
+    workload_run(2, 0);
+    wr(A_CTRL, ctrl_word(0, 0, params[P_W_SETUP], params[P_W_SHAPE], params[P_W_LANE0], params[P_W_LANE1]));
+    read_seq(status);
+    if (status[3:0] != 0)
+      fail($sformatf("SEQ_STATUS with RUN cleared is 0x%08h", status));
+
+    // receive interval: no strobe, no host access
+    $display("FIGURE idle_start_ns %0d", now_ns());
+    wait_cycles(6000);
+    $display("FIGURE idle_end_ns %0d", now_ns());
+
+    // host accesses wake the gates they need
+    rd_check(A_CTRL, "after the idle interval");
+    wr(coef_addr(9, 29), 32'h1234_8765);
+    rd_check(coef_addr(9, 29), "after the idle interval");
+    rd_check(tpl_addr(params[P_W_SHAPE], 77, 0), "after the idle interval");
+    rd_check(tpl_addr(params[P_W_SHAPE], 77, 1), "after the idle interval");
+    for (int p = 0; p < 4; p++)
+      check_part_status(p, "after the idle interval");
+    rd_check(amp_addr(3, 1), "after the idle interval");
+
+    // the first firing after the interval plays every element
+    wr(A_CTRL, ctrl_word(1, 0, params[P_W_SETUP], params[P_W_SHAPE], params[P_W_LANE0], params[P_W_LANE1]));
+    play_check();
+    wr(A_CTRL, ctrl_word(0, 0, params[P_W_SETUP], params[P_W_SHAPE], params[P_W_LANE0], params[P_W_LANE1]));
+    for (int p = 0; p < 4; p++)
+      check_part_status(p, "after the firing that ends the idle interval");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test: regs
+  // ------------------------------------------------------------------
+  task automatic reset_values(string what);
+    logic [31:0] status;
+    rd_expect(A_ID, ID_VALUE, what);
+    rd_check(A_HSTATUS, what);
+    rd(A_CONFIG, status);
+    if (status[31:4] != 0 || (status[3:0] != 1 && status[3:0] != 2))
+      fail($sformatf("CONFIG reads 0x%08h, MAC_LANES must be 1 or 2", status));
+    mac_lanes = status[3:0];
+    rd_expect(A_CTRL, 32'h0, what);
+    rd_expect(A_CMD, 32'h0, what);
+    rd_expect(A_SEQ_STATUS, 32'h0, what);
+    rd_expect(A_CAP_DELAY, 32'h0, what);
+    rd_expect(A_STEP_MON, 32'h0, what);
+    rd_expect(A_STEP_CORE, 32'h0, what);
+    rd_expect(A_PHASE_START, 32'h0, what);
+    rd_expect(A_GAIN, 32'h0, what);
+    rd_expect(A_TISSUE, 32'h0, what);
+    rd_expect(A_TIMEOUT, 32'(TIMEOUT_RESET), what);
+    for (int p = 0; p < 4; p++) begin
+      rd_expect(A_PART_STATUS + 16'(4 * p), 32'h0, what);
+      rd_expect(amp_addr(p, 0), 32'h0, what);
+      rd_expect(amp_addr(p, 1), 32'h0, what);
+    end
+  endtask
+
+  task automatic field_check(logic [15:0] addr, logic [31:0] value);
+    wr(addr, value);
+    rd_check(addr, "after a write");
+  endtask
+
+  task automatic test_regs();
+    logic [31:0] status;
+    logic [15:0] addr;
+    logic [31:0] value;
+    longint      base;
+    int          j0;
+    int          lane [2];
+    logic [15:0] written [$];
+    logic [15:0] list [$];
+
+    power_up();
+    reset_values("after power-up");
+
+    // read-write fields and reserved bits
+    field_check(A_CTRL, 32'hFFFF_FFFE);
+    rd_expect(A_SEQ_STATUS, 32'h0, "with ADAPT set and RUN clear");
+    field_check(A_CTRL, 32'hA5A5_A5A4);
+    field_check(A_CTRL, 32'h5A5A_5A5A & ~32'h1);
+    list = {A_CAP_DELAY, A_STEP_MON, A_STEP_CORE, A_PHASE_START, A_GAIN, A_TISSUE, A_TIMEOUT};
+    foreach (list[i]) begin
+      addr = list[i];
+      field_check(addr, 32'hFFFF_FFFF);
+      field_check(addr, 32'hA5A5_A5A5);
+      field_check(addr, 32'h5A5A_5A5A);
+      field_check(addr, 32'h0);
+    end
+    field_check(A_TIMEOUT, 32'(TIMEOUT_RESET));
+    wr(A_CTRL, 32'h0);
+
+    // write-one-to-clear and command registers
+    wr(A_HSTATUS, 32'hFFFF_FFFF);
+    rd_check(A_HSTATUS, "after a write of ones");
+    wr(A_CMD, 32'hFFFF_FFFE);
+    rd_expect(A_CMD, 32'h0, "after a write");
+    rd_expect(A_SEQ_STATUS, 32'h0, "after CMD written without REBUILD");
+    for (int p = 0; p < 4; p++) begin
+      wr(A_PART_STATUS + 16'(4 * p), 32'hFFFF_FFFF);
+      check_part_status(p, "after a write of ones");
+    end
+
+    // template window: both words, bit masks, both shapes
+    load_template(1);
+    for (int n = 0; n < 48; n++) begin
+      addr = tpl_addr(1, rand_range(0, 255), rand_range(0, 1));
+      rd_check(addr, "template read-back");
+    end
+    wr(tpl_addr(0, 5, 0), 32'h1111_2222);
+    wr(tpl_addr(0, 5, 1), 32'hFFFF_3333);
+    rd_check(tpl_addr(0, 5, 1), "upper half of the harm_q word");
+    wr(tpl_addr(0, 5, 0), 32'h4444_5555);
+    rd_check(tpl_addr(0, 5, 1), "harm_q after a write of the other word");
+    wr(tpl_addr(0, 5, 1), 32'h0000_6666);
+    rd_check(tpl_addr(0, 5, 0), "harm_i and base after a write of harm_q");
+    rd_check(tpl_addr(1, 5, 0), "shape 1 after writes of shape 0");
+    rd_check(tpl_addr(1, 5, 1), "shape 1 after writes of shape 0");
+
+    // coefficient window: every partition, setup and element field
+    load_setup(2, 2);
+    load_setup(3, 3);
+    for (int n = 0; n < 40; n++) begin
+      addr  = coef_addr(rand_range(4, 15), rand_range(0, 31));
+      value = rand32();
+      wr(addr, value);
+      written.push_back(addr);
+    end
+    foreach (written[i])
+      rd_check(written[i], "coefficient read-back");
+    for (int p = 0; p < 4; p++) begin
+      wr(coef_addr(4, 8 * p + 2), 32'hCAFE_0000 + 32'(p));
+      wr(coef_addr(4, 8 * p + 3), 32'hBEEF_0000 + 32'(p));
+      wr(coef_addr(4, 8 * p + 2), 32'h1357_0000 + 32'(p));
+      rd_check(coef_addr(4, 8 * p + 3), "odd element after a write of its even neighbour");
+      rd_check(coef_addr(4, 8 * p + 2), "even element");
+    end
+    for (int e = 0; e < 32; e += 5)
+      rd_check(coef_addr(2, e), "setup 2 after writes of other setups");
+
+    // rebuilds with saturation corners
+    wr(A_CTRL, ctrl_word(0, 0, 2, 1, 0, 7));
+    rebuild_all();
+    wr(A_CTRL, ctrl_word(1, 0, 2, 1, 0, 7));
+    play_check();
+    wr(A_CTRL, ctrl_word(0, 0, 3, 1, 0, 7));
+    rebuild_all();
+    wr(A_CTRL, ctrl_word(1, 0, 3, 1, 0, 7));
+    play_check();
+
+    // saturating loop from the case files, both lane strobes in one cycle
+    lane[0] = params[P_S_LANE0];
+    lane[1] = params[P_S_LANE1];
+    for (int p = 0; p < 4; p++) begin
+      wr(coef_addr(6, 8 * p + lane[0]), params[P_S_COEF0]);
+      wr(coef_addr(6, 8 * p + lane[1]), params[P_S_COEF1]);
+    end
+    program_loop(params[P_S_CAP_DELAY], params[P_S_PHASE], params[P_S_GAIN], TIMEOUT_RESET);
+    wr(A_CTRL, ctrl_word(1, 1, 6, 1, lane[0], lane[1]));
+    read_seq(status);
+    if (status[1:0] != 2'b11 || status[19:16] != 4'd6 || status[20] != 1'b1)
+      fail($sformatf("SEQ_STATUS when armed with setup 6 and shape 1 is 0x%08h", status));
+    base = next_base(16);
+    for (int p = 0; p < 4; p++) begin
+      strobe(8 * p + lane[0], base);
+      strobe(8 * p + lane[1], base);
+      var_slot[p] = adc_add(p, base, ADC_FILE, 0, 8 * p + lane[0], 8 * p + lane[1], SAT_FILE, 0, ADC_COUNT);
+    end
+    wait_edge(base + 40);
+    wr(A_CTRL, ctrl_word(1, 0, 6, 1, lane[0], lane[1]));
+    wait_loops(loops_q + 1, base + 2500, base);
+    for (int p = 0; p < 4; p++) begin
+      find_alignment(p, var_slot[p], j0);
+      if (j0 >= 0)
+        for (int k = 0; k < 2; k++)
+          lane_update(p, k, 6, 8 * p + lane[k], 1, loop_sat[j0 * 5 + k], loop_sat[j0 * 5 + 2 + k],
+                      loop_sat[j0 * 5 + 4] >> k);
+      check_lane_registers(p, 6, 8 * p + lane[0], 8 * p + lane[1], $sformatf("saturation partition %0d j0 %0d", p, j0));
+      if (p == 1 && j0 >= 0)
+        check_capture(p, var_slot[p], j0);
+    end
+    read_seq(status);
+    if (status[3:0] != 0 || status[15:8] != 8'd1)
+      fail($sformatf("SEQ_STATUS after one loop is 0x%08h", status));
+    play_check();
+    for (int p = 0; p < 4; p++)
+      check_part_status(p, "at the end");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test: errors
+  // ------------------------------------------------------------------
+  task automatic test_errors();
+    logic [15:0] unmapped [$];
+    logic [15:0] list [$];
+    xfer_t       r;
+    logic [31:0] status;
+
+    power_up();
+    reset_values("after power-up");
+    wr(A_CTRL, 32'h0000_3050);
+    wr(A_GAIN, 32'h1234_5678);
+    wr(coef_addr(5, 9), 32'h0BAD_F00D);
+
+    // decided on the hclk side, no wait state before the ERROR
+    expect_error(1, A_ID, S_WORD, 1, "read-only ID");
+    expect_error(1, A_CONFIG, S_WORD, 1, "read-only CONFIG");
+    list = {16'h000C, 16'h0010, 16'h0080, 16'h00FC};
+    foreach (list[i]) begin
+      expect_error(0, list[i], S_WORD, 1, "unmapped");
+      expect_error(1, list[i], S_WORD, 1, "unmapped");
+    end
+    list = {A_ID, A_HSTATUS, A_CTRL, A_GAIN, 16'h2124, 16'h1008, 16'h4000};
+    foreach (list[i]) begin
+      logic [15:0] a;
+      a = list[i];
+      expect_error(0, a, S_BYTE, 1, "byte size");
+      expect_error(1, a, S_BYTE, 1, "byte size");
+      expect_error(0, a, S_HALF, 1, "halfword size");
+      expect_error(1, a, S_HALF, 1, "halfword size");
+      expect_error(1, a, 3'b011, 1, "doubleword size");
+    end
+    list = {16'h0101, 16'h0102, 16'h0103, 16'h0002, 16'h211E, 16'h1001, 16'h4003};
+    foreach (list[i]) begin
+      expect_error(0, list[i], S_WORD, 1, "misaligned");
+      expect_error(1, list[i], S_WORD, 1, "misaligned");
+    end
+
+    // decided on the core side, after wait states
+    unmapped = {16'h0128, 16'h012C, 16'h01FC, 16'h0210, 16'h021C, 16'h0240, 16'h0300, 16'h0FFC,
+                16'h2800, 16'h2FFC, 16'h3000, 16'h3FFC, 16'h5000, 16'h8000, 16'hFFFC};
+    foreach (unmapped[i]) begin
+      expect_error(0, unmapped[i], S_WORD, 0, "unmapped");
+      expect_error(1, unmapped[i], S_WORD, 0, "unmapped");
+    end
+    list = {A_SEQ_STATUS, A_AMP, 16'h023C, 16'h4000, 16'h4FFC, 16'h4804};
+    foreach (list[i]) begin
+      expect_error(1, list[i], S_WORD, 0, "read-only");
+    end
+
+    // nothing changed by the failed transfers
+    rd_check(A_CTRL, "after ERROR transfers");
+    rd_check(A_GAIN, "after ERROR transfers");
+    rd_check(coef_addr(5, 9), "after ERROR transfers");
+    rd_expect(A_SEQ_STATUS, 32'h0, "after ERROR transfers");
+    for (int p = 0; p < 4; p++) begin
+      rd_check(amp_addr(p, 0), "after ERROR transfers");
+      rd_check(amp_addr(p, 1), "after ERROR transfers");
+      check_part_status(p, "after ERROR transfers");
+    end
+    rd_check(A_HSTATUS, "after ERROR transfers");
+
+    // IDLE and BUSY get a zero-wait OKAY and do nothing
+    access(1, A_CTRL, 32'hFFFF_FFFF, r, S_WORD, T_IDLE);
+    access(1, A_CTRL, 32'hFFFF_FFFF, r, S_WORD, T_BUSY);
+    access(0, 16'h0010, '0, r, S_BYTE, T_IDLE);
+    access(0, 16'h0010, '0, r, S_WORD, T_BUSY);
+    rd_check(A_CTRL, "after IDLE and BUSY transfers");
+
+    // not selected, and not ready on the bus: nothing is taken
+    ahb_sync();
+    hsel   = 1'b0;
+    htrans = T_NONSEQ;
+    haddr  = 16'h0010;
+    hwrite = 1'b1;
+    repeat (3) ahb_sync();
+    hsel        = 1'b1;
+    fabric_hold = 1'b1;
+    repeat (4) ahb_sync();
+    hsel        = 1'b0;
+    htrans      = T_IDLE;
+    hwrite      = 1'b0;
+    fabric_hold = 1'b0;
+    repeat (3) ahb_sync();
+    rd_check(A_CTRL, "after unselected transfers");
+
+    // pipelined transfers are served in order, and an ERROR in between harms none
+    xq.delete();
+    xq.push_back(xfer(1, A_CTRL, 32'h0001_2040));
+    xq.push_back(xfer(0, A_CTRL));
+    xq.push_back(xfer(1, A_GAIN, 32'h8765_4321));
+    xq.push_back(xfer(0, A_GAIN));
+    xq.push_back(xfer(0, A_ID));
+    xq.push_back(xfer(1, coef_addr(7, 30), 32'h7777_1111));
+    xq.push_back(xfer(0, coef_addr(7, 30)));
+    xq.push_back(xfer(0, 16'h0300));
+    xq.push_back(xfer(0, A_ID));
+    xq.push_back(xfer(1, 16'h0010, 32'h1));
+    xq.push_back(xfer(0, A_GAIN));
+    xq.push_back(xfer(0, A_HSTATUS));
+    ahb_sync();
+    ahb_engine(1);
+    if (xq[1].rdata != 32'h0001_2040 || xq[3].rdata != 32'h8765_4321 || xq[4].rdata != ID_VALUE
+        || xq[6].rdata != 32'h7777_1111 || xq[8].rdata != ID_VALUE || xq[10].rdata != 32'h8765_4321
+        || xq[11].rdata != 32'h0)
+      fail($sformatf("pipelined reads returned %h %h %h %h %h %h %h", xq[1].rdata, xq[3].rdata, xq[4].rdata,
+                     xq[6].rdata, xq[8].rdata, xq[10].rdata, xq[11].rdata));
+    foreach (xq[i])
+      if (xq[i].error != (i == 7 || i == 9) || !xq[i].done)
+        fail($sformatf("pipelined transfer %0d to 0x%04h: done %0d error %0d", i, xq[i].addr, xq[i].done, xq[i].error));
+    foreach (xq[i])
+      if (xq[i].write && !xq[i].error)
+        shadow_write(xq[i].addr, xq[i].wdata);
+    read_seq(status);
+    if (status[3:0] != 0)
+      fail($sformatf("SEQ_STATUS after the error run is 0x%08h", status));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Common bring-up of the file-driven loops
+  // ------------------------------------------------------------------
+  task automatic variant_bring_up(bit adapt);
+    power_up();
+    load_template(0);
+    load_setup(0, 0);
+    variant_prepare(0, 0, 0, 0);
+    rebuild_all();
+    wr(A_CTRL, ctrl_word(1, adapt, 0, 0, var_lane[0], var_lane[1]));
+  endtask
+
+  // One variant firing on setup 0, shape 0 with every partition checked; the
+  // partitions in skipped must have skipped both lanes.
+  task automatic variant_loop(int variant, logic [3:0] skipped = 4'h0, string what = "");
+    longint base;
+    longint seen;
+    base = next_base(16);
+    variant_fire(base, variant);
+    wait_loops(loops_q + 1, base + 2600, seen);
+    for (int p = 0; p < 4; p++)
+      variant_check(p, variant, 0, 0, skipped[p] ? 2'b00 : 2'b11, what);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test: reset_core
+  // ------------------------------------------------------------------
+  task automatic held_core_reset_checks();
+    logic [15:0] list [$];
+    rd_expect(A_ID, ID_VALUE, "with the core in reset");
+    rd_expect(A_CONFIG, 32'(mac_lanes), "with the core in reset");
+    rd_expect(A_HSTATUS, {30'd0, abort_q, 1'b1}, "with the core in reset");
+    list = {A_CTRL, A_CMD, A_SEQ_STATUS, A_TIMEOUT, A_PART_STATUS, 16'h0224, tpl_addr(0, 9, 0), coef_addr(0, 3),
+            capture_addr(2, 5), 16'h0300, 16'h2800};
+    foreach (list[i]) begin
+      expect_error(0, list[i], S_WORD, 1, "core in reset");
+      expect_error(1, list[i], S_WORD, 1, "core in reset");
+    end
+  endtask
+
+  task automatic test_reset_core();
+    xfer_t       r;
+    longint      base;
+    logic [31:0] before;
+    logic [31:0] value;
+    variant_bring_up(1);
+    rd(A_CONFIG, value);
+    mac_lanes = value[3:0];
+    variant_loop(0, 4'h0, "before the core reset");
+    variant_coefs(0);
+
+    // reset during a capture with a core-side read in flight
+    base = next_base(16);
+    variant_fire(base, 1);
+    wait_edge(base + 300);
+    xq.delete();
+    xq.push_back(xfer(0, A_GAIN));
+    ahb_sync();
+    core_reset_at  = now_ps() + 25000 + longint'(rand_range(2000, 20000));
+    core_reset_len = 1_500_000;
+    ahb_engine(0);
+    r = xq[0];
+    if (!r.error)
+      fail("core-side read in flight at the core reset ended with OKAY");
+    else if (r.done_ps - core_reset_ps > 75000)
+      fail($sformatf("core-side read in flight ended %0d ps after the core reset, not within 2 hclk cycles",
+                     r.done_ps - core_reset_ps));
+    abort_q = 1'b1;
+    held_core_reset_checks();
+    fire_now('1);
+    wait (core_reset_at == NONE);
+    rst_core_n = 1'b0;
+
+    // release at a random point and access in the first hclk cycle after it
+    ahb_sync();
+    #(rand_range(0, 9));
+    rst_core_n = 1'b1;
+    before     = coef_q[12][17];
+    fire_now('1);
+    access_now(1, coef_addr(12, 17), 32'h600D_0001, r);
+    if (!r.error)
+      shadow_write(coef_addr(12, 17), 32'h600D_0001);
+    else if (coef_known[12][17])
+      coef_q[12][17] = before;
+    poll_core_ready();
+    if (r.error)
+      rd(coef_addr(12, 17), value);
+    else
+      rd_check(coef_addr(12, 17), "written in the first cycle after the core reset");
+    reset_values("after the core reset");
+    wr(A_HSTATUS, 32'h2);
+    rd_check(A_HSTATUS, "after clearing ABORT");
+    for (int p = 0; p < 4; p++) begin
+      rd_check(coef_addr(0, 8 * p + var_lane[0]), "kept through the core reset");
+      rd_check(coef_addr(0, 8 * p + var_lane[1]), "kept through the core reset");
+    end
+    rd_check(tpl_addr(0, 100, 0), "kept through the core reset");
+    rd_check(tpl_addr(0, 100, 1), "kept through the core reset");
+
+    // playback of the kept waveforms from the first cycle after RUN
+    program_loop(params[P_V_CAP_DELAY], params[P_V_PHASE], params[P_V_GAIN], TIMEOUT_RESET);
+    wr(A_CTRL, ctrl_word(1, 0, 0, 0, var_lane[0], var_lane[1]));
+    fire_now('1);
+    wait_cycles(300);
+
+    // the next loop counts once and uses only its own capture
+    wr(A_CTRL, ctrl_word(1, 1, 0, 0, var_lane[0], var_lane[1]));
+    variant_loop(2, 4'h0, "first loop after the core reset");
+    variant_coefs(0);
+
+    // reset while idle, coefficient access and firing in the first cycle after it
+    wait_edge(cyc + 100);
+    wr(A_CTRL, ctrl_word(0, 0, 0, 0, var_lane[0], var_lane[1]));
+    wait_cycles(400);
+    ahb_sync();
+    #(rand_range(0, 20));
+    rst_core_n = 1'b0;
+    #100;
+    wait_cycles(0);
+    ahb_sync();
+    #(rand_range(0, 9));
+    rst_core_n = 1'b1;
+    before     = coef_q[8][30];
+    fire_now('1);
+    access_now(1, coef_addr(8, 30), 32'h4E4E_0808, r);
+    if (!r.error)
+      shadow_write(coef_addr(8, 30), 32'h4E4E_0808);
+    poll_core_ready();
+    if (r.error)
+      rd(coef_addr(8, 30), value);
+    else
+      rd_check(coef_addr(8, 30), "written in the first cycle after the idle core reset");
+    wr(coef_addr(8, 31), 32'h0102_0304);
+    rd_check(coef_addr(8, 31), "after the idle core reset");
+    reset_values("after the idle core reset");
+    program_loop(params[P_V_CAP_DELAY], params[P_V_PHASE], params[P_V_GAIN], TIMEOUT_RESET);
+    wr(A_CTRL, ctrl_word(1, 0, 0, 0, var_lane[0], var_lane[1]));
+    fire_now('1);
+    wait_cycles(300);
+    wr(A_CTRL, ctrl_word(1, 1, 0, 0, var_lane[0], var_lane[1]));
+    variant_loop(3, 4'h0, "first loop after the idle core reset");
+
+    // reset in the middle of a rebuild of another setup
+    wr(A_CTRL, ctrl_word(1, 0, 0, 0, var_lane[0], var_lane[1]));
+    wait_cycles(1600);
+    load_setup(1, 1);
+    wr(A_CTRL, ctrl_word(0, 0, 1, 0, var_lane[0], var_lane[1]));
+    wr(A_CMD, 32'h1);
+    wait_cycles(600 + rand_range(0, 300));
+    core_reset_at  = now_ps();
+    core_reset_len = 100000;
+    wait_resets_done();
+    forget_waves();
+    poll_core_ready();
+    reset_values("after a core reset during a rebuild");
+    wr(A_CTRL, ctrl_word(0, 0, 1, 0, var_lane[0], var_lane[1]));
+    rebuild_all();
+    wr(A_CTRL, ctrl_word(1, 0, 1, 0, var_lane[0], var_lane[1]));
+    play_check();
+    for (int p = 0; p < 4; p++)
+      check_part_status(p, "at the end");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test: reset_mon
+  // ------------------------------------------------------------------
+  task automatic test_reset_mon();
+    longint      base;
+    longint      seen;
+    logic [31:0] value;
+    int          j0;
+    variant_bring_up(1);
+
+    // reset of partition 2's monitor side during a capture
+    base = next_base(16);
+    variant_fire(base, 0);
+    wait_edge(base + 200);
+    mon_reset_at[2] = now_ps() + longint'(rand_range(0, 19999));
+    wait_loops(loops_q + 1, base + 2600, seen);
+    aborted_q[2] = 1'b1;
+    for (int p = 0; p < 4; p++)
+      variant_check(p, 0, 0, 0, p == 2 ? 2'b00 : 2'b11, "monitor reset in capture");
+    wr(A_PART_STATUS + 16'd8, 32'h0002_0000);
+    variant_coefs(0);
+
+    // the next capture of that partition is complete
+    variant_loop(1, 4'h0, "after the monitor reset");
+    variant_coefs(0);
+    j0 = var_j0[1];
+
+    // reset asserted after the arm and held over the next arm
+    rst_mon_n[1] = 1'b0;
+    for (int w = 0; w < 8; w += 3)
+      rd_expect(capture_addr(1, w), {8'd0, driven[1][var_slot[1]][w / 128][j0 + 2 * w + 1],
+                                     driven[1][var_slot[1]][w / 128][j0 + 2 * w]}, "stored while the monitor reset is held");
+    base = next_base(16);
+    variant_fire(base, 2);
+    wait_loops(loops_q + 1, base + 2600, seen);
+    for (int p = 0; p < 4; p++)
+      if (p == 1)
+        variant_check_open(p, 2, 0, 0, "monitor reset held from before the firing");
+      else
+        variant_check(p, 2, 0, 0, 2'b11, "monitor reset held in partition 1");
+    variant_coefs(0);
+    base = next_base(16);
+    variant_fire(base, 3);
+    wait_edge(base + 300);
+    rst_mon_n[1] = 1'b1;
+    wait_loops(loops_q + 1, base + 2600, seen);
+    missed_q[1] = 1'b1;
+    for (int p = 0; p < 4; p++)
+      variant_check(p, 3, 0, 0, p == 1 ? 2'b00 : 2'b11, "armed in the monitor reset");
+    wr(A_PART_STATUS + 16'd4, 32'h0001_0000);
+    variant_coefs(0);
+    variant_loop(0, 4'h0, "first capture after the monitor reset");
+    variant_coefs(0);
+
+    // arm written in the first cycle after a monitor reset
+    base = next_base(16);
+    variant_fire(base, 1);
+    wait_edge(base + 40);
+    wr(A_CTRL, ctrl_word(1, 0, 0, 0, var_lane[0], var_lane[1]));
+    wait_loops(loops_q + 1, base + 2600, seen);
+    for (int p = 0; p < 4; p++)
+      variant_check(p, 1, 0, 0, 2'b11, "before the arm after a monitor reset");
+    variant_coefs(0);
+    read_seq(value);
+    if (value[1:0] != 0)
+      fail($sformatf("SEQ_STATUS with ADAPT cleared after the loop is 0x%08h", value));
+    ahb_sync();
+    rst_mon_n[3] = 1'b0;
+    #(100 + rand_range(0, 10));
+    ahb_sync();
+    rst_mon_n[3] = 1'b1;
+    wr(A_CTRL, ctrl_word(1, 1, 0, 0, var_lane[0], var_lane[1]));
+    base = next_base(16);
+    variant_fire(base, 2);
+    wait_loops(loops_q + 1, base + 2600, seen);
+    for (int p = 0; p < 4; p++)
+      if (p == 3)
+        variant_check_open(p, 2, 0, 0, "armed in the first cycle after a monitor reset");
+      else
+        variant_check(p, 2, 0, 0, 2'b11, "armed after a monitor reset of partition 3");
+    variant_coefs(0);
+    variant_loop(3, 4'h0, "last loop");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test: reset_ahb
+  // ------------------------------------------------------------------
+  // hresetn while the only transfer is in its data phase, k hclk cycles after
+  // the address phase; returns at the drive point after the release.
+  task automatic hreset_in_transfer(bit write, logic [15:0] addr, logic [31:0] data, int k, output bit finished);
+    xfer_t r;
+    xq.delete();
+    xq.push_back(xfer(write, addr, data));
+    ahb_sync();
+    hreset_at  = now_ps() + 25000 * (k + 1) + longint'(rand_range(1000, 23000));
+    hreset_len = 100000;
+    ahb_engine(0);
+    r        = xq[0];
+    finished = r.done && r.done_ps < hreset_ps;
+    if (finished && r.error)
+      fail($sformatf("transfer to 0x%04h completed with ERROR before hresetn", addr));
+    wait (hreset_at == NONE);
+    ahb_abort = 1'b0;
+  endtask
+
+  task automatic test_reset_ahb();
+    xfer_t       r;
+    bit          finished;
+    logic [31:0] value;
+    longint      base;
+    longint      seen;
+    variant_bring_up(1);
+    wr(A_TISSUE, params[P_TISSUE]);
+    wr(A_CAP_DELAY, params[P_V_CAP_DELAY]);
+
+    // read in flight, then a read in the first cycle after the release
+    for (int k = 0; k < 3; k++) begin
+      hreset_in_transfer(0, coef_addr(0, 8 + var_lane[0]), '0, k, finished);
+      access_now(0, A_GAIN, '0, r);
+      if (r.error || r.rdata !== gain_q)
+        fail($sformatf("read in the first cycle after hresetn: error %0d data 0x%08h, expected 0x%08h", r.error,
+                       r.rdata, gain_q));
+      rd_check(A_TISSUE, "second read after hresetn");
+      rd_check(A_CAP_DELAY, "third read after hresetn");
+      rd_check(coef_addr(0, 8 + var_lane[0]), "after hresetn");
+      rd_check(A_HSTATUS, "after hresetn");
+      rd_check(A_CTRL, "kept through hresetn");
+    end
+
+    // write in flight, then a write in the first cycle after the release
+    for (int k = 0; k < 3; k++) begin
+      logic [31:0] old;
+      old = coef_q[5][20];
+      hreset_in_transfer(1, coef_addr(5, 20), 32'hAB00_0000 + 32'(k), k, finished);
+      rd(coef_addr(5, 20), value);
+      if (finished && value !== 32'hAB00_0000 + 32'(k))
+        fail("write completed before hresetn is lost");
+      if (value !== 32'hAB00_0000 + 32'(k) && !(coef_known[5][20] && value === old) && coef_known[5][20])
+        fail($sformatf("coefficient after a write cut by hresetn is 0x%08h", value));
+      shadow_write(coef_addr(5, 20), value);
+      hreset_in_transfer(0, A_ID, '0, 0, finished);
+      access_now(1, coef_addr(5, 21), 32'hCD00_0000 + 32'(k), r);
+      if (r.error)
+        fail("write in the first cycle after hresetn got ERROR");
+      else
+        shadow_write(coef_addr(5, 21), 32'hCD00_0000 + 32'(k));
+      rd_check(coef_addr(5, 21), "written in the first cycle after hresetn");
+    end
+
+    // hresetn during a loop leaves the loop and the core registers alone
+    base = next_base(16);
+    variant_fire(base, 1);
+    wait_edge(base + 400);
+    hreset_in_transfer(0, A_SEQ_STATUS, '0, 1, finished);
+    wait_edge(base + 900);
+    hreset_in_transfer(0, capture_addr(0, 3), '0, 2, finished);
+    wait_loops(loops_q + 1, base + 2600, seen);
+    for (int p = 0; p < 4; p++)
+      variant_check(p, 1, 0, 0, 2'b11, "hresetn during the loop");
+    rd_check(A_CTRL, "kept through hresetn");
+    rd_check(A_GAIN, "kept through hresetn");
+    variant_coefs(0);
+
+    // hresetn while a template read waits for a rebuild pass
+    wr(A_CTRL, ctrl_word(1, 0, 0, 0, var_lane[0], var_lane[1]));
+    wait_loops(loops_q + 1, cyc + 2600, seen);
+    wr(A_CMD, 32'h1);
+    wait_cycles(100);
+    hreset_in_transfer(0, tpl_addr(0, 50, 0), '0, 3, finished);
+    access_now(0, tpl_addr(0, 51, 1), '0, r);
+    if (r.error || r.rdata !== {16'd0, tpl_q[0][51][47:32]})
+      fail("template read in the first cycle after hresetn during a rebuild is wrong");
+    wait_rebuild_end(4000, finished);
+    apply_rebuild(0, 0);
+    play_check();
+    rd_check(A_HSTATUS, "at the end");
+  endtask
+
+endmodule
