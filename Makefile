@@ -230,3 +230,9 @@ $(PART_DIR)/abstract.sha: $(PART_DIR)/place.sha FORCE
 $(ABSTRACT) &: $(PART_DIR)/abstract.sha $(PART_DIR)/place.odb
 	$(call run,hpd_part,abstract,env $(call level_env,hpd_part) STAGE_IN=$(PART_DIR)/place.odb \
 	  $(OPENROAD) -threads $(THREADS) flow/abstract.tcl)
+
+# ------------------------------------------------------------------
+# Checks on every landing
+# ------------------------------------------------------------------
+
+-include mk/ci.mk

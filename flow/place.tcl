@@ -5,7 +5,10 @@
 read_db $::env(STAGE_IN)
 source flow/timing.tcl
 
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# Clock gates stay as the RTL placed them, and every flop stays the one
+# scan flop that the chains and the scan checks expect.
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+              sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1}
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
 # Ports get their own buffers, so every port that switches has a cell
