@@ -3,8 +3,8 @@
 // ------------------------------------------------------------------
 package hpd_pkg;
 
-  // Demodulator MAC lanes (1 or 2)
-  parameter int MAC_LANES = 2;
+  // Demodulator MAC lanes (1 or 2); 1 is nearer the planned partition size
+  parameter int MAC_LANES = 1;
 
   // Samples per waveform and per capture lane
   parameter int SAMPLES = 256;
