@@ -5,8 +5,8 @@
 source /opt/signoff/sdc.tcl
 source constraints/ocv.sdc
 
-# The partitions are timed by abstracts of their placed database, so
-# their arcs take the 10% derate of a view that is not signed off.
+# The partitions are timed by abstracts written from their placed
+# database, so their arcs take the 10% derate of an estimated view.
 if {[llength [get_lib_cells -quiet */hpd_part]] > 0} {
     set_timing_derate -early 0.90 -cell_delay [get_lib_cells */hpd_part]
     set_timing_derate -late  1.10 -cell_delay [get_lib_cells */hpd_part]
@@ -68,11 +68,12 @@ set_input_delay  {*}$ahb_reference -min 13.75 $ahb_inputs
 set_output_delay {*}$ahb_reference -max 12.50 $ahb_outputs
 set_output_delay {*}$ahb_reference -min  0.00 $ahb_outputs
 
-# hresetn rises at least 2 ns after an hclk edge at the pins and at
-# least 2 ns before the next, and the AHB side uses it unsynchronized.
+# hresetn rises between 2.0 and 13.75 ns after an hclk edge at the pins,
+# within the window of the other AHB inputs, and the AHB side uses it
+# unsynchronized.
 # The registers' mean arrival lies up to 1.5 ns after the pin, so the
 # minimum is taken that much earlier.
-set_input_delay  {*}$ahb_reference -max 23.0 [get_ports hresetn]
+set_input_delay  {*}$ahb_reference -max 13.75 [get_ports hresetn]
 set_input_delay  {*}$ahb_reference -min  0.5 [get_ports hresetn]
 
 # ------------------------------------------------------------------
@@ -127,9 +128,9 @@ set_false_path -hold -from [get_ports {rst_core_n rst_mon*_n}]
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks hclk]     -to [get_clocks clk_core]
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
 # hresetn is also synchronized into clk_core as the bridge's partner
-# reset. Its release comes up to 23 ns after the hclk edge, so it gets
+# reset. Its release comes up to 13.75 ns after the hclk edge, so it gets
 # that plus one clk_core period.
-set_max_delay 30.5 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk_core]
+set_max_delay 21.25 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk_core]
 # The clocks have no phase relation, so hold between them is not checked.
 set_false_path -hold -from [get_clocks hclk]     -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]

@@ -5,8 +5,8 @@
 source /opt/signoff/sdc.tcl
 source constraints/ocv.sdc
 
-# The partitions are timed by abstracts of their placed database, so
-# their arcs take the 10% derate of a view that is not signed off.
+# The partitions are timed by abstracts written from their placed
+# database, so their arcs take the 10% derate of an estimated view.
 if {[llength [get_lib_cells -quiet */hpd_part]] > 0} {
     set_timing_derate -early 0.90 -cell_delay [get_lib_cells */hpd_part]
     set_timing_derate -late  1.10 -cell_delay [get_lib_cells */hpd_part]

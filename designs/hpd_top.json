@@ -122,6 +122,9 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
+      "+test=reset_core",
+      "+test=reset_mon",
+      "+test=reset_ahb",
       "+test=errors",
       "+test=regs"
     ]

@@ -94,9 +94,9 @@ The resets must meet the requirements below.
 +--------------------------+------------------+----------------------------------------------------------+
 | rst_mon0_n to rst_mon3_n | 100 ns           | at any time, synchronized inside                         |
 +--------------------------+------------------+----------------------------------------------------------+
-| hresetn                  | 100 ns           | synchronously to hclk, at least 2 ns after an hclk       |
-|                          |                  | rising edge and at least 2 ns before the next, at the    |
-|                          |                  | pin                                                      |
+| hresetn                  | 100 ns           | synchronously to hclk, 2.0 to 13.75 ns after an hclk     |
+|                          |                  | rising edge at the pin, like the other AHB inputs        |
+|                          |                  |                                                          |
 +--------------------------+------------------+----------------------------------------------------------+
 
 The minimum of 100 ns (4 ``hclk``, 5 ``clk_mon`` and 13.3 ``clk_core`` periods)
@@ -149,7 +149,7 @@ slow corner with OCV, and hold is also met at the fast corner.
 | AHB outputs        | hrdata, hreadyout, hresp       | north, west              | output delay 12.5 ns against     |
 |                    |                                |                          | hclk                             |
 +--------------------+--------------------------------+--------------------------+----------------------------------+
-| AHB reset          | hresetn                        | north, west              | release 2.0 to 23.0 ns after     |
+| AHB reset          | hresetn                        | north, west              | release 2.0 to 13.75 ns after    |
 |                    |                                |                          | hclk rises                       |
 +--------------------+--------------------------------+--------------------------+----------------------------------+
 | core clock and     | clk_core, rst_core_n           | north centre             | insertion up to 5.1 ns inside    |

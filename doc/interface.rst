@@ -31,7 +31,7 @@ OCV. Hold is also met at the fast corner.
 +------------------------+-----+---------+--------------+----------------------------+------------------------------------------+
 | hclk                   | in  | 1       |              |                            | AHB clock, 40 MHz, asynchronous          |
 +------------------------+-----+---------+--------------+----------------------------+------------------------------------------+
-| hresetn                | in  | 1       | hclk         | release 2.0 to 23.0 after  | AHB reset, active low, released          |
+| hresetn                | in  | 1       | hclk         | release 2.0 to 13.75 after | AHB reset, active low, released          |
 |                        |     |         |              | hclk rises, low for 100 at | synchronously to hclk                    |
 |                        |     |         |              | least                      |                                          |
 +------------------------+-----+---------+--------------+----------------------------+------------------------------------------+

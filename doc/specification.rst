@@ -390,9 +390,9 @@ The block has three kinds of reset, all active low and asserted asynchronously.
 A reset synchronizer asserts its output at once and releases it after two edges of
 its clock. ``hresetn`` is released synchronously to ``hclk``, as is usual for an AMBA
 system, so the AHB slave needs no synchronizer and accepts a transfer in the first
-``hclk`` cycle after the release. Its release must come at least 2 ns after an
-``hclk`` rising edge and at least 2 ns before the next. Recovery and removal are timed
-against ``hclk`` at the port (input delay 2.0 ns minimum and 23.0 ns maximum).
+``hclk`` cycle after the release. Its release must come 2.0 to 13.75 ns after an
+``hclk`` rising edge, the window of the other AHB inputs. Recovery and removal are
+timed against ``hclk`` at the port (input delay 2.0 ns minimum and 13.75 ns maximum).
 
 Both ends of every toggle crossing are cleared by their own reset and by the
 reset of the partner domain. The partner's reset is brought into the receiving

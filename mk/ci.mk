@@ -58,9 +58,17 @@ endef
 BAD_SETTINGS := tests/cases/floorplan_bad_settings.mk
 BAD_DB       := $(CI_DIR)/floorplan_bad.odb
 
-ci-floorplan: $(PART_PLACED)
+# The partition's settings as the flow evaluates them
+PART_SETTINGS := $(CI_DIR)/hpd_part_settings.mk
+
+PART_STITCHED := $(PART_DIR)/place.odb
+
+ci-floorplan: $(PART_PLACED) $(PART_STITCHED)
 	@mkdir -p $(CI_DIR)
-	$(FLOORPLAN) $(PART_PLACED) --settings Makefile
+	@printf 'MACRO_HALO        := %s\nMAX_ROUTING_LAYER := %s\n' '$(hpd_part_HALO)' '$(hpd_part_TOP_LAYER)' \
+	  > $(PART_SETTINGS)
+	$(FLOORPLAN) $(PART_PLACED) --settings $(PART_SETTINGS)
+	$(FLOORPLAN) $(PART_STITCHED) --settings $(PART_SETTINGS)
 	$(call reject,$(FLOORPLAN) $(PART_PLACED) --settings $(BAD_SETTINGS),$(CI_DIR)/bad_settings.log,bad settings,FAIL  top layer)
 	env STAGE_IN=$(PART_PLACED) STAGE_OUT=$(BAD_DB) $(OPENROAD) tests/cases/floorplan_bad_macro.tcl
-	$(call reject,$(FLOORPLAN) $(BAD_DB) --settings Makefile,$(CI_DIR)/bad_macro.log,flipped macro,FAIL  orientation)
+	$(call reject,$(FLOORPLAN) $(BAD_DB) --settings $(PART_SETTINGS),$(CI_DIR)/bad_macro.log,flipped macro,FAIL  orientation)

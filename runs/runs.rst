@@ -27,3 +27,5 @@ has been run, so that column is empty. Area is placed standard cells plus macros
 +-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
 | 5   | hpd_top    | placement        | 1            | -3.369   | -27.86      | -0.407   | 0.099    |     | 6,671,575    | top_first_placement.rst           |
 +-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 6   | hpd_top    | placement        | 1            | +0.485   | 0           | -0.425   | 0.099    |     | 6,671,424    | top_first_placement.rst           |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+

@@ -34,9 +34,38 @@ as single-cycle clk_core to clk_mon paths. This is a gap in the constraints and
 not a layout fault. The top's own clk_core paths reached -0.284 ns at two lanes,
 on ``u_sequencer/tpl_host_index_reg[3]`` into the per-partition settings copies.
 
-3. Next
-=======
+3. Fix and result
+=================
 
-The top flow SDC gets the same bound on scan_en and test_mode into the
-partitions as the partition SDC, and the sequencer's host index register is
-pipelined if the clk_core paths stay near the target after the clock tree.
+The top flow SDC now bounds ``scan_en`` and ``test_mode`` into the clk_mon
+domains at one clk_core period with no hold check, as the partition's SDC does
+for its own clk_core to clk_mon crossings. That left one failing group:
+
+.. code-block:: text
+
+   Startpoint: hresetn (input port clocked by hclk)
+   Endpoint: u_ahb_regs/hrdata_reg[1] (recovery check against rising-edge clock hclk)
+   23.000   input external delay
+   -0.377   slack (VIOLATED)
+
+The specification had allowed ``hresetn`` to rise up to 2 ns before the next
+``hclk`` edge, which leaves 2 ns, less 0.75 ns of uncertainty and 0.33 ns of
+recovery, for a reset net that reaches every AHB-side flop. The release window
+is now that of the other AHB inputs (2.0 to 13.75 ns after the edge), in the
+specification, the interface tables, the SDC and the sign-off port entry.
+
+The runs before and after are compared below.
+
++---------------------------------------+----------+----------+
+| Top run                               | WNS (ns) | TNS (ns) |
++=======================================+==========+==========+
+| run 5, first placement                | -3.369   | -27.86   |
++---------------------------------------+----------+----------+
+| scan_en and test_mode bounded         | -0.377   | -5.93    |
++---------------------------------------+----------+----------+
+| run 6, hresetn window of the AHB      | +0.485   | 0        |
++---------------------------------------+----------+----------+
+
+Both levels now meet the placed target of -0.375 ns. Nothing beyond placement
+was run, and the partition view that the top reads is a placed, ideal-clock
+estimate.

@@ -93,6 +93,10 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# The template SRAM lies in the top, which the partition's bench wraps
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
 # ------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------
@@ -105,8 +109,8 @@ reason = "each reset is released through a two-flop reset synchronizer in both c
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_part_ctrl.start_toggle", "u_part_ctrl.abort_toggle",
-          "u_capture_unit.done_toggle", "u_capture_unit.ack_toggle"]
+from   = ["u_part_ctrl.start_toggle*", "u_part_ctrl.abort_toggle*",
+          "u_capture_unit.done_toggle*", "u_capture_unit.ack_toggle*"]
 reason = "capture start and abort toggles into clk_mon, done and abort acknowledge toggles into clk_core"
 
 # The capture SRAM (u_capture.u_macro) is written on port A by clk_mon and
@@ -123,4 +127,4 @@ reason = "capture start and abort toggles into clk_mon, done and abort acknowled
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the flow swaps every flop for its scan twin and stitches the chains after synthesis"
+reason = "synthesis maps every flop to its scan twin with the scan input tied low, and the flow stitches the chains by location after placement"

@@ -46,7 +46,7 @@ output_ns = [0.0, 10.0]
 [[timing.port]]
 name     = "hresetn"
 modes    = ["func"]
-input_ns = [2.0, 23.0]
+input_ns = [2.0, 13.75]
 
 [[timing.port]]
 name      = "scan_*"
@@ -81,10 +81,17 @@ lib  = { slow = "$part_lib_slow", typical = "$part_lib_typical", fast = "$part_l
 # ------------------------------------------------------------------
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from   = ["rst_core_n", "rst_mon*_n"]
+to     = ["u_part*.rst_core_n", "u_part*.rst_mon_n"]
 modes  = ["func"]
-reason = "each reset is released through a two-flop reset synchronizer in every domain it clears, the partitions' own included"
+reason = "each partition releases both resets through its own two-flop reset synchronizers in clk_core and clk_mon, which its own sign-off checks"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+modes  = ["func"]
+reason = "the core reset is released through a two-flop reset synchronizer in clk_core and another in hclk for the host bridge"
 
 [[crossing]]
 scheme = "reset"
@@ -95,7 +102,7 @@ reason = "hresetn is released synchronously to hclk and clears the AHB side dire
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_host_bridge.request_toggle_q", "u_host_bridge.ack_toggle_q"]
+from   = ["u_host_bridge.request_toggle_q*", "u_host_bridge.ack_toggle_q*"]
 reason = "host bridge request and acknowledge toggles"
 
 [[crossing]]
@@ -111,4 +118,4 @@ reason = "address, write flag and write data are held in hclk from the request t
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the flow swaps every flop for its scan twin and stitches the top's two chains after synthesis"
+reason = "synthesis maps every flop to its scan twin with the scan input tied low, and the flow stitches the top's two chains after placement"
