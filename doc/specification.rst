@@ -41,24 +41,25 @@ The main figures of the block are listed in the following table.
 +-----------------+------------------------------------------------------------------+
 | Pulse shapes    | two templates of 256 samples                                     |
 +-----------------+------------------------------------------------------------------+
-| Loop latency    | planned at 706 cycles at L = 2, against a bound of 856 (section  |
+| Loop latency    | 834 cycles derived at L = 1, against a bound of 1,112 (section   |
 |                 | 7)                                                               |
 +-----------------+------------------------------------------------------------------+
 | Memories        | 18 SRAM macros of the kit                                        |
 +-----------------+------------------------------------------------------------------+
-| Cells (planned) | 16,000 per partition and 12,000 at the top, about 76,000 in all  |
+| Cells           | about 23,400 per partition and 4,300 at the top, about 98,000 in |
+|                 | all (trial synthesis; planned at 16,000 and 12,000)              |
 +-----------------+------------------------------------------------------------------+
-| Top die         | 3,900 um by 1,710 um                                             |
+| Top die         | 4,275.84 um by 1,848.42 um (planned at 3,900 um by 1,710 um)     |
 +-----------------+------------------------------------------------------------------+
 | Host port       | AHB-Lite slave, 32-bit, 40 MHz                                   |
 +-----------------+------------------------------------------------------------------+
 
-The cell counts are the planned estimate. The planned figure stands until the
-first synthesis is recorded in ``runs/``, and the counts in this specification are
-then corrected from the synthesized netlists. The number of demodulator MAC lanes
-per partition (L, ``MAC_LANES`` in package ``hpd_pkg``) is planned at 2 and may be
-set to 1. It is fixed after the first synthesis at whichever value brings the
-partition nearer 16,000 cells.
+The number of demodulator MAC lanes per partition (L, ``MAC_LANES`` in package
+``hpd_pkg``) was planned at 2, with 1 allowed, and was fixed after the first
+synthesis at whichever value brought the partition nearer the planned 16,000
+cells. That synthesis (``runs/trial_synthesis.rst``) gave 27,249 cells at L = 2
+and 23,392 at L = 1, so L is 1. The top's own logic came to about 4,300 cells
+against the planned 12,000. The counts above are corrected to those figures.
 
 2. Normal operation
 ===================
@@ -939,8 +940,12 @@ scan, tree and repair.
 |                    | figures                                                          |
 +--------------------+------------------------------------------------------------------+
 
-The planned cell figure stands until the first synthesis is recorded in
-``runs/``. The outline is fixed from the trial synthesis at RTL freeze.
+The trial synthesis at L = 1 gave about 428,000 um2 of cells before the clock tree
+and repair, against the planned 360,000. With 18% allowed for the tree and repair,
+the core at 52% is 1,024.32 um by 1,538.46 um and the die 1,033.92 um by 1,546.02
+um. ``flow/floorplan.py`` computes the outline from the synthesized netlist until
+the RTL is frozen, and the outline is then fixed. The bands below keep the planned
+proportions and are scaled with the outline by the same script.
 
 9.2 Partition bands
 -------------------
