@@ -98,35 +98,22 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/adc_lanes.hex",
-      "tests/cases/adc_saturation.hex",
-      "tests/cases/adc_variants.hex",
-      "tests/cases/adc_workload.hex",
-      "tests/cases/coef_setups.hex",
-      "tests/cases/loop_equal.hex",
-      "tests/cases/loop_lanes.hex",
-      "tests/cases/loop_offsets.hex",
-      "tests/cases/loop_saturation.hex",
-      "tests/cases/loop_variants.hex",
-      "tests/cases/loop_workload.hex",
-      "tests/cases/params.hex",
-      "tests/cases/phase_lanes.hex",
-      "tests/cases/template_shape0.hex",
-      "tests/cases/template_shape1.hex",
-      "tests/cases/wave_shape0_setup0.hex",
-      "tests/cases/wave_shape0_setup1.hex",
-      "tests/cases/wave_shape1_setup2.hex",
-      "tests/cases/wave_shape1_setup3.hex"
+      "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=idle",
+      "+test=regs",
+      "+test=errors",
       "+test=reset_core",
       "+test=reset_mon",
       "+test=reset_ahb",
-      "+test=errors",
-      "+test=regs"
+      "+test=reset_min +group=bridge +seed=1",
+      "+test=reset_min +group=start +seed=2",
+      "+test=reset_min +group=done +seed=3",
+      "+test=hazards",
+      "+test=offsets"
     ]
   },
   "spec": "doc/specification.rst",

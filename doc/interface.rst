@@ -206,7 +206,8 @@ reset and scan ports.
 |                          |         |         |             | read-only location                                   |
 +--------------------------+---------+---------+-------------+------------------------------------------------------+
 | sts_reset_done           | out     | 1       | 3.75        | the synchronized core reset of the partition is      |
-|                          |         |         |             | released                                             |
+|                          |         |         |             | released and every element's prefetch buffer is      |
+|                          |         |         |             | reloaded (about 12 cycles later)                     |
 +--------------------------+---------+---------+-------------+------------------------------------------------------+
 | sts_ready                | out     | 2       | 3.75        | bit k, ready for the loop pass of lane k             |
 +--------------------------+---------+---------+-------------+------------------------------------------------------+

@@ -19,6 +19,7 @@ module ahb_regs (
 
   // host bridge, hclk side
   input  logic        core_in_reset,
+  input  logic        core_reset_asserted,
   output logic        bridge_load,
   output logic        bridge_request,
   output logic [13:0] bridge_address,
@@ -48,6 +49,7 @@ module ahb_regs (
   logic        hclk_side;
   logic        hclk_valid;
   logic        request_error;
+  logic        abort_next;
   logic [31:0] hclk_rdata;
 
   // ------------------------------------------------------------------
@@ -56,6 +58,9 @@ module ahb_regs (
   assign address_phase = hsel & hready & htrans[1];
   assign word_access   = (hsize == 3'b010) & (haddr[1:0] == 2'b00);
   assign hclk_side     = (haddr[15:8] == 8'h00);
+
+  // A read right after a write of HSTATUS returns the value after the write
+  assign abort_next = abort_q & ~(status_write_q & hwdata[1]);
 
   always_comb begin
     hclk_valid = 1'b0;
@@ -67,7 +72,7 @@ module ahb_regs (
       end
       WORD_HSTATUS: begin
         hclk_valid = 1'b1;
-        hclk_rdata = {30'h0, abort_q, core_in_reset};
+        hclk_rdata = {30'h0, abort_next, core_in_reset};
       end
       WORD_CONFIG: begin
         hclk_valid = ~hwrite;
@@ -112,15 +117,17 @@ module ahb_regs (
         error_first_q <= 1'b0;
         hreadyout_q   <= 1'b1;
       end else if (write_launch_q | core_wait_q) begin
-        if (core_in_reset) begin
+        // hresp_q set while waiting is the first ERROR cycle of a transfer cut
+        // by a core reset, so this edge completes it.
+        if (hresp_q) begin
           write_launch_q <= 1'b0;
           core_wait_q    <= 1'b0;
-          error_first_q  <= 1'b1;
-          hresp_q        <= 1'b1;
+          hreadyout_q    <= 1'b1;
           abort_q        <= 1'b1;
         end else if (write_launch_q) begin
           write_launch_q <= 1'b0;
           core_wait_q    <= 1'b1;
+          hresp_q        <= core_reset_asserted | core_in_reset;
         end else if (bridge_done) begin
           core_wait_q <= 1'b0;
           hrdata_q    <= bridge_rdata;
@@ -130,11 +137,13 @@ module ahb_regs (
           end else begin
             hreadyout_q <= 1'b1;
           end
+        end else begin
+          hresp_q <= core_reset_asserted | core_in_reset;
         end
       end else begin
         hresp_q <= 1'b0;
         if (status_write_q) begin
-          abort_q <= abort_q & ~hwdata[1];
+          abort_q <= abort_next;
         end
 
         if (address_phase) begin
@@ -147,6 +156,7 @@ module ahb_regs (
             status_write_q <= hwrite;
           end else begin
             hreadyout_q    <= 1'b0;
+            hresp_q        <= core_reset_asserted;
             write_launch_q <= hwrite;
             core_wait_q    <= ~hwrite;
           end

@@ -16,6 +16,7 @@ module host_bridge (
   input  logic        write,
   input  logic [31:0] write_data,
   output logic        core_in_reset,
+  output logic        core_reset_asserted,
   output logic        done,
   output logic        error,
   output logic [31:0] read_data,
@@ -78,6 +79,9 @@ module host_bridge (
   end
 
   assign core_in_reset = core_reset_q;
+
+  // Unsampled copy for the one response flop that ends a transfer in flight
+  assign core_reset_asserted = ~core_reset_hclk_n;
 
   // ------------------------------------------------------------------
   // hclk side

@@ -48,6 +48,7 @@ module hpd_top (
 
   // AHB slave to bridge
   logic             core_in_reset;
+  logic             core_reset_asserted;
   logic             bridge_load;
   logic             bridge_request;
   logic [13:0]      bridge_address;
@@ -151,52 +152,54 @@ module hpd_top (
   // Host interface
   // ------------------------------------------------------------------
   ahb_regs u_ahb_regs (
-    .hclk           (hclk),
-    .hresetn        (hresetn),
-    .hsel           (hsel),
-    .haddr          (haddr),
-    .htrans         (htrans),
-    .hwrite         (hwrite),
-    .hsize          (hsize),
-    .hwdata         (hwdata),
-    .hready         (hready),
-    .hrdata         (hrdata),
-    .hreadyout      (hreadyout),
-    .hresp          (hresp),
-    .core_in_reset  (core_in_reset),
-    .bridge_load    (bridge_load),
-    .bridge_request (bridge_request),
-    .bridge_address (bridge_address),
-    .bridge_write   (bridge_write),
-    .bridge_wdata   (bridge_wdata),
-    .bridge_done    (bridge_done),
-    .bridge_error   (bridge_error),
-    .bridge_rdata   (bridge_rdata)
+    .hclk                (hclk),
+    .hresetn             (hresetn),
+    .hsel                (hsel),
+    .haddr               (haddr),
+    .htrans              (htrans),
+    .hwrite              (hwrite),
+    .hsize               (hsize),
+    .hwdata              (hwdata),
+    .hready              (hready),
+    .hrdata              (hrdata),
+    .hreadyout           (hreadyout),
+    .hresp               (hresp),
+    .core_in_reset       (core_in_reset),
+    .core_reset_asserted (core_reset_asserted),
+    .bridge_load         (bridge_load),
+    .bridge_request      (bridge_request),
+    .bridge_address      (bridge_address),
+    .bridge_write        (bridge_write),
+    .bridge_wdata        (bridge_wdata),
+    .bridge_done         (bridge_done),
+    .bridge_error        (bridge_error),
+    .bridge_rdata        (bridge_rdata)
   );
 
   host_bridge u_host_bridge (
-    .hclk            (hclk),
-    .hresetn         (hresetn),
-    .clk_core        (clk_core),
-    .rst_core_n      (rst_core_n),
-    .rst_core_sync_n (rst_core_sync_n),
-    .test_mode       (test_mode),
-    .load            (bridge_load),
-    .request         (bridge_request),
-    .address         (bridge_address),
-    .write           (bridge_write),
-    .write_data      (bridge_wdata),
-    .core_in_reset   (core_in_reset),
-    .done            (bridge_done),
-    .error           (bridge_error),
-    .read_data       (bridge_rdata),
-    .host_req        (host_req),
-    .host_address    (host_address),
-    .host_write      (host_write),
-    .host_wdata      (host_wdata),
-    .host_ack        (host_ack),
-    .host_error      (host_error),
-    .host_rdata      (host_rdata)
+    .hclk                (hclk),
+    .hresetn             (hresetn),
+    .clk_core            (clk_core),
+    .rst_core_n          (rst_core_n),
+    .rst_core_sync_n     (rst_core_sync_n),
+    .test_mode           (test_mode),
+    .load                (bridge_load),
+    .request             (bridge_request),
+    .address             (bridge_address),
+    .write               (bridge_write),
+    .write_data          (bridge_wdata),
+    .core_in_reset       (core_in_reset),
+    .core_reset_asserted (core_reset_asserted),
+    .done                (bridge_done),
+    .error               (bridge_error),
+    .read_data           (bridge_rdata),
+    .host_req            (host_req),
+    .host_address        (host_address),
+    .host_write          (host_write),
+    .host_wdata          (host_wdata),
+    .host_ack            (host_ack),
+    .host_error          (host_error),
+    .host_rdata          (host_rdata)
   );
 
   // ------------------------------------------------------------------

@@ -3,7 +3,6 @@
 # gen_cases.py : testbench case files from the reference model
 # ------------------------------------------------------------------
 import argparse
-import cmath
 import math
 import random
 import sys
@@ -311,7 +310,7 @@ def unique_alignment(adc, count):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Write the testbench case files into tests/cases.")
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
     parser.add_argument("-v", "--verbose", action="store_true")
     args = parser.parse_args()

@@ -128,3 +128,9 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "synthesis maps every flop to its scan twin with the scan input tied low, and the flow stitches the chains by location after placement"
+
+# activity for power: the sustained-firing window of the workload run
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"

@@ -18,7 +18,7 @@ module hpd_tb;
   localparam int     ADC_DRIVER   = 1;
   localparam int     ADC_FILE     = 2;
   localparam int     HCLK_RISE_PS = 2200;
-  localparam int     MON_RISE_PS [4] = '{600, 5600, 10600, 15600};  // 0.6 + 5 p ns
+  localparam int     MON_RISE_PS [4] = '{600, 5600, 10600, 15600};
   localparam int     SAT_FILE     = 0;
   localparam int     VAR_FILE     = 1;
 
@@ -30,6 +30,13 @@ module hpd_tb;
   int unsigned seed      = 1;
   real         period_ns = 7.5;
   int unsigned rand_state;
+
+  // Loop counts are variables because the simulator unrolls loops with
+  // constant bounds, which would copy every task called inside them.
+  int          partitions = 4;
+  int          elements   = 32;
+  int          lanes      = 2;
+  int          alignments = ALIGN;
 
   function automatic int unsigned rand32();
     rand_state = rand_state ^ (rand_state << 13);
@@ -49,7 +56,6 @@ module hpd_tb;
   longint cyc      = -1;
   logic   hclk     = 1'b0;
   logic   mon_wave [4];
-  logic   mon_pass [4] = '{default: 1'b1};
   logic   mon_run  [4];
   wire    clk_mon  [4];
 
@@ -81,7 +87,7 @@ module hpd_tb;
     initial begin
       mon_wave[p] = 1'b0;
       mon_run[p]  = 1'b1;
-      #(0.6 + 5.0 * p);
+      #(MON_RISE_PS[p] / 1000.0);
       forever begin
         mon_wave[p] = 1'b1;
         #10;
@@ -90,10 +96,12 @@ module hpd_tb;
       end
     end
 
-    always @(negedge mon_wave[p])
-      mon_pass[p] <= mon_run[p];
+    logic pass = 1'b1;
 
-    assign clk_mon[p] = mon_wave[p] & mon_pass[p];
+    always @(negedge mon_wave[p])
+      pass <= mon_run[p];
+
+    assign clk_mon[p] = mon_wave[p] & pass;
   end
 
   // The time goes through a realtime variable: a cast of $realtime * 1000.0
@@ -205,15 +213,22 @@ module hpd_tb;
   // ------------------------------------------------------------------
   // Reporting
   // ------------------------------------------------------------------
-  int errors = 0;
+  int    errors = 0;
+  string messages [$];
 
+  // Messages are printed by one process to keep each call site small.
   function automatic void fail(string message);
     errors++;
     if (errors <= 80)
-      $display("%12.1f ns  ERROR  %s", $realtime, message);
-    else if (errors == 81)
-      $display("%12.1f ns  further errors are counted, not printed", $realtime);
+      messages.push_back(message);
   endfunction
+
+  initial forever begin
+    wait (messages.size() > 0);
+    $display("%12.1f ns  ERROR  %s", $realtime, messages.pop_front());
+    if (errors > 80 && messages.size() == 0)
+      $display("%12.1f ns  further errors are counted, not printed", $realtime);
+  end
 
   function automatic void info(string message);
     $display("%12.1f ns  %s", $realtime, message);
@@ -221,6 +236,7 @@ module hpd_tb;
 
   task automatic finish_run();
     #1;
+    wait (messages.size() == 0);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -580,6 +596,7 @@ module hpd_tb;
   int                 wave_reports = 0;
   longint             last_start [32];
   int                 playbacks = 0;
+  bit                 ignore_element [32];
 
   initial
     for (int e = 0; e < 32; e++) begin
@@ -589,6 +606,7 @@ module hpd_tb;
       play_strobe[e][1] = NONE;
       play_latest[e]    = 0;
       last_start[e]     = NONE;
+      ignore_element[e] = 1'b0;
     end
 
   function automatic void stop_playback();
@@ -660,7 +678,7 @@ module hpd_tb;
           end
         if (mode == PLAY_NORMAL)
           want = play_wave[e][slot][m - play_strobe[e][slot] - 8];
-        else if (mode == PLAY_UNKNOWN)
+        else if (mode == PLAY_UNKNOWN || ignore_element[e])
           check = 1'b0;
         if (check && got !== want) begin
           wave_reports++;
@@ -730,7 +748,7 @@ module hpd_tb;
   function automatic longint first_fall_after(int p, longint t);
     longint fall;
     longint gap;
-    fall = 600 + 5000 * p + 10000;
+    fall = MON_RISE_PS[p] + 10000;
     gap  = (fall - t - 1) % 20000;
     if (gap < 0)
       gap += 20000;
@@ -942,81 +960,131 @@ module hpd_tb;
     #3;
   endtask
 
-  task automatic access(bit write, logic [15:0] addr, logic [31:0] wdata, output xfer_t result,
-                        input logic [2:0] size = S_WORD, input logic [1:0] trans = T_NONSEQ);
-    xq.delete();
-    xq.push_back(xfer(write, addr, wdata, size, trans));
-    ahb_sync();
-    ahb_engine(0);
-    result = xq[0];
-    if (result.done && result.trans[1] && result.waits > 100)
-      fail($sformatf("AHB 0x%04h held hreadyout low for %0d hclk cycles", addr, result.waits));
-  endtask
+  // One process runs every host access and its checks, so that code exists
+  // once in the compiled bench rather than at each call site.
+  localparam int OP_QUEUE  = 0;
+  localparam int OP_RAW    = 1;
+  localparam int OP_WRITE  = 2;
+  localparam int OP_READ   = 3;
+  localparam int OP_EXPECT = 4;
+  localparam int OP_CHECK  = 5;
+  localparam int OP_ERROR  = 6;
 
-  // Same, from the current moment, which must lie in the first half of an hclk cycle.
-  task automatic access_now(bit write, logic [15:0] addr, logic [31:0] wdata, output xfer_t result);
-    xq.delete();
-    xq.push_back(xfer(write, addr, wdata));
-    ahb_engine(0);
-    result = xq[0];
-  endtask
+  bit          op_request = 1'b0;
+  int          op_kind;
+  bit          op_write;
+  logic [15:0] op_addr;
+  logic [31:0] op_data;
+  logic [31:0] op_mask;
+  logic [2:0]  op_size;
+  logic [1:0]  op_trans;
+  bit          op_hclk_decided;
+  bit          op_pipelined;
+  bit          op_now;
+  string       op_what;
+  xfer_t       op_result;
 
   function automatic bit hclk_side(logic [15:0] addr);
     return addr == A_ID || addr == A_HSTATUS || addr == A_CONFIG;
   endfunction
 
-  function automatic void check_zero_wait(xfer_t r);
-    if (hclk_side(r.addr) && r.waits != 0)
+  initial forever begin
+    xfer_t       r;
+    logic [31:0] expected;
+    wait (op_request);
+    if (op_kind != OP_QUEUE) begin
+      xq.delete();
+      xq.push_back(xfer(op_write, op_addr, op_data, op_size, op_trans));
+    end
+    if (!op_now)
+      ahb_sync();
+    ahb_engine(op_kind == OP_QUEUE ? op_pipelined : 1'b0);
+    r         = xq[0];
+    op_result = r;
+    if (op_kind != OP_QUEUE && r.done && r.trans[1] && r.waits > 100)
+      fail($sformatf("AHB 0x%04h held hreadyout low for %0d hclk cycles", r.addr, r.waits));
+    if (op_kind >= OP_WRITE && op_kind <= OP_CHECK && hclk_side(r.addr) && r.waits != 0)
       fail($sformatf("hclk-side register 0x%04h answered with %0d wait states", r.addr, r.waits));
-  endfunction
+    if (op_kind >= OP_WRITE && op_kind <= OP_CHECK && r.error)
+      fail($sformatf("%s of 0x%04h got ERROR", op_write ? "write" : "read", r.addr));
+    if (op_kind == OP_WRITE && !r.error)
+      shadow_write(r.addr, r.wdata);
+    if (op_kind == OP_CHECK)
+      if (!shadow_read(r.addr, expected))
+        fail($sformatf("testbench has no expected value for 0x%04h", r.addr));
+      else
+        op_data = expected;
+    if ((op_kind == OP_EXPECT || op_kind == OP_CHECK) && (r.rdata & op_mask) !== (op_data & op_mask))
+      fail($sformatf("read of 0x%04h %s: expected 0x%08h, seen 0x%08h", r.addr, op_what, op_data & op_mask,
+                     r.rdata & op_mask));
+    if (op_kind == OP_ERROR && !r.error)
+      fail($sformatf("%s %s of 0x%04h size %0d: OKAY where ERROR is due", op_what, op_write ? "write" : "read",
+                     r.addr, r.size));
+    else if (op_kind == OP_ERROR && op_hclk_decided && r.waits != 0)
+      fail($sformatf("%s ERROR for 0x%04h came after %0d wait states, not at once", op_what, r.addr, r.waits));
+    op_request = 1'b0;
+  end
+
+  task automatic ahb_op(int kind, bit write, logic [15:0] addr, logic [31:0] data = '0, logic [31:0] mask = '1,
+                        string what = "", logic [2:0] size = S_WORD, logic [1:0] trans = T_NONSEQ,
+                        bit hclk_decided = 1'b1, bit now = 1'b0);
+    op_kind         = kind;
+    op_write        = write;
+    op_addr         = addr;
+    op_data         = data;
+    op_mask         = mask;
+    op_what         = what;
+    op_size         = size;
+    op_trans        = trans;
+    op_hclk_decided = hclk_decided;
+    op_now          = now;
+    op_request      = 1'b1;
+    wait (!op_request);
+  endtask
+
+  // Runs the transfers already in xq.
+  task automatic run_engine(bit pipelined, bit sync);
+    op_kind      = OP_QUEUE;
+    op_pipelined = pipelined;
+    op_now       = !sync;
+    op_request   = 1'b1;
+    wait (!op_request);
+  endtask
+
+  task automatic access(bit write, logic [15:0] addr, logic [31:0] wdata, output xfer_t result,
+                        input logic [2:0] size = S_WORD, input logic [1:0] trans = T_NONSEQ);
+    ahb_op(OP_RAW, write, addr, wdata, '1, "", size, trans);
+    result = op_result;
+  endtask
+
+  // Same, from the current moment, which must lie in the first half of an hclk cycle.
+  task automatic access_now(bit write, logic [15:0] addr, logic [31:0] wdata, output xfer_t result);
+    ahb_op(OP_RAW, write, addr, wdata, '1, "", S_WORD, T_NONSEQ, 1'b1, 1'b1);
+    result = op_result;
+  endtask
 
   task automatic wr(logic [15:0] addr, logic [31:0] data);
-    xfer_t r;
-    access(1, addr, data, r);
-    check_zero_wait(r);
-    if (r.error)
-      fail($sformatf("write of 0x%08h to 0x%04h got ERROR", data, addr));
-    else
-      shadow_write(addr, data);
+    ahb_op(OP_WRITE, 1'b1, addr, data);
   endtask
 
   task automatic rd(logic [15:0] addr, output logic [31:0] data);
-    xfer_t r;
-    access(0, addr, '0, r);
-    check_zero_wait(r);
-    if (r.error)
-      fail($sformatf("read of 0x%04h got ERROR", addr));
-    data = r.rdata;
+    ahb_op(OP_READ, 1'b0, addr);
+    data = op_result.rdata;
   endtask
 
-  task automatic rd_expect(logic [15:0] addr, logic [31:0] expected, string what = "",
-                           logic [31:0] mask = '1);
-    logic [31:0] data;
-    rd(addr, data);
-    if ((data & mask) !== (expected & mask))
-      fail($sformatf("read of 0x%04h %s: expected 0x%08h, seen 0x%08h", addr, what, expected & mask,
-                     data & mask));
+  task automatic rd_expect(logic [15:0] addr, logic [31:0] expected, string what = "", logic [31:0] mask = '1);
+    ahb_op(OP_EXPECT, 1'b0, addr, expected, mask, what);
   endtask
 
   // Reads an address whose value the shadows know.
   task automatic rd_check(logic [15:0] addr, string what = "");
-    logic [31:0] expected;
-    if (!shadow_read(addr, expected))
-      fail($sformatf("testbench has no expected value for 0x%04h", addr));
-    else
-      rd_expect(addr, expected, what);
+    ahb_op(OP_CHECK, 1'b0, addr, '0, '1, what);
   endtask
 
   // A transfer that must get ERROR; hclk_decided ones without wait states.
   task automatic expect_error(bit write, logic [15:0] addr, logic [2:0] size = S_WORD, bit hclk_decided = 1,
                               string what = "");
-    xfer_t r;
-    access(write, addr, 32'hA5A5_5A5A, r, size);
-    if (!r.error)
-      fail($sformatf("%s %s of 0x%04h size %0d: OKAY where ERROR is due", what, write ? "write" : "read",
-                     addr, size));
-    else if (hclk_decided && r.waits != 0)
-      fail($sformatf("%s ERROR for 0x%04h came after %0d wait states, not at once", what, addr, r.waits));
+    ahb_op(OP_ERROR, write, addr, 32'hA5A5_5A5A, '1, what, size, T_NONSEQ, hclk_decided);
   endtask
 
   task automatic poll_core_ready(longint max_polls = 40);
@@ -1089,25 +1157,29 @@ module hpd_tb;
   // Resets
   // ------------------------------------------------------------------
   task automatic power_up();
+    logic [31:0] value;
     rst_core_n = 1'b0;
     hresetn    = 1'b0;
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < partitions; p++)
       rst_mon_n[p] = 1'b0;
     #100;
     rst_core_n = 1'b1;
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < partitions; p++)
       rst_mon_n[p] = 1'b1;
     ahb_sync();
     hresetn        = 1'b1;
     checker_on     = 1'b1;
     ahb_monitor_on = 1'b1;
     poll_core_ready();
+    rd(A_CONFIG, value);
+    mac_lanes = value[3:0];
   endtask
 
   // Background reset pulses: a test sets the time (ps) and the length.
   longint core_reset_at  = NONE;
   longint core_reset_len = 100000;
   longint core_reset_ps  = NONE;
+  bit     core_reset_hold = 1'b0;
   longint hreset_at      = NONE;
   longint hreset_len     = 100000;
   longint hreset_ps      = NONE;
@@ -1121,6 +1193,7 @@ module hpd_tb;
     rst_core_n    = 1'b0;
     core_reset_ps = now_ps();
     #(core_reset_len / 1000.0);
+    wait (!core_reset_hold);
     rst_core_n    = 1'b1;
     core_reset_at = NONE;
   end
@@ -1162,7 +1235,7 @@ module hpd_tb;
 
   // Strobes sampled at the next clk_core edge.
   task automatic fire_now(logic [31:0] mask);
-    for (int e = 0; e < 32; e++)
+    for (int e = 0; e < elements; e++)
       if (mask[e]) begin
         fire[e] = 1'b1;
         fire_q[e].push_back(cyc + 1);
@@ -1173,8 +1246,7 @@ module hpd_tb;
   // Templates, coefficients and settings
   // ------------------------------------------------------------------
   task automatic run_queue(string what);
-    ahb_sync();
-    ahb_engine(1);
+    run_engine(1, 1);
     foreach (xq[i]) begin
       if (!xq[i].done || xq[i].error)
         fail($sformatf("%s: transfer to 0x%04h failed", what, xq[i].addr));
@@ -1197,7 +1269,7 @@ module hpd_tb;
   // Writes setup `setup` with the coefficients of file setup `source`.
   task automatic load_setup(int setup, int source);
     xq.delete();
-    for (int e = 0; e < 32; e++)
+    for (int e = 0; e < elements; e++)
       xq.push_back(xfer(1, coef_addr(setup, e), coef_from_file(source, e)));
     run_queue("coefficient load");
   endtask
@@ -1225,7 +1297,7 @@ module hpd_tb;
     for (int w = 0; w < 4; w++) begin
       shape = w < 2 ? 0 : 1;
       setup = w == 0 ? 0 : w == 1 ? 1 : w == 2 ? 3 : 2;
-      for (int e = 0; e < 32; e++)
+      for (int e = 0; e < elements; e++)
         for (int n = 0; n < 256; n++) begin
           word = tpl_from_file(shape, n);
           want = w == 0 ? wave_file0[256 * e + n] : w == 1 ? wave_file1[256 * e + n]
@@ -1240,7 +1312,7 @@ module hpd_tb;
 
   // Elements of the firing pattern: fire every element in the mask at base + delay.
   task automatic fire_all(longint base, logic [31:0] mask, bit focused);
-    for (int e = 0; e < 32; e++)
+    for (int e = 0; e < elements; e++)
       if (mask[e])
         strobe(e, base + (focused ? longint'(params[P_DELAY + e]) : 0));
   endtask
@@ -1248,8 +1320,8 @@ module hpd_tb;
   task automatic wait_quiet();
     longint last;
     last = NONE;
-    for (int e = 0; e < 32; e++)
-      for (int k = 0; k < 2; k++)
+    for (int e = 0; e < elements; e++)
+      for (int k = 0; k < lanes; k++)
         if (play_strobe[e][k] > last)
           last = play_strobe[e][k];
     if (last != NONE)
@@ -1275,20 +1347,18 @@ module hpd_tb;
     logic [31:0] word [4];
     int          hits;
     bit          hit;
-    rd(capture_addr(p, 0), word[0]);
-    rd(capture_addr(p, 1), word[1]);
-    rd(capture_addr(p, 128), word[2]);
-    rd(capture_addr(p, 129), word[3]);
-    for (int n = 0; n < 4; n++)
+    for (int n = 0; n < 2 * lanes; n++) begin
+      rd(capture_addr(p, (n / 2) * 128 + n % 2), word[n]);
       if (word[n][31:24] != 0)
         fail($sformatf("capture word of partition %0d has bits 31:24 set: 0x%08h", p, word[n]));
+    end
     hits = 0;
     j0      = -1;
     if (driven_top[p][slot] < ALIGN + 3)
       fail($sformatf("testbench drove only %0d samples to partition %0d", driven_top[p][slot] + 1, p));
-    for (int j = 0; j < ALIGN; j++) begin
+    for (int j = 0; j < alignments; j++) begin
       hit = 1'b1;
-      for (int k = 0; k < 2; k++) begin
+      for (int k = 0; k < lanes; k++) begin
         hit &= word[2 * k][23:0] == {driven[p][slot][k][j + 1], driven[p][slot][k][j]};
         hit &= word[2 * k + 1][23:0] == {driven[p][slot][k][j + 3], driven[p][slot][k][j + 2]};
       end
@@ -1298,7 +1368,7 @@ module hpd_tb;
       end
     end
     if (hits != 1) begin
-      fail($sformatf("capture of partition %0d hits %0d alignments of the driven samples (words %h %h %h %h)",
+      fail($sformatf("capture of partition %0d fits %0d alignments of the driven samples (words %h %h %h %h)",
                      p, hits, word[0], word[1], word[2], word[3]));
       j0 = -1;
     end
@@ -1331,11 +1401,11 @@ module hpd_tb;
   endfunction
 
   task automatic check_lane_registers(int p, int setup, int element0, int element1, string what);
-    rd_check(amp_addr(p, 0), {what, " amplitude lane 0"});
-    rd_check(amp_addr(p, 1), {what, " amplitude lane 1"});
-    rd_check(coef_addr(setup, element0), {what, " coefficient lane 0"});
-    rd_check(coef_addr(setup, element1), {what, " coefficient lane 1"});
-    check_part_status(p, what);
+    logic [15:0] list [$];
+    list = {amp_addr(p, 0), amp_addr(p, 1), coef_addr(setup, element0), coef_addr(setup, element1),
+            A_PART_STATUS + 16'(4 * p)};
+    foreach (list[i])
+      rd_check(list[i], what);
   endtask
 
   // ------------------------------------------------------------------
@@ -1351,7 +1421,7 @@ module hpd_tb;
 
   task automatic variant_coefs(int setup, logic [3:0] parts = 4'hF);
     xq.delete();
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < partitions; p++)
       if (parts[p]) begin
         xq.push_back(xfer(1, coef_addr(setup, 8 * p + var_lane[0]), params[P_V_COEF0]));
         xq.push_back(xfer(1, coef_addr(setup, 8 * p + var_lane[1]), params[P_V_COEF1]));
@@ -1372,7 +1442,7 @@ module hpd_tb;
   task automatic variant_fire(longint base, int variant, logic [3:0] parts = 4'hF,
                               longint delay = params[P_V_LANE1_DELAY], bit all_elements = 1);
     longint t0;
-    for (int p = 0; p < 4; p++) begin
+    for (int p = 0; p < partitions; p++) begin
       t0 = delay < 0 ? base + delay : base;
       if (parts[p]) begin
         strobe(8 * p + var_lane[0], base);
@@ -1382,7 +1452,7 @@ module hpd_tb;
                             (variant * 2) * ADC_COUNT, (variant * 2 + 1) * ADC_COUNT);
     end
     if (all_elements)
-      for (int e = 0; e < 32; e++)
+      for (int e = 0; e < elements; e++)
         if (e % 8 != var_lane[0] && e % 8 != var_lane[1])
           strobe(e, base + 2);
   endtask
@@ -1397,7 +1467,7 @@ module hpd_tb;
       var_j0[p] = j0;
     end
     if (j0 >= 0 || updated == 0)
-      for (int k = 0; k < 2; k++)
+      for (int k = 0; k < lanes; k++)
         if (updated[k])
           lane_update(p, k, setup, 8 * p + var_lane[k], shape, var_word(variant, j0, k), var_word(variant, j0, 2 + k),
                       var_word(variant, j0, 4) >> k);
@@ -1412,10 +1482,7 @@ module hpd_tb;
     rd(A_PART_STATUS + 16'(4 * p), status);
     missed_q[p]  = status[16];
     aborted_q[p] = status[17];
-    if (status[17:16] != 0)
-      variant_check(p, variant, setup, shape, 2'b00, what);
-    else
-      variant_check(p, variant, setup, shape, 2'b11, what);
+    variant_check(p, variant, setup, shape, status[17:16] != 0 ? 2'b00 : 2'b11, what);
     if (status[17:16] != 0)
       wr(A_PART_STATUS + 16'(4 * p), 32'h0003_0000);
   endtask
@@ -1441,23 +1508,128 @@ module hpd_tb;
   end
 
   initial begin
-    #(3_000_000);
-    fail("watchdog: the run did not finish within 3 ms of simulated time");
+    #(4_000_000);
+    fail("watchdog: the run did not finish within 4 ms of simulated time");
     finish_run();
   end
 
+  // Each test runs in its own process, which keeps every compiled routine small.
+  bit test_start = 1'b0;
+  bit test_end   = 1'b0;
+  bit hazards_half = 1'b0;
+
+  function automatic bit known_test();
+    if (test_name == "reset_min")
+      return group == "bridge" || group == "start" || group == "done";
+    return test_name inside {"workload", "idle", "regs", "errors", "reset_core", "reset_mon", "reset_ahb",
+                             "hazards", "offsets"};
+  endfunction
+
   task automatic run_test();
-    case (test_name)
-      "workload":   test_workload();
-      "idle":       test_idle();
-      "regs":       test_regs();
-      "errors":     test_errors();
-      "reset_core": test_reset_core();
-      "reset_mon":  test_reset_mon();
-      "reset_ahb":  test_reset_ahb();
-      default:      fail({"unknown test ", test_name});
-    endcase
+    if (!known_test()) begin
+      fail({"unknown test ", test_name, " ", group});
+      return;
+    end
+    test_start = 1'b1;
+    wait (test_end);
   endtask
+
+  initial begin
+    wait (test_start);
+    if (test_name == "workload") begin
+      test_workload();
+      test_end = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "idle") begin
+      test_idle();
+      test_end = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "regs") begin
+      test_regs();
+      test_end = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "errors") begin
+      test_errors();
+      test_end = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      test_end = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "reset_mon") begin
+      test_reset_mon();
+      test_end = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "reset_ahb") begin
+      test_reset_ahb();
+      test_end = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "reset_min" && group == "bridge") begin
+      test_reset_min_bridge();
+      test_end = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "reset_min" && group != "bridge") begin
+      test_reset_min_capture(group == "done");
+      test_end = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "hazards") begin
+      test_hazards_strobes();
+      hazards_half = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "hazards") begin
+      wait (hazards_half);
+      test_hazards_monitor();
+      test_end = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "offsets") begin
+      test_offsets();
+      test_end = 1'b1;
+    end
+  end
 
   // ------------------------------------------------------------------
   // Test: workload
@@ -1469,14 +1641,14 @@ module hpd_tb;
     rd(capture_addr(p, 1), word[1]);
     hits = 0;
     j0      = -1;
-    for (int j = 0; j < ALIGN; j++)
+    for (int j = 0; j < alignments; j++)
       if (word[0] == {8'd0, driven[p][slot][0][j + 1], driven[p][slot][0][j]}
           && word[1] == {8'd0, driven[p][slot][0][j + 3], driven[p][slot][0][j + 2]}) begin
         hits++;
         j0 = j;
       end
     if (hits != 1) begin
-      fail($sformatf("lane 0 capture of partition %0d hits %0d alignments (words %h %h)", p, hits,
+      fail($sformatf("lane 0 capture of partition %0d fits %0d alignments (words %h %h)", p, hits,
                      word[0], word[1]));
       j0 = -1;
     end
@@ -1544,7 +1716,7 @@ module hpd_tb;
     base = next_base(40);
     first_play = 0;
     last_play  = 1000;
-    for (int e = 0; e < 32; e++) begin
+    for (int e = 0; e < elements; e++) begin
       delay = params[P_DELAY + e];
       if (delay > first_play)
         first_play = delay;
@@ -1554,7 +1726,7 @@ module hpd_tb;
     for (int f = 0; f < firings; f++) begin
       fire_base = base + 2000 * f;
       fire_all(fire_base, '1, 1);
-      for (int p = 0; p < 4; p++) begin
+      for (int p = 0; p < partitions; p++) begin
         t0[p][f] = fire_base + longint'(params[P_DELAY + 8 * p + lane[0]]);
         if (fire_base + longint'(params[P_DELAY + 8 * p + lane[1]]) < t0[p][f])
           t0[p][f] = fire_base + longint'(params[P_DELAY + 8 * p + lane[1]]);
@@ -1580,11 +1752,11 @@ module hpd_tb;
       wait_loops(loops_q + 1, fire_base + 1990, seen_ps);
 
       lower_ps = 0;
-      for (int p = 0; p < 4; p++)
+      for (int p = 0; p < partitions; p++)
         if (edge_ps(t0[p][f]) > lower_ps)
           lower_ps = edge_ps(t0[p][f]);
       lower_ps += longint'(real'(cap_delay) * period_ns * 1000.0) + 255 * 20000;
-      latency = ceil_cycles(seen_ps - lower_ps);
+      latency = seen_ps < 0 ? 999999 : ceil_cycles(seen_ps - lower_ps);
       if (latency > worst_latency)
         worst_latency = latency;
       if (meas_cycles > 0) begin
@@ -1594,7 +1766,7 @@ module hpd_tb;
       end
 
       // alignment from lane 0, then the waveforms for the next firing
-      for (int p = 0; p < 4; p++) begin
+      for (int p = 0; p < partitions; p++) begin
         alignment_lane0(p, slot[p][f], found);
         if (f == 0)
           j0[p] = found;
@@ -1602,7 +1774,7 @@ module hpd_tb;
           fail($sformatf("capture alignment of partition %0d moved from %0d to %0d", p, j0[p], found));
           j0[p] = found;
         end
-        for (int k = 0; k < 2; k++) begin
+        for (int k = 0; k < lanes; k++) begin
           element = 8 * p + lane[k];
           if (j0[p] < 0)
             sram_known[element] = 1'b0;
@@ -1611,18 +1783,18 @@ module hpd_tb;
                         work_word(p, j0[p], f, 4) >> k);
         end
       end
-      for (int p = 0; p < 4; p++)
+      for (int p = 0; p < partitions; p++)
         alignment_lane1(p, slot[p][f], j0[p]);
       if (f == 0)
-        for (int p = 0; p < 4; p++)
-          for (int k = 0; k < 2; k++)
+        for (int p = 0; p < partitions; p++)
+          for (int k = 0; k < lanes; k++)
             for (int i = 0; i < ADC_COUNT; i++)
               if (driven[p][slot[p][f]][k][i] !== adc_work[(2 * p + k) * ADC_COUNT + i]) begin
                 fail($sformatf("driver model of partition %0d lane %0d differs from the reference model at sample %0d (%0d, %0d)",
                                p, k, i, $signed(driven[p][slot[p][f]][k][i]), $signed(adc_work[(2 * p + k) * ADC_COUNT + i])));
                 break;
               end
-      for (int p = 0; p < 4; p++)
+      for (int p = 0; p < partitions; p++)
         check_lane_registers(p, setup, 8 * p + lane[0], 8 * p + lane[1],
                              $sformatf("workload firing %0d partition %0d j0 %0d", f, p, j0[p]));
     end
@@ -1668,7 +1840,7 @@ module hpd_tb;
     rd_check(coef_addr(9, 29), "after the idle interval");
     rd_check(tpl_addr(params[P_W_SHAPE], 77, 0), "after the idle interval");
     rd_check(tpl_addr(params[P_W_SHAPE], 77, 1), "after the idle interval");
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < partitions; p++)
       check_part_status(p, "after the idle interval");
     rd_check(amp_addr(3, 1), "after the idle interval");
 
@@ -1676,7 +1848,7 @@ module hpd_tb;
     wr(A_CTRL, ctrl_word(1, 0, params[P_W_SETUP], params[P_W_SHAPE], params[P_W_LANE0], params[P_W_LANE1]));
     play_check();
     wr(A_CTRL, ctrl_word(0, 0, params[P_W_SETUP], params[P_W_SHAPE], params[P_W_LANE0], params[P_W_LANE1]));
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < partitions; p++)
       check_part_status(p, "after the firing that ends the idle interval");
   endtask
 
@@ -1685,27 +1857,25 @@ module hpd_tb;
   // ------------------------------------------------------------------
   task automatic reset_values(string what);
     logic [31:0] status;
-    rd_expect(A_ID, ID_VALUE, what);
-    rd_check(A_HSTATUS, what);
+    logic [15:0] list [$];
+    logic [31:0] value [$];
     rd(A_CONFIG, status);
     if (status[31:4] != 0 || (status[3:0] != 1 && status[3:0] != 2))
       fail($sformatf("CONFIG reads 0x%08h, MAC_LANES must be 1 or 2", status));
     mac_lanes = status[3:0];
-    rd_expect(A_CTRL, 32'h0, what);
-    rd_expect(A_CMD, 32'h0, what);
-    rd_expect(A_SEQ_STATUS, 32'h0, what);
-    rd_expect(A_CAP_DELAY, 32'h0, what);
-    rd_expect(A_STEP_MON, 32'h0, what);
-    rd_expect(A_STEP_CORE, 32'h0, what);
-    rd_expect(A_PHASE_START, 32'h0, what);
-    rd_expect(A_GAIN, 32'h0, what);
-    rd_expect(A_TISSUE, 32'h0, what);
-    rd_expect(A_TIMEOUT, 32'(TIMEOUT_RESET), what);
-    for (int p = 0; p < 4; p++) begin
-      rd_expect(A_PART_STATUS + 16'(4 * p), 32'h0, what);
-      rd_expect(amp_addr(p, 0), 32'h0, what);
-      rd_expect(amp_addr(p, 1), 32'h0, what);
+    list  = {A_ID, A_HSTATUS, A_CTRL, A_CMD, A_SEQ_STATUS, A_CAP_DELAY, A_STEP_MON, A_STEP_CORE, A_PHASE_START,
+             A_GAIN, A_TISSUE, A_TIMEOUT};
+    status = {30'd0, abort_q, 1'b0};
+    value  = {ID_VALUE, status, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+              32'(TIMEOUT_RESET)};
+    for (int p = 0; p < partitions; p++) begin
+      list.push_back(A_PART_STATUS + 16'(4 * p));
+      list.push_back(amp_addr(p, 0));
+      list.push_back(amp_addr(p, 1));
+      repeat (3) value.push_back(32'h0);
     end
+    foreach (list[i])
+      rd_expect(list[i], value[i], what);
   endtask
 
   task automatic field_check(logic [15:0] addr, logic [31:0] value);
@@ -1722,6 +1892,8 @@ module hpd_tb;
     int          lane [2];
     logic [15:0] written [$];
     logic [15:0] list [$];
+    int          reads  = 48;
+    int          writes = 40;
 
     power_up();
     reset_values("after power-up");
@@ -1748,14 +1920,14 @@ module hpd_tb;
     wr(A_CMD, 32'hFFFF_FFFE);
     rd_expect(A_CMD, 32'h0, "after a write");
     rd_expect(A_SEQ_STATUS, 32'h0, "after CMD written without REBUILD");
-    for (int p = 0; p < 4; p++) begin
+    for (int p = 0; p < partitions; p++) begin
       wr(A_PART_STATUS + 16'(4 * p), 32'hFFFF_FFFF);
       check_part_status(p, "after a write of ones");
     end
 
     // template window: both words, bit masks, both shapes
     load_template(1);
-    for (int n = 0; n < 48; n++) begin
+    for (int n = 0; n < reads; n++) begin
       addr = tpl_addr(1, rand_range(0, 255), rand_range(0, 1));
       rd_check(addr, "template read-back");
     end
@@ -1772,7 +1944,7 @@ module hpd_tb;
     // coefficient window: every partition, setup and element field
     load_setup(2, 2);
     load_setup(3, 3);
-    for (int n = 0; n < 40; n++) begin
+    for (int n = 0; n < writes; n++) begin
       addr  = coef_addr(rand_range(4, 15), rand_range(0, 31));
       value = rand32();
       wr(addr, value);
@@ -1780,14 +1952,14 @@ module hpd_tb;
     end
     foreach (written[i])
       rd_check(written[i], "coefficient read-back");
-    for (int p = 0; p < 4; p++) begin
+    for (int p = 0; p < partitions; p++) begin
       wr(coef_addr(4, 8 * p + 2), 32'hCAFE_0000 + 32'(p));
       wr(coef_addr(4, 8 * p + 3), 32'hBEEF_0000 + 32'(p));
       wr(coef_addr(4, 8 * p + 2), 32'h1357_0000 + 32'(p));
       rd_check(coef_addr(4, 8 * p + 3), "odd element after a write of its even neighbour");
       rd_check(coef_addr(4, 8 * p + 2), "even element");
     end
-    for (int e = 0; e < 32; e += 5)
+    for (int e = 0; e < elements; e += 5)
       rd_check(coef_addr(2, e), "setup 2 after writes of other setups");
 
     // rebuilds with saturation corners
@@ -1803,7 +1975,7 @@ module hpd_tb;
     // saturating loop from the case files, both lane strobes in one cycle
     lane[0] = params[P_S_LANE0];
     lane[1] = params[P_S_LANE1];
-    for (int p = 0; p < 4; p++) begin
+    for (int p = 0; p < partitions; p++) begin
       wr(coef_addr(6, 8 * p + lane[0]), params[P_S_COEF0]);
       wr(coef_addr(6, 8 * p + lane[1]), params[P_S_COEF1]);
     end
@@ -1813,7 +1985,7 @@ module hpd_tb;
     if (status[1:0] != 2'b11 || status[19:16] != 4'd6 || status[20] != 1'b1)
       fail($sformatf("SEQ_STATUS when armed with setup 6 and shape 1 is 0x%08h", status));
     base = next_base(16);
-    for (int p = 0; p < 4; p++) begin
+    for (int p = 0; p < partitions; p++) begin
       strobe(8 * p + lane[0], base);
       strobe(8 * p + lane[1], base);
       var_slot[p] = adc_add(p, base, ADC_FILE, 0, 8 * p + lane[0], 8 * p + lane[1], SAT_FILE, 0, ADC_COUNT);
@@ -1821,10 +1993,10 @@ module hpd_tb;
     wait_edge(base + 40);
     wr(A_CTRL, ctrl_word(1, 0, 6, 1, lane[0], lane[1]));
     wait_loops(loops_q + 1, base + 2500, base);
-    for (int p = 0; p < 4; p++) begin
+    for (int p = 0; p < partitions; p++) begin
       find_alignment(p, var_slot[p], j0);
       if (j0 >= 0)
-        for (int k = 0; k < 2; k++)
+        for (int k = 0; k < lanes; k++)
           lane_update(p, k, 6, 8 * p + lane[k], 1, loop_sat[j0 * 5 + k], loop_sat[j0 * 5 + 2 + k],
                       loop_sat[j0 * 5 + 4] >> k);
       check_lane_registers(p, 6, 8 * p + lane[0], 8 * p + lane[1], $sformatf("saturation partition %0d j0 %0d", p, j0));
@@ -1835,7 +2007,7 @@ module hpd_tb;
     if (status[3:0] != 0 || status[15:8] != 8'd1)
       fail($sformatf("SEQ_STATUS after one loop is 0x%08h", status));
     play_check();
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < partitions; p++)
       check_part_status(p, "at the end");
   endtask
 
@@ -1895,7 +2067,7 @@ module hpd_tb;
     rd_check(A_GAIN, "after ERROR transfers");
     rd_check(coef_addr(5, 9), "after ERROR transfers");
     rd_expect(A_SEQ_STATUS, 32'h0, "after ERROR transfers");
-    for (int p = 0; p < 4; p++) begin
+    for (int p = 0; p < partitions; p++) begin
       rd_check(amp_addr(p, 0), "after ERROR transfers");
       rd_check(amp_addr(p, 1), "after ERROR transfers");
       check_part_status(p, "after ERROR transfers");
@@ -1940,8 +2112,7 @@ module hpd_tb;
     xq.push_back(xfer(1, 16'h0010, 32'h1));
     xq.push_back(xfer(0, A_GAIN));
     xq.push_back(xfer(0, A_HSTATUS));
-    ahb_sync();
-    ahb_engine(1);
+    run_engine(1, 1);
     if (xq[1].rdata != 32'h0001_2040 || xq[3].rdata != 32'h8765_4321 || xq[4].rdata != ID_VALUE
         || xq[6].rdata != 32'h7777_1111 || xq[8].rdata != ID_VALUE || xq[10].rdata != 32'h8765_4321
         || xq[11].rdata != 32'h0)
@@ -1978,7 +2149,7 @@ module hpd_tb;
     base = next_base(16);
     variant_fire(base, variant);
     wait_loops(loops_q + 1, base + 2600, seen);
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < partitions; p++)
       variant_check(p, variant, 0, 0, skipped[p] ? 2'b00 : 2'b11, what);
   endtask
 
@@ -1999,9 +2170,10 @@ module hpd_tb;
   endtask
 
   task automatic test_reset_core();
+    int          pause;
     xfer_t       r;
     longint      base;
-    logic [31:0] before;
+    logic [31:0] earlier;
     logic [31:0] value;
     variant_bring_up(1);
     rd(A_CONFIG, value);
@@ -2016,9 +2188,10 @@ module hpd_tb;
     xq.delete();
     xq.push_back(xfer(0, A_GAIN));
     ahb_sync();
-    core_reset_at  = now_ps() + 25000 + longint'(rand_range(2000, 20000));
-    core_reset_len = 1_500_000;
-    ahb_engine(0);
+    core_reset_at   = now_ps() + 25000 + longint'(rand_range(2000, 20000));
+    core_reset_len  = 100000;
+    core_reset_hold = 1'b1;
+    run_engine(0, 0);
     r = xq[0];
     if (!r.error)
       fail("core-side read in flight at the core reset ended with OKAY");
@@ -2028,20 +2201,20 @@ module hpd_tb;
     abort_q = 1'b1;
     held_core_reset_checks();
     fire_now('1);
-    wait (core_reset_at == NONE);
-    rst_core_n = 1'b0;
 
     // release at a random point and access in the first hclk cycle after it
     ahb_sync();
-    #(rand_range(0, 9));
-    rst_core_n = 1'b1;
-    before     = coef_q[12][17];
+    pause = rand_range(0, 9);
+    #(pause);
+    core_reset_hold = 1'b0;
+    wait (rst_core_n === 1'b1);
+    earlier     = coef_q[12][17];
     fire_now('1);
     access_now(1, coef_addr(12, 17), 32'h600D_0001, r);
     if (!r.error)
       shadow_write(coef_addr(12, 17), 32'h600D_0001);
     else if (coef_known[12][17])
-      coef_q[12][17] = before;
+      coef_q[12][17] = earlier;
     poll_core_ready();
     if (r.error)
       rd(coef_addr(12, 17), value);
@@ -2050,7 +2223,7 @@ module hpd_tb;
     reset_values("after the core reset");
     wr(A_HSTATUS, 32'h2);
     rd_check(A_HSTATUS, "after clearing ABORT");
-    for (int p = 0; p < 4; p++) begin
+    for (int p = 0; p < partitions; p++) begin
       rd_check(coef_addr(0, 8 * p + var_lane[0]), "kept through the core reset");
       rd_check(coef_addr(0, 8 * p + var_lane[1]), "kept through the core reset");
     end
@@ -2073,14 +2246,16 @@ module hpd_tb;
     wr(A_CTRL, ctrl_word(0, 0, 0, 0, var_lane[0], var_lane[1]));
     wait_cycles(400);
     ahb_sync();
-    #(rand_range(0, 20));
+    pause = rand_range(0, 20);
+    #(pause);
     rst_core_n = 1'b0;
     #100;
     wait_cycles(0);
     ahb_sync();
-    #(rand_range(0, 9));
+    pause = rand_range(0, 9);
+    #(pause);
     rst_core_n = 1'b1;
-    before     = coef_q[8][30];
+    earlier     = coef_q[8][30];
     fire_now('1);
     access_now(1, coef_addr(8, 30), 32'h4E4E_0808, r);
     if (!r.error)
@@ -2117,7 +2292,7 @@ module hpd_tb;
     rebuild_all();
     wr(A_CTRL, ctrl_word(1, 0, 1, 0, var_lane[0], var_lane[1]));
     play_check();
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < partitions; p++)
       check_part_status(p, "at the end");
   endtask
 
@@ -2125,6 +2300,7 @@ module hpd_tb;
   // Test: reset_mon
   // ------------------------------------------------------------------
   task automatic test_reset_mon();
+    int          pause;
     longint      base;
     longint      seen;
     logic [31:0] value;
@@ -2138,7 +2314,7 @@ module hpd_tb;
     mon_reset_at[2] = now_ps() + longint'(rand_range(0, 19999));
     wait_loops(loops_q + 1, base + 2600, seen);
     aborted_q[2] = 1'b1;
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < partitions; p++)
       variant_check(p, 0, 0, 0, p == 2 ? 2'b00 : 2'b11, "monitor reset in capture");
     wr(A_PART_STATUS + 16'd8, 32'h0002_0000);
     variant_coefs(0);
@@ -2156,19 +2332,24 @@ module hpd_tb;
     base = next_base(16);
     variant_fire(base, 2);
     wait_loops(loops_q + 1, base + 2600, seen);
-    for (int p = 0; p < 4; p++)
-      if (p == 1)
-        variant_check_open(p, 2, 0, 0, "monitor reset held from before the firing");
-      else
-        variant_check(p, 2, 0, 0, 2'b11, "monitor reset held in partition 1");
+    // the flags of partition 1 stay: the next arm, right at the end of this loop,
+    // sets capture_missed
+    rd(A_PART_STATUS + 16'd4, value);
+    if (value[17:16] == 0)
+      fail("monitor reset held over the capture start left no capture_missed or capture_aborted");
+    missed_q[1]  = value[16];
+    aborted_q[1] = value[17];
+    for (int p = 0; p < partitions; p++)
+      variant_check(p, 2, 0, 0, p == 1 ? 2'b00 : 2'b11, "monitor reset held in partition 1");
     variant_coefs(0);
+    wr(A_PART_STATUS + 16'd4, 32'h0002_0000);
     base = next_base(16);
     variant_fire(base, 3);
     wait_edge(base + 300);
     rst_mon_n[1] = 1'b1;
     wait_loops(loops_q + 1, base + 2600, seen);
     missed_q[1] = 1'b1;
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < partitions; p++)
       variant_check(p, 3, 0, 0, p == 1 ? 2'b00 : 2'b11, "armed in the monitor reset");
     wr(A_PART_STATUS + 16'd4, 32'h0001_0000);
     variant_coefs(0);
@@ -2181,7 +2362,7 @@ module hpd_tb;
     wait_edge(base + 40);
     wr(A_CTRL, ctrl_word(1, 0, 0, 0, var_lane[0], var_lane[1]));
     wait_loops(loops_q + 1, base + 2600, seen);
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < partitions; p++)
       variant_check(p, 1, 0, 0, 2'b11, "before the arm after a monitor reset");
     variant_coefs(0);
     read_seq(value);
@@ -2189,14 +2370,15 @@ module hpd_tb;
       fail($sformatf("SEQ_STATUS with ADAPT cleared after the loop is 0x%08h", value));
     ahb_sync();
     rst_mon_n[3] = 1'b0;
-    #(100 + rand_range(0, 10));
+    pause = 100 + rand_range(0, 10);
+    #(pause);
     ahb_sync();
     rst_mon_n[3] = 1'b1;
     wr(A_CTRL, ctrl_word(1, 1, 0, 0, var_lane[0], var_lane[1]));
     base = next_base(16);
     variant_fire(base, 2);
     wait_loops(loops_q + 1, base + 2600, seen);
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < partitions; p++)
       if (p == 3)
         variant_check_open(p, 2, 0, 0, "armed in the first cycle after a monitor reset");
       else
@@ -2217,7 +2399,7 @@ module hpd_tb;
     ahb_sync();
     hreset_at  = now_ps() + 25000 * (k + 1) + longint'(rand_range(1000, 23000));
     hreset_len = 100000;
-    ahb_engine(0);
+    run_engine(0, 0);
     r        = xq[0];
     finished = r.done && r.done_ps < hreset_ps;
     if (finished && r.error)
@@ -2273,20 +2455,20 @@ module hpd_tb;
     // hresetn during a loop leaves the loop and the core registers alone
     base = next_base(16);
     variant_fire(base, 1);
+    wait_edge(base + 100);
+    wr(A_CTRL, ctrl_word(1, 0, 0, 0, var_lane[0], var_lane[1]));
     wait_edge(base + 400);
     hreset_in_transfer(0, A_SEQ_STATUS, '0, 1, finished);
     wait_edge(base + 900);
     hreset_in_transfer(0, capture_addr(0, 3), '0, 2, finished);
     wait_loops(loops_q + 1, base + 2600, seen);
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < partitions; p++)
       variant_check(p, 1, 0, 0, 2'b11, "hresetn during the loop");
     rd_check(A_CTRL, "kept through hresetn");
     rd_check(A_GAIN, "kept through hresetn");
     variant_coefs(0);
 
     // hresetn while a template read waits for a rebuild pass
-    wr(A_CTRL, ctrl_word(1, 0, 0, 0, var_lane[0], var_lane[1]));
-    wait_loops(loops_q + 1, cyc + 2600, seen);
     wr(A_CMD, 32'h1);
     wait_cycles(100);
     hreset_in_transfer(0, tpl_addr(0, 50, 0), '0, 3, finished);
@@ -2297,6 +2479,789 @@ module hpd_tb;
     apply_rebuild(0, 0);
     play_check();
     rd_check(A_HSTATUS, "at the end");
+  endtask
+
+  // ------------------------------------------------------------------
+  // File-driven loops of any case file
+  // ------------------------------------------------------------------
+  localparam int SRC_VARIANT = 0;
+  localparam int SRC_OFFSET  = 1;
+  localparam int SRC_EQUAL   = 2;
+
+  function automatic logic [31:0] case_word(int source, int index, int j0, int w);
+    if (source == SRC_VARIANT)
+      return loop_var[(index * ALIGN + j0) * 6 + w];
+    if (source == SRC_OFFSET)
+      return loop_offsets[(index * ALIGN + j0) * LOOP_WORDS + w];
+    return loop_equal[j0 * LOOP_WORDS + w];
+  endfunction
+
+  // Alignment and shadows of partition p after a file-driven loop; the
+  // registers are read later by check_lane_registers.
+  task automatic case_update(int p, int source, int index, int setup, int shape, logic [1:0] updated);
+    int j0;
+    j0 = -1;
+    if (updated != 0) begin
+      find_alignment(p, var_slot[p], j0);
+      var_j0[p] = j0;
+    end
+    if (j0 < 0)
+      return;
+    if (source == SRC_EQUAL) begin
+      amp_q[p][0] = case_word(source, index, j0, 0);
+      lane_update(p, 1, setup, 8 * p + var_lane[0], shape, case_word(source, index, j0, 1),
+                  case_word(source, index, j0, 3), case_word(source, index, j0, 4) >> 1);
+      return;
+    end
+    for (int k = 0; k < lanes; k++)
+      if (updated[k])
+        lane_update(p, k, setup, 8 * p + var_lane[k], shape, case_word(source, index, j0, k),
+                    case_word(source, index, j0, 2 + k), case_word(source, index, j0, 4) >> k);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test: reset_min, bridge crossing
+  // ------------------------------------------------------------------
+  task automatic random_traffic(int count);
+    logic [15:0] addr;
+    for (int n = 0; n < count; n++) begin
+      case (rand_range(0, 4))
+        0: wr(A_GAIN, rand32());
+        1: wr(coef_addr(rand_range(8, 15), rand_range(0, 31)), rand32());
+        2: rd_check(A_GAIN, "random traffic");
+        3: rd_check(A_HSTATUS, "random traffic");
+        default: wr(A_TISSUE, rand32());
+      endcase
+    end
+  endtask
+
+  task automatic test_reset_min_bridge();
+    xfer_t       r;
+    int          span;
+    int          kind;
+    int          pause;
+    bit          write;
+    bit          hclk_reset;
+    bit          core_reset;
+    logic [15:0] target;
+    logic [31:0] value;
+    logic [31:0] old;
+    logic [31:0] fresh;
+    longint      assert_ps;
+    power_up();
+    reset_values("after all resets at their minimum length");
+    load_setup(10, 0);
+    random_traffic(12);
+
+    // length of an undisturbed core-side read, in hclk cycles
+    access(0, A_GAIN, '0, r);
+    span = r.waits + 2;
+    info($sformatf("core-side read takes %0d hclk cycles", span));
+
+    for (int iteration = 0; iteration < 6 * (span + 2); iteration++) begin
+      int k;
+      kind       = iteration % 3;
+      write      = (iteration / 3) % 2;
+      k          = iteration / 6 - 1;
+      hclk_reset = kind != 1;
+      core_reset = kind != 0;
+      pause = rand_range(0, 3);
+      repeat (pause) ahb_sync();
+      target = write ? coef_addr(10, rand_range(0, 31)) : A_GAIN;
+      old    = write ? coef_q[10][8 * target[10:9] + target[4:2]] : gain_q;
+      fresh  = rand32();
+      xq.delete();
+      xq.push_back(xfer(write, target, fresh));
+      ahb_sync();
+      // the address phase is taken at the next hclk edge, 22 ns from here
+      assert_ps = now_ps() + 22000 + 25000 * k + longint'(rand_range(0, 24999));
+      if (k < 0)
+        assert_ps = now_ps() + longint'(rand_range(0, 21000));
+      if (hclk_reset) begin
+        hreset_len = 100000;
+        hreset_at  = assert_ps;
+      end
+      if (core_reset) begin
+        core_reset_len = 100000;
+        core_reset_at  = assert_ps;
+      end
+      run_engine(0, 0);
+      r = xq[0];
+
+      // outcome of the transfer in flight; one whose last cycle began before
+      // rst_core_n had its response on the bus already, and hresetn must come
+      // after the bench sampled that response
+      if (r.done && r.done_ps - (hclk_reset ? 12500 : 25000) < assert_ps) begin
+        if (r.error)
+          fail($sformatf("transfer to 0x%04h before the reset got ERROR", target));
+        else if (write)
+          shadow_write(target, fresh);
+        else if (r.rdata !== old)
+          fail($sformatf("read of GAIN before the reset returned 0x%08h, expected 0x%08h", r.rdata, old));
+      end
+      else if (!hclk_reset && r.done) begin
+        if (k >= 0 && !r.error)
+          fail($sformatf("core-side transfer in flight at rst_core_n (cycle %0d) ended with OKAY", k));
+        if (k >= 0 && r.done_ps - core_reset_ps > 75000)
+          fail($sformatf("core-side transfer ended %0d ps after rst_core_n, not within 2 hclk cycles",
+                         r.done_ps - core_reset_ps));
+        if (r.error && k >= 0)
+          abort_q = 1'b1;
+      end
+      else if (!hclk_reset)
+        fail("core-side transfer at rst_core_n did not complete");
+
+      // first access after the release
+      wait_resets_done();
+      ahb_abort = 1'b0;
+      if (hclk_reset) begin
+        abort_q = 1'b0;
+        access_now(0, A_ID, '0, r);
+        if (r.error || r.rdata !== ID_VALUE || r.waits != 0)
+          fail("read of ID in the first hclk cycle after hresetn failed");
+      end
+      access(0, A_CTRL, '0, r);
+      if (!r.error && r.rdata !== ctrl_q)
+        fail($sformatf("first CTRL read after the reset returned 0x%08h", r.rdata));
+      if (r.error && !core_reset)
+        fail("first CTRL read after hresetn got ERROR");
+      poll_core_ready();
+      rd(A_HSTATUS, value);
+      if (value[1] !== abort_q && !(k < 0 && core_reset && !hclk_reset))
+        fail($sformatf("HSTATUS after the reset is 0x%08h, ABORT expected %0d", value, abort_q));
+      wr(A_HSTATUS, 32'h2);
+      abort_q = 1'b0;
+      if (write) begin
+        rd(target, value);
+        if (value !== old && value !== fresh)
+          fail($sformatf("coefficient after a write cut by a reset is 0x%08h", value));
+        shadow_write(target, value);
+      end
+      rd_check(A_GAIN, "after the reset");
+      random_traffic(2);
+    end
+
+    // normal operation afterwards
+    load_template(0);
+    load_setup(0, 0);
+    variant_prepare(0, 0, 0, 0);
+    rebuild_all();
+    wr(A_CTRL, ctrl_word(1, 1, 0, 0, var_lane[0], var_lane[1]));
+    variant_loop(1, 4'h0, "after the bridge sweep");
+    play_check();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test: reset_min, capture start and done crossings
+  // ------------------------------------------------------------------
+  task automatic rearm_variant();
+    program_loop(params[P_V_CAP_DELAY], params[P_V_PHASE], params[P_V_GAIN], TIMEOUT_RESET);
+    wr(A_CTRL, ctrl_word(1, 1, 0, 0, var_lane[0], var_lane[1]));
+  endtask
+
+  task automatic test_reset_min_capture(bit done_side);
+    longint base;
+    longint seen;
+    longint first [4];
+    int     offsets [$];
+    int     variant;
+    int     pause;
+    variant_bring_up(1);
+    variant_loop(3, 4'h0, "baseline");
+    variant_coefs(0);
+
+    // clk_core cycles from the capture-start strobe to sweep over
+    if (!done_side)
+      for (int k = params[P_V_CAP_DELAY] + 1; k < params[P_V_CAP_DELAY] + 21; k++)
+        offsets.push_back(k);
+    else begin
+      int last;
+      last = 0;
+      for (int p = 0; p < partitions; p++) begin
+        first[p] = first_fall_after(p, edge_ps(0)) + (var_j0[p] + 255) * 20000;
+        if (ceil_cycles(first[p] - edge_ps(0)) > last)
+          last = ceil_cycles(first[p] - edge_ps(0));
+      end
+      for (int k = last - 3; k < last + 17; k++)
+        offsets.push_back(k);
+    end
+    info($sformatf("sweep over %0d cycles from cycle %0d", offsets.size(), offsets[0]));
+
+    // monitor resets: partition p takes offset 4 i + p
+    for (int i = 0; 4 * i < offsets.size(); i++) begin
+      variant = i % 4;
+      base    = next_base(16);
+      variant_fire(base, variant);
+      for (int p = 0; p < partitions; p++)
+        if (4 * i + p < offsets.size()) begin
+          mon_reset_len[p] = 100000;
+          mon_reset_at[p]  = edge_ps(base + offsets[4 * i + p]) + longint'(rand_range(0, 7499));
+        end
+      wait_loops(loops_q + 1, base + 2600, seen);
+      for (int p = 0; p < partitions; p++)
+        variant_check_open(p, variant, 0, 0, $sformatf("monitor reset at cycle %0d", offsets[(4 * i + p) % offsets.size()]));
+      variant_coefs(0);
+    end
+    variant_loop(0, 4'h0, "after the monitor resets");
+    variant_coefs(0);
+
+    // core reset alone, then all resets together, each followed by a checked loop
+    for (int together = 0; together < 2; together++)
+      foreach (offsets[i]) begin
+        longint at;
+        variant = (i + together) % 4;
+        base    = next_base(16);
+        variant_fire(base, variant);
+        at = edge_ps(base + offsets[i]) + longint'(rand_range(0, 7499));
+        core_reset_len = 100000;
+        core_reset_at  = at;
+        if (together) begin
+          hreset_len = 100000;
+          hreset_at  = at;
+          for (int p = 0; p < partitions; p++) begin
+            mon_reset_len[p] = 100000;
+            mon_reset_at[p]  = at;
+          end
+        end
+        wait (rst_core_n === 1'b0);
+        wait_resets_done();
+        ahb_abort = 1'b0;
+        if (together)
+          abort_q = 1'b0;
+        poll_core_ready();
+        rd_expect(A_SEQ_STATUS, 32'h0, $sformatf("after a core reset at cycle %0d", offsets[i]));
+        wait_quiet();
+        rearm_variant();
+        variant_loop((variant + 1) % 4, 4'h0, $sformatf("loop after a core reset at cycle %0d", offsets[i]));
+        variant_coefs(0);
+      end
+    play_check();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test: hazards
+  // ------------------------------------------------------------------
+  task automatic poll_changed(logic [15:0] addrs [$], logic [31:0] values [$], longint deadline, string what);
+    logic [31:0] data;
+    bit          changed [$];
+    int          count;
+    foreach (addrs[i])
+      changed.push_back(1'b0);
+    count = 0;
+    while (count < addrs.size() && cyc < deadline)
+      foreach (addrs[i])
+        if (!changed[i]) begin
+          rd(addrs[i], data);
+          if (data !== values[i]) begin
+            changed[i] = 1'b1;
+            count++;
+          end
+        end
+    if (count < addrs.size())
+      fail({what, ": coefficients not updated in time"});
+  endtask
+
+  task automatic test_hazards_strobes();
+    longint      base;
+    longint      seen;
+    logic [31:0] status;
+    logic [15:0] addrs [$];
+    logic [31:0] values [$];
+    logic [15:0] recording [0:399];
+    int          start;
+    bit          seen_rebuilding;
+    variant_bring_up(0);
+    load_template(1);
+    load_setup(3, 3);
+    variant_coefs(3);
+
+    // strobes while playing: ignored below 256 cycles, a new playback from 256 on
+    base = next_base(16);
+    fire_all(base, '1, 0);
+    strobe(5, base + 100);
+    strobe(20, base + 255);
+    strobe(14, base + 256);
+    strobe(27, base + 300);
+    wait_edge(base + 620);
+    for (int p = 0; p < partitions; p++)
+      check_part_status(p, "after strobes during playback");
+    for (int p = 0; p < partitions; p++)
+      wr(A_PART_STATUS + 16'(4 * p), 32'h0000_FF00);
+    for (int p = 0; p < partitions; p++)
+      check_part_status(p, "after clearing overrun");
+
+    // a strobe held high when RUN rises starts a playback
+    wr(A_CTRL, ctrl_word(0, 0, 0, 0, var_lane[0], var_lane[1]));
+    fire_hold[7]      = 1'b1;
+    ignore_element[7] = 1'b1;
+    wait_cycles(10);
+    fork
+      begin
+        wait_cycles(1);
+        for (int n = 0; n < 400; n++) begin
+          @(negedge clk_core);
+          recording[n] = wave_out[16 * 7 +: 16];
+        end
+      end
+      wr(A_CTRL, ctrl_word(1, 0, 0, 0, var_lane[0], var_lane[1]));
+    join
+    fire_hold[7]      = 1'b0;
+    ignore_element[7] = 1'b0;
+    start = -1;
+    for (int first = 0; first < 144 && start < 0; first++) begin
+      bit hit;
+      hit = 1'b1;
+      for (int n = 0; n < 400 && hit; n++)
+        hit = recording[n] == (n >= first && n < first + 256 ? sram_wave[7][n - first] : 16'd0);
+      if (hit)
+        start = first;
+    end
+    if (start < 0)
+      fail("strobe held high when RUN rose did not start exactly one playback of the waveform");
+
+    // strobes while a rebuild runs play zeros; a second request runs once more
+    wr(A_CMD, 32'h1);
+    do
+      read_seq(status);
+    while (!status[3]);
+    for (int e = 0; e < elements; e++)
+      zero_next[e] = 1'b1;
+    fire_all(next_base(3), '1, 0);
+    wr(A_CMD, 32'h1);
+    read_seq(status);
+    if (status[3:2] != 2'b11)
+      fail($sformatf("SEQ_STATUS after a REBUILD during a rebuild is 0x%08h", status));
+    wait_rebuild_end(7000, seen_rebuilding);
+    apply_rebuild(0, 0);
+    for (int p = 0; p < partitions; p++) begin
+      check_part_status(p, "after strobes during a rebuild");
+      wr(A_PART_STATUS + 16'(4 * p), 32'h0000_FF00);
+    end
+    play_check();
+
+    // strobes while the rebuild of a lane element is pending in a loop
+    wr(A_CTRL, ctrl_word(1, 1, 0, 0, var_lane[0], var_lane[1]));
+    base = next_base(16);
+    variant_fire(base, 0, 4'hF, params[P_V_LANE1_DELAY], 0);
+    wait_edge(base + 40);
+    wr(A_CTRL, ctrl_word(1, 0, 0, 0, var_lane[0], var_lane[1]));
+    for (int k = 0; k < lanes; k++) begin
+      addrs.delete();
+      values.delete();
+      for (int p = 0; p < partitions; p++) begin
+        addrs.push_back(coef_addr(0, 8 * p + var_lane[k]));
+        values.push_back(coef_q[0][8 * p + var_lane[k]]);
+      end
+      poll_changed(addrs, values, base + 2400, $sformatf("lane %0d", k));
+      for (int e = 0; e < elements; e++)
+        if (e % 8 == var_lane[k])
+          zero_next[e] = 1'b1;
+      for (int e = 0; e < elements; e++)
+        if (e % 8 == var_lane[k] || (k == 0 && e % 8 != var_lane[1]))
+          strobe(e, cyc + 3);
+    end
+    wait_loops(loops_q + 1, base + 3200, seen);
+    for (int p = 0; p < partitions; p++)
+      variant_check(p, 0, 0, 0, 2'b11, "strobes during a pending rebuild");
+    wait_quiet();
+    for (int p = 0; p < partitions; p++)
+      wr(A_PART_STATUS + 16'(4 * p), 32'h0000_FF00);
+    play_check();
+    variant_coefs(0);
+
+    // capture_missed: no lane strobe, a late second lane, late lane strobes
+    wr(A_CTRL, ctrl_word(1, 1, 0, 0, var_lane[0], var_lane[1]));
+    base = next_base(16);
+    for (int e = 0; e < elements; e++)
+      if (e % 8 != var_lane[0] && e % 8 != var_lane[1])
+        strobe(e, base);
+    strobe(8 + var_lane[0], base);
+    strobe(8 + var_lane[1], base + 300);
+    strobe(16 + var_lane[0], base);
+    strobe(16 + var_lane[1], base + params[P_V_LANE1_DELAY]);
+    strobe(24 + var_lane[0], base + 300);
+    strobe(24 + var_lane[1], base + 300 + params[P_V_LANE1_DELAY]);
+    for (int p = 0; p < partitions; p++)
+      var_slot[p] = adc_add(p, p == 3 ? base + 300 : base, ADC_FILE, 1, 8 * p + var_lane[0], 8 * p + var_lane[1],
+                            VAR_FILE, 2 * ADC_COUNT, 3 * ADC_COUNT);
+    wait_edge(base + 40);
+    wr(A_CTRL, ctrl_word(1, 0, 0, 0, var_lane[0], var_lane[1]));
+    wait_loops(loops_q + 1, base + 2900, seen);
+    missed_q[0] = 1'b1;
+    missed_q[1] = 1'b1;
+    missed_q[3] = 1'b1;
+    for (int p = 0; p < partitions; p++)
+      variant_check(p, 1, 0, 0, p == 0 || p == 3 ? 2'b00 : p == 1 ? 2'b01 : 2'b11, "capture_missed cases");
+    for (int p = 0; p < partitions; p++)
+      wr(A_PART_STATUS + 16'(4 * p), 32'h0001_0000);
+    wait_quiet();
+    variant_coefs(0);
+
+    // a timeout shorter than the capture aborts every partition
+    wr(A_TIMEOUT, 300);
+    wr(A_CTRL, ctrl_word(1, 1, 0, 0, var_lane[0], var_lane[1]));
+    base = next_base(16);
+    variant_fire(base, 2);
+    wait_edge(base + 40);
+    wr(A_TIMEOUT, TIMEOUT_RESET);
+    wait_loops(loops_q + 1, base + 2600, seen);
+    for (int p = 0; p < partitions; p++) begin
+      aborted_q[p] = 1'b1;
+      variant_check(p, 2, 0, 0, 2'b00, "capture timeout");
+      wr(A_PART_STATUS + 16'(4 * p), 32'h0002_0000);
+    end
+    variant_loop(3, 4'h0, "after the timeouts");
+    variant_coefs(0);
+
+    // RUN cleared while armed: the arm ends through the firing timeout
+    wr(A_CTRL, ctrl_word(0, 1, 0, 0, var_lane[0], var_lane[1]));
+    wait_loops(loops_q + 1, cyc + 2600, seen);
+    for (int p = 0; p < partitions; p++) begin
+      missed_q[p] = 1'b1;
+      variant_check(p, 3, 0, 0, 2'b00, "RUN cleared while armed");
+      wr(A_PART_STATUS + 16'(4 * p), 32'h0001_0000);
+    end
+    read_seq(status);
+    if (status[3:0] != 0)
+      fail($sformatf("SEQ_STATUS after the released arm is 0x%08h", status));
+
+    // setup and shape written during a loop apply from the next arm
+    wr(A_CTRL, ctrl_word(1, 1, 0, 0, var_lane[0], var_lane[1]));
+    base = next_base(16);
+    variant_fire(base, 0);
+    wait_edge(base + 100);
+    wr(A_CTRL, ctrl_word(1, 1, 3, 1, var_lane[0], var_lane[1]));
+    read_seq(status);
+    if (status[19:16] != 4'd0 || status[20] != 1'b0)
+      fail($sformatf("SEQ_STATUS during the loop shows setup %0d shape %0d", status[19:16], status[20]));
+    wait_loops(loops_q + 1, base + 2600, seen);
+    for (int p = 0; p < partitions; p++) begin
+      variant_check(p, 0, 0, 0, 2'b11, "setup changed during the loop");
+      rd_check(coef_addr(3, 8 * p + var_lane[0]), "setup 3 during a loop of setup 0");
+    end
+    read_seq(status);
+    if (status[1:0] != 2'b11 || status[19:16] != 4'd3 || status[20] != 1'b1)
+      fail($sformatf("SEQ_STATUS after the re-arm is 0x%08h", status));
+
+    // REBUILD requested during a loop waits for the loop end
+    load_setup(1, 1);
+    variant_coefs(1);
+    base = next_base(16);
+    variant_fire(base, 1);
+    wait_edge(base + 100);
+    wr(A_CTRL, ctrl_word(1, 0, 1, 0, var_lane[0], var_lane[1]));
+    wr(A_CMD, 32'h1);
+    forever begin
+      read_seq(status);
+      if (status[3] && status[15:8] == 8'(loops_q))
+        fail("rebuild started before the loop was counted");
+      if (status[15:8] == 8'(loops_q + 1))
+        break;
+      if (!status[2] && !status[3])
+        fail($sformatf("REBUILD requested during a loop is not pending: SEQ_STATUS 0x%08h", status));
+      if (cyc > base + 2600) begin
+        fail("loop with a pending rebuild not counted");
+        break;
+      end
+    end
+    loops_q++;
+    for (int p = 0; p < partitions; p++)
+      variant_check(p, 1, 3, 1, 2'b11, "loop with a pending rebuild");
+    wait_rebuild_end(4000, seen_rebuilding);
+    apply_rebuild(1, 0);
+    read_seq(status);
+    if (status[19:16] != 4'd1 || status[20] != 1'b0)
+      fail($sformatf("SEQ_STATUS after the pending rebuild is 0x%08h", status));
+    play_check();
+    for (int p = 0; p < partitions; p++)
+      check_part_status(p, "at the end of the strobe hazards");
+  endtask
+
+  task automatic test_hazards_monitor();
+    longint      base;
+    longint      seen;
+    longint      stop_ps;
+    logic [31:0] value;
+    int          worst_template;
+    int          worst_coef;
+    int          worst_capture;
+    int          limit;
+    xfer_t       r;
+    bit          seen_rebuilding;
+    variant_bring_up(1);
+    variant_loop(3, 4'h0, "baseline");
+    variant_coefs(0);
+
+    // clk_mon3 stops four samples before the end of its capture
+    base    = next_base(16);
+    variant_fire(base, 0);
+    stop_ps = first_fall_after(3, edge_ps(base)) + (var_j0[3] + 251) * 20000 - 5000;
+    wait_edge(base + 100);
+    #((stop_ps - now_ps()) / 1000.0);
+    mon_run[3] = 1'b0;
+    wait_loops(loops_q + 1, base + 1990, seen);
+    info($sformatf("loop with a stopped monitor clock counted %0d cycles after the strobe",
+                   ceil_cycles(seen - edge_ps(base))));
+    // the re-arm at the loop end already finds partition 3 aborting
+    aborted_q[3] = 1'b1;
+    missed_q[3]  = 1'b1;
+    for (int p = 0; p < 3; p++)
+      case_update(p, SRC_VARIANT, 0, 0, 0, 2'b11);
+
+    // next firing at the shortest interval: partition 3 is still aborting
+    variant_fire(base + 2000, 1);
+    base += 2000;
+    for (int p = 0; p < partitions; p++)
+      check_lane_registers(p, 0, 8 * p + var_lane[0], 8 * p + var_lane[1], "monitor clock stopped");
+    wr(A_PART_STATUS + 16'd12, 32'h0002_0000);
+    variant_coefs(0, 4'h7);
+    wait_edge(base + 300);
+    mon_run[3] = 1'b1;
+    wait_loops(loops_q + 1, base + 2600, seen);
+    missed_q[3] = 1'b1;
+    for (int p = 0; p < partitions; p++)
+      variant_check(p, 1, 0, 0, p == 3 ? 2'b00 : 2'b11, "armed while aborting");
+    wr(A_PART_STATUS + 16'd12, 32'h0001_0000);
+    variant_coefs(0);
+
+    // the late done is discarded, the next capture is fresh
+    variant_loop(2, 4'h0, "after the monitor clock restarted");
+    variant_coefs(0);
+
+    // host waits for the template during a rebuild
+    wr(A_CTRL, ctrl_word(1, 0, 0, 0, var_lane[0], var_lane[1]));
+    base = next_base(16);
+    variant_fire(base, 3);
+    wait_loops(loops_q + 1, base + 2600, seen);
+    for (int p = 0; p < partitions; p++)
+      variant_check(p, 3, 0, 0, 2'b11, "before the host waits");
+    variant_coefs(0);
+    worst_template = 0;
+    wr(A_CMD, 32'h1);
+    forever begin
+      int n;
+      n = rand_range(0, 255);
+      access(0, tpl_addr(0, n, n % 2), '0, r);
+      if (r.error || r.rdata !== (n % 2 ? {16'd0, tpl_q[0][n][47:32]} : tpl_q[0][n][31:0]))
+        fail("template read during a rebuild returned wrong data");
+      if (r.waits > worst_template)
+        worst_template = r.waits;
+      read_seq(value);
+      if (!value[3] && !value[2])
+        break;
+    end
+    apply_rebuild(0, 0);
+    // no wait, bridge crossings included, may exceed one pass of 272 cycles
+    limit = int'($floor(272.0 * period_ns / 25.0));
+    if (worst_template > limit)
+      fail($sformatf("template read waited %0d hclk cycles during a rebuild, limit %0d", worst_template, limit));
+
+    // host waits for the coefficient and capture SRAMs during a loop
+    worst_coef    = 0;
+    worst_capture = 0;
+    wr(A_CTRL, ctrl_word(1, 1, 0, 0, var_lane[0], var_lane[1]));
+    base = next_base(16);
+    variant_fire(base, 0);
+    wait_edge(base + 40);
+    wr(A_CTRL, ctrl_word(1, 0, 0, 0, var_lane[0], var_lane[1]));
+    wait_edge(base + 690);
+    while (1) begin
+      access(0, coef_addr(0, 8 * rand_range(0, 3) + rand_range(0, 7)), '0, r);
+      if (r.waits > worst_coef)
+        worst_coef = r.waits;
+      access(0, capture_addr(rand_range(0, 3), rand_range(0, 255)), '0, r);
+      if (r.waits > worst_capture)
+        worst_capture = r.waits;
+      read_seq(value);
+      if (value[15:8] == 8'(loops_q + 1))
+        break;
+      if (cyc > base + 2600) begin
+        fail("loop with host reads not counted");
+        break;
+      end
+    end
+    loops_q++;
+    for (int p = 0; p < partitions; p++)
+      variant_check(p, 0, 0, 0, 2'b11, "loop with host reads");
+    variant_coefs(0);
+    limit = 16 + int'($ceil(16.0 * period_ns / 25.0));
+    if (worst_coef > limit)
+      fail($sformatf("coefficient read waited %0d hclk cycles during a loop, limit %0d", worst_coef, limit));
+    limit = 16 + int'($ceil((mac_lanes == 1 ? 264.0 : 136.0) * period_ns / 25.0));
+    if (worst_capture > limit)
+      fail($sformatf("capture read waited %0d hclk cycles during a loop, limit %0d", worst_capture, limit));
+    $display("FIGURE host_wait_max_cycles %0d", int'($ceil(real'(worst_template) * 25.0 / period_ns)));
+    info($sformatf("longest waits in hclk cycles: template %0d, coefficient %0d, capture %0d", worst_template,
+                   worst_coef, worst_capture));
+
+    // a host write against the update of its coefficient
+    for (int i = 0; i < 4; i++) begin
+      int j0;
+      wr(A_CTRL, ctrl_word(1, 1, 0, 0, var_lane[0], var_lane[1]));
+      base = next_base(16);
+      variant_fire(base, i);
+      sram_known[var_lane[0]] = 1'b0;
+      wait_edge(base + 40);
+      wr(A_CTRL, ctrl_word(1, 0, 0, 0, var_lane[0], var_lane[1]));
+      wait_edge(base + 700 + 100 * i + (mac_lanes == 1 ? 100 * i : 0));
+      wr(coef_addr(0, var_lane[0]), params[P_V_HOST_COEF]);
+      wait_loops(loops_q + 1, base + 2600, seen);
+      find_alignment(0, var_slot[0], j0);
+      if (j0 >= 0) begin
+        rd(coef_addr(0, var_lane[0]), value);
+        if (value !== params[P_V_HOST_COEF] && value !== var_word(i, j0, 5))
+          fail($sformatf("coefficient written against its update reads 0x%08h, expected 0x%08h or 0x%08h", value,
+                         params[P_V_HOST_COEF], var_word(i, j0, 5)));
+        coef_q[0][var_lane[0]] = value;
+        amp_q[0][0] = var_word(i, j0, 0);
+        conv_q[var_lane[0]] = var_word(i, j0, 4);
+        lane_update(0, 1, 0, var_lane[1], 0, var_word(i, j0, 1), var_word(i, j0, 3), var_word(i, j0, 4) >> 1);
+        sram_known[var_lane[0]] = 1'b0;
+      end
+      check_lane_registers(0, 0, var_lane[0], var_lane[1], "host write against an update");
+      for (int p = 1; p < partitions; p++)
+        variant_check(p, i, 0, 0, 2'b11, "host write against an update in partition 0");
+      variant_coefs(0);
+    end
+    rebuild_all();
+    play_check();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test: offsets
+  // ------------------------------------------------------------------
+  int lanes_j0 [4];
+
+  function automatic logic [31:0] lanes_word(int p, int j0, int reference, int firing, int w);
+    return loop_lanes[((((p * ALIGN + j0) * 3 + reference - j0 + 1) * int'(params[P_A_FIRINGS]) + firing)
+                       * LOOP_WORDS) + w];
+  endfunction
+
+  task automatic test_offsets();
+    longint base;
+    longint seen;
+    longint delay;
+    int     lane_a [2];
+    int     slot [4][8];
+    int     reference;
+    int     found;
+    int     firings;
+    variant_bring_up(1);
+
+    // lane offsets from the case file, lane 1 first when negative
+    for (int n = 0; n < int'(params[P_OFFSET_COUNT]) + 1; n++) begin
+      bit skip;
+      skip  = n == int'(params[P_OFFSET_COUNT]);
+      delay = skip ? 256 : longint'($signed(params[P_OFFSET + n]));
+      base  = next_base(300);
+      variant_fire(base, 0, 4'hF, delay);
+      wait_loops(loops_q + 1, base + 3000, seen);
+      for (int p = 0; p < partitions; p++) begin
+        if (skip)
+          missed_q[p] = 1'b1;
+        case_update(p, SRC_OFFSET, skip ? 0 : n, 0, 0, skip ? 2'b01 : 2'b11);
+        check_lane_registers(p, 0, 8 * p + var_lane[0], 8 * p + var_lane[1], $sformatf("lane 1 offset %0d", delay));
+        if (skip)
+          wr(A_PART_STATUS + 16'(4 * p), 32'h0001_0000);
+      end
+      wait_quiet();
+      variant_coefs(0);
+    end
+
+    // both lanes watch one element, which is updated twice
+    wr(A_CTRL, ctrl_word(1, 1, 0, 0, var_lane[0], var_lane[0]));
+    base = next_base(16);
+    for (int p = 0; p < partitions; p++) begin
+      strobe(8 * p + var_lane[0], base);
+      var_slot[p] = adc_add(p, base, ADC_FILE, 0, 8 * p + var_lane[0], 8 * p + var_lane[0], VAR_FILE, 0, ADC_COUNT);
+    end
+    wait_edge(base + 40);
+    wr(A_CTRL, ctrl_word(1, 0, 0, 0, var_lane[0], var_lane[0]));
+    wait_loops(loops_q + 1, base + 2600, seen);
+    for (int p = 0; p < partitions; p++) begin
+      case_update(p, SRC_EQUAL, 0, 0, 0, 2'b11);
+      check_lane_registers(p, 0, 8 * p + var_lane[0], 8 * p + var_lane[0], "equal lanes");
+      wr(A_PART_STATUS + 16'(4 * p), 32'h0003_0000);
+    end
+    variant_coefs(0);
+    rebuild_all();
+
+    // closed loop: lane 1 strobed 40 cycles after lane 0, calibrated, then converging
+    lane_a[0] = params[P_A_LANE0];
+    lane_a[1] = params[P_A_LANE1];
+    firings   = params[P_A_FIRINGS];
+    program_loop(params[P_A_CAP_DELAY], params[P_A_PHASE], 32'h0, TIMEOUT_RESET);
+    wr(A_CTRL, ctrl_word(1, 1, params[P_A_SETUP], params[P_A_SHAPE], lane_a[0], lane_a[1]));
+    base = next_base(16);
+    for (int f = 0; f < firings; f++) begin
+      longint fire_base;
+      fire_base = base + 2000 * f + (f > 0 ? 2000 : 0);
+      for (int p = 0; p < partitions; p++) begin
+        strobe(8 * p + lane_a[0], fire_base);
+        strobe(8 * p + lane_a[1], fire_base + params[P_A_LANE1_DELAY]);
+        slot[p][f] = adc_add(p, fire_base, ADC_DRIVER, f, 8 * p + lane_a[0], 8 * p + lane_a[1], 0, 0, 0);
+      end
+    end
+    for (int f = 0; f < firings; f++) begin
+      longint fire_base;
+      fire_base = base + 2000 * f + (f > 0 ? 2000 : 0);
+      if (f == 0 || f == firings - 1) begin
+        wait_edge(fire_base + 60);
+        wr(A_CTRL, ctrl_word(1, 0, params[P_A_SETUP], params[P_A_SHAPE], lane_a[0], lane_a[1]));
+      end
+      wait_edge(fire_base + 650);
+      wait_loops(loops_q + 1, fire_base + 1990, seen);
+      for (int p = 0; p < partitions; p++) begin
+        alignment_lane0(p, slot[p][f], found);
+        if (f == 0)
+          lanes_j0[p] = found;
+        else if (found != lanes_j0[p])
+          fail($sformatf("capture alignment of partition %0d moved from %0d to %0d", p, lanes_j0[p], found));
+      end
+      if (f == 0) begin
+        reference = lanes_j0[0];
+        for (int p = 0; p < partitions; p++)
+          if (lanes_j0[p] < 0 || lanes_j0[p] - reference > 1 || reference - lanes_j0[p] > 1) begin
+            fail($sformatf("capture alignments %0d %0d %0d %0d lie more than one sample apart", lanes_j0[0],
+                           lanes_j0[1], lanes_j0[2], lanes_j0[3]));
+            lanes_j0[p] = -1;
+          end
+      end
+      for (int p = 0; p < partitions; p++)
+        for (int k = 0; k < lanes; k++)
+          if (lanes_j0[p] < 0 || reference < 0)
+            sram_known[8 * p + lane_a[k]] = 1'b0;
+          else
+            lane_update(p, k, params[P_A_SETUP], 8 * p + lane_a[k], params[P_A_SHAPE],
+                        lanes_word(p, lanes_j0[p], reference, f, k), lanes_word(p, lanes_j0[p], reference, f, 2 + k),
+                        lanes_word(p, lanes_j0[p], reference, f, 4) >> k);
+      if (f == 0) begin
+        for (int p = 0; p < partitions; p++) begin
+          alignment_lane1(p, slot[p][0], lanes_j0[p]);
+          for (int k = 0; k < lanes; k++)
+            for (int i = 0; i < ADC_COUNT; i++)
+              if (driven[p][slot[p][0]][k][i] !== adc_lanes[(2 * p + k) * ADC_COUNT + i]) begin
+                fail($sformatf("driver model of partition %0d lane %0d differs from the reference model at sample %0d",
+                               p, k, i));
+                break;
+              end
+        end
+        if (reference >= 0)
+          wr(A_PHASE_START, 32'(phase_lanes[reference]));
+        wr(A_GAIN, params[P_A_GAIN]);
+        wr(A_CTRL, ctrl_word(1, 1, params[P_A_SETUP], params[P_A_SHAPE], lane_a[0], lane_a[1]));
+      end
+      for (int p = 0; p < partitions; p++)
+        check_lane_registers(p, params[P_A_SETUP], 8 * p + lane_a[0], 8 * p + lane_a[1],
+                             $sformatf("closed loop firing %0d partition %0d", f, p));
+    end
+    for (int e = 0; e < elements; e++)
+      if (e % 8 == lane_a[0] || e % 8 == lane_a[1])
+        if (!conv_q[e])
+          fail($sformatf("closed loop of element %0d did not converge", e));
+    info($sformatf("closed loop alignments %0d %0d %0d %0d, reference %0d", lanes_j0[0], lanes_j0[1], lanes_j0[2],
+                   lanes_j0[3], reference));
+    play_check();
   endtask
 
 endmodule
