@@ -29,3 +29,5 @@ has been run, so that column is empty. Area is placed standard cells plus macros
 +-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
 | 6   | hpd_top    | placement        | 1            | +0.485   | 0           | -0.425   | 0.099    |     | 6,671,424    | top_first_placement.rst           |
 +-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 7   | hpd_top    | placement        | 1            | -0.126   | -0.240      | -0.229   | 0.099    |     | 6,671,805    | top_first_placement.rst           |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+

@@ -69,3 +69,23 @@ The runs before and after are compared below.
 Both levels now meet the placed target of -0.375 ns. Nothing beyond placement
 was run, and the partition view that the top reads is a placed, ideal-clock
 estimate.
+
+4. After the AHB slave fix
+==========================
+
+The AHB slave and bridge were changed so that a core-side transfer cut by
+``rst_core_n`` ends within two ``hclk`` cycles (commit message of that fix). The
+top was placed again (run 7) and its worst path moved into the sequencer:
+
+.. code-block:: text
+
+   Startpoint: u_sequencer/tpl_host_index_reg[2]
+   Endpoint: u_sequencer/cfg_gain_i_reg[63]
+   7.038   data arrival time
+   -0.126  slack (VIOLATED)
+
+The host write decode fans out to the four copies of the loop settings, which sit
+above their partitions across about 4 mm of the top band, so the path is mostly
+wire and buffering (1.2 ns in one nand2 driving 0.21 pF). It is inside the
+placed target. The fix planned for the clock-tree stage is a registered write
+strobe per copy, placed beside it, which moves the decode out of the long path.
