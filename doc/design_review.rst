@@ -10,9 +10,9 @@ design work, by working concrete cases through it. Cases R1 to R7 failed the pla
 as first written. Cases R8 to R12 were found later, when the loop and the reset
 rules were worked through in detail, and each is settled in the specification. No
 requirement was eased. The last column names the testbench run that covers each
-case (``hpd_tb +test=NAME``), or the flow check that does. The testbench
-is being written, so that column names the intended run, and the results table of
-the README shows which runs have passed.
+case (``hpd_tb +test=NAME``), or the flow check that does. Every run named there
+passes on the current RTL except ``+test=offsets``, which fails in its
+equal-lanes step (LANE0 = LANE1); its other steps, which cover R8, pass.
 
 The cases, their fixes and their coverage are listed below.
 
