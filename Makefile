@@ -74,7 +74,8 @@ hpd_part_DENSITY     := 0.55
 hpd_part_ABSTRACT    :=
 hpd_part_PDN         := pdn_part.tcl
 hpd_part_VIEWS       :=
-hpd_part_CTS_FILES   :=
+hpd_part_CTS_FILES   := flow/channel_buffers.tcl flow/clock_inverters.tcl
+hpd_part_PLACE_FILES := flow/channel_buffers.tcl
 hpd_part_ROUTE_FILES :=
 hpd_part_VIEWS_STAMP :=
 hpd_part_GDS         :=
@@ -88,7 +89,7 @@ hpd_top_DENSITY      := 0.60
 hpd_top_ABSTRACT     := $(ABSTRACT)
 hpd_top_PDN          := pdn_top.tcl
 hpd_top_VIEWS        := $(PART_VIEWS)
-hpd_top_CTS_FILES    := flow/trunks_top.tcl flow/balance_top.tcl
+hpd_top_CTS_FILES    := flow/trunks_top.tcl flow/balance_top.tcl flow/clock_inverters.tcl
 hpd_top_ROUTE_FILES  := flow/antennas_top.tcl
 hpd_top_VIEWS_STAMP  := $(PART_DIR)/views.sha
 hpd_top_GDS          := $(PART_DIR)/final.gds
@@ -240,7 +241,7 @@ $(BUILD)/$(1)/place_global.odb: $(BUILD)/$(1)/place_global.sha $(BUILD)/$(1)/pdn
 	$$(call report,$(1),place_global)
 
 $(BUILD)/$(1)/place.sha: $(BUILD)/$(1)/place_global.sha FORCE
-	$$(call stamp,$(1),$$< flow/scan_stitch.py flow/place_detail.tcl,$$(call level_env,$(1)))
+	$$(call stamp,$(1),$$< flow/scan_stitch.py flow/place_detail.tcl $$($(1)_PLACE_FILES),$$(call level_env,$(1)))
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sha $(BUILD)/$(1)/place_global.odb
 	$$(call run,$(1),scan_stitch,env $$(call level_env,$(1)) STAGE_IN=$$(@D)/place_global.odb \

@@ -958,8 +958,8 @@ and repair, against the planned 360,000. ``flow/floorplan.py`` computes the outl
 from the synthesized netlist, with 18% allowed for the tree and repair, and then
 adds rows until the die height lets the top place the partition with both pin rows
 in router tiles outside it (section 9.2). For the netlist at RTL freeze the core is
-1,026.24 um by 1,542.24 um and the die 1,035.84 um by 1,549.80 um. After the clock
-tree and hold repair the partition is at 52% utilization (README, run 12).
+1,031.04 um by 1,549.80 um and the die 1,040.64 um by 1,557.36 um (run 20). The
+measured utilization after routing is given in the README.
 
 9.2 Partition bands
 -------------------
@@ -1000,6 +1000,19 @@ playback cells below ``u_wave1`` during global placement, and placement blockage
 keep the I/O rows west of the channel empty, because a cell placed above ``u_coef``
 or below ``u_wave0`` reaches the loop band only by crossing the SRAM.
 
+The channel beside ``u_wave1`` and ``u_capture`` is the only way between the two
+bands. A soft placement blockage keeps global placement out of it, so that it holds
+the crossing wires and little else, and the wrappers of the waveform SRAMs (their
+pin registers and buffers) are placed with playback in the playback band. Every
+net that still has pins both above and below the stack is then given a buffer at
+the channel's mouth on the far side (``flow/channel_buffers.tcl``), ahead of the
+placement repairs, which then buffer each side on its own. The global placer's
+own timing buffers are not kept in the partition, because they built buffer trees
+rooted in one band that drove the other across the SRAMs. The global router
+searches close to each net's bounding box and otherwise takes such nets straight
+over an SRAM, where no vertical track is free (runs 16 to 18 in
+runs/partition_routing.rst).
+
 The global router works in tiles of 15 Metal2 pitches (7.2 um). A tile that holds
 an SRAM's pin row but lies mostly over the SRAM has no vertical capacity, and every
 net to that row then overflows. Each SRAM is therefore moved by up to one tile so
@@ -1014,16 +1027,19 @@ above them. The die size is derived below for the frozen partition outline.
 +-----------+--------------------------------------------------------------------+-----------+
 | Direction | Items                                                              | Size (um) |
 +===========+====================================================================+===========+
-| width     | 25 west margin + 4 x 1,035.84 partitions + 3 x 30 channels + 25    | 4,283.52  |
+| width     | 25 west margin + 4 x 1,040.64 partitions + 3 x 30 channels + 25    | 4,302.72  |
 |           | east margin, rounded to the site                                   |           |
 +-----------+--------------------------------------------------------------------+-----------+
-| height    | 13 south strip + 1,549.80 partitions + 260 top band + 25 north     | 1,852.20  |
+| height    | 40 south strip + 1,557.36 partitions + 260 top band + 25 north     | 1,882.44  |
 |           | strip, rounded to the row                                          |           |
 +-----------+--------------------------------------------------------------------+-----------+
 
-The macros are placed as below (lower-left corner, um). The south strip is 13.0 um
-rather than 15 um, so that both pin rows of each partition fall in router tiles
-outside it.
+The south strip holds the buffers of the 608 south ports and their wires to the
+partition pins, about eight rows. At 13 um (run 15) the buffers spread sideways
+and the strip overflowed by 18,286 in global routing. The macros are placed as
+below (lower-left corner, um). The strip is planned at 40 um and placed at the
+lowest height from 35 um up at which both pin rows of each partition fall in router
+tiles outside it.
 
 +----------+----------+----------+-----------------------+
 | Instance | x        | y        | Orientation           |

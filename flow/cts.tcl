@@ -29,6 +29,7 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -balance_levels -repair_clock_nets -dont_use_dummy_load {*}$tree_options
 
+source flow/clock_inverters.tcl
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
@@ -53,6 +54,13 @@ if {$::env(DESIGN) eq "hpd_top"} {
 
 report_clock_skew -digits 3
 report_clock_min_period
+
+# Nets that the tree's legalization or the placement repairs left
+# across the SRAM stack get their channel buffers before the repairs.
+if {$::env(DESIGN) eq "hpd_part"} {
+  source flow/channel_buffers.tcl
+  estimate_parasitics -placement
+}
 
 # ------------------------------------------------------------------
 # Repair

@@ -88,6 +88,10 @@ if level == "hpd_part":
     # Partition: SRAMs flush with the west edge, pins facing their logic
     # ------------------------------------------------------------------
 
+    # The waveform SRAMs' wrappers hold the registers at their pins, so
+    # they belong to the playback band with the unit that reads them.
+    PLAYBACK_UNITS = ("u_playback/", "u_wave0/", "u_wave1/")
+
     wave0 = find_one("RM_IHPSG13_1P_256x64", "u_wave0")
     wave1 = find_one("RM_IHPSG13_1P_256x64", "u_wave1")
     capture = find_one("RM_IHPSG13_2P_256x32")
@@ -103,7 +107,7 @@ if level == "hpd_part":
         if master.isBlock() or "/" not in inst.getName():
             continue
         area = um(master.getWidth()) * um(master.getHeight())
-        if inst.getName().startswith("u_playback/"):
+        if inst.getName().startswith(PLAYBACK_UNITS):
             playback_area += area
         else:
             loop_area += area
@@ -147,14 +151,14 @@ else:
     template0 = find_one("RM_IHPSG13_1P_256x48", "u_tpl0")
     template1 = find_one("RM_IHPSG13_1P_256x48", "u_tpl1")
 
-    south = 15.0
+    south = 40.0
     side = 25.0
     channel = 30.0
     north = 25.0
     centre_gap = 120.0
 
     # Both pin rows of each partition in router tiles outside it
-    south = next((round(y * 0.005, 3) for y in range(int(10.0 / 0.005), int(20.0 / 0.005))
+    south = next((round(y * 0.005, 3) for y in range(int(35.0 / 0.005), int(45.0 / 0.005))
                  if 5.6 <= (y * 0.005) % TILE <= 6.8
                  and 0.4 <= (y * 0.005 + height(partitions[0])) % TILE <= 1.6), None)
     if south is None:
@@ -216,10 +220,21 @@ if level == "hpd_part":
     group = odb.dbGroup_create(region, "playback")
     members = 0
     for inst in block.getInsts():
-        if inst.getName().startswith("u_playback/"):
+        if inst.getName().startswith(PLAYBACK_UNITS) and not inst.getMaster().isBlock():
             group.addInst(inst)
             members += 1
     print(f"region playback_band: y {um(core.yMin()):.2f} .. {um(playback_top):.2f}, {members} cells")
+
+    # The channel beside u_wave1 and u_capture is the only way between
+    # the bands. Run 14 filled it with rebuild's cells and overflowed
+    # there, so global placement keeps it clear for the crossing nets.
+    channel_west = max(wave1.getBBox().xMax(), capture.getBBox().xMax()) + to_dbu(halo)
+    channel_south = wave1.getBBox().yMin() - to_dbu(halo)
+    channel_north = capture.getBBox().yMax() + to_dbu(halo)
+    channel = odb.dbBlockage_create(block, channel_west, channel_south, core.xMax(), channel_north)
+    channel.setSoft()
+    print(f"channel kept clear: x {um(channel_west):.2f} .. {um(core.xMax()):.2f}, "
+          f"y {um(channel_south):.2f} .. {um(channel_north):.2f}")
 
     io_west_end = max(coef.getBBox().xMax(), wave0.getBBox().xMax()) + to_dbu(halo)
     odb.dbBlockage_create(block, core.xMin(), coef.getBBox().yMax(), io_west_end, core.yMax())

@@ -15,7 +15,15 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS)
 # of known drive beside its pin.
 buffer_ports
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# In the partition the placer's own buffers are dropped, because their
+# trees were rooted in one band and drove the other across the SRAMs
+# (run 16). The next stage buffers the crossings and repairs each side.
+set keep_buffers {}
+if {$::env(DESIGN) eq "hpd_part"} {
+  set keep_buffers {-keep_resize_below_overflow 0}
+}
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 \
+  {*}$keep_buffers
 
 # A region only steers global placement. The legalizer would take it
 # as a fence and refuse every other cell inside it, so it goes here.

@@ -10,6 +10,12 @@ source flow/timing.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
               sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1}
 
+# Nets across the partition's SRAM stack get their channel buffers
+# first, so that each crosses once and the repairs buffer each side.
+if {$::env(DESIGN) eq "hpd_part"} {
+  source flow/channel_buffers.tcl
+}
+
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout sg13g2_tielo/L_LO

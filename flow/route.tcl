@@ -9,6 +9,7 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
               sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1}
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+read_sdc $::env(SDC)
 
 if {$::env(DESIGN) eq "hpd_top"} {
   source flow/antennas_top.tcl
@@ -35,12 +36,35 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # ------------------------------------------------------------------
+# Repair on global-route parasitics
+# ------------------------------------------------------------------
+
+# Each repair moves or adds cells, so the moved nets are routed again
+# incrementally before the next step reads their parasitics.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(LEVEL_DIR)/reports/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(LEVEL_DIR)/reports/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# ------------------------------------------------------------------
 # Antennas
 # ------------------------------------------------------------------
 
-# Antenna repair reroutes its nets with the global router, which on the
-# congested partition did not finish within 40 minutes (run 12). This
-# pass leaves the repair out, and the violations stand in the report.
+# Diodes at the gates of each long net, rerouted by the global router.
+# The margin keeps nets that the detailed router lengthens under the
+# kit's ratio.
+repair_antennas -iterations 3 -ratio_margin 20 -allow_congestion
 check_antennas
 
 # ------------------------------------------------------------------

@@ -29,8 +29,34 @@ hierarchy -check -top $design
 # Generic synthesis, every module kept
 # ------------------------------------------------------------------
 
-synth -top $design -booth -noabc
-opt -purge
+# The synth script written out, without FSM recoding and with -keepdc
+# on every opt, so that no register is re-encoded or merged with an
+# equal one. The layout's registers then pair one to one with the RTL's
+# for the netlist comparison (run 14 lost 39 to a recoded state and to
+# merged sign bits).
+yosys proc
+check
+opt_expr
+opt_clean
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap
+opt -fast -keepdc
+hierarchy -check
+check
+opt -purge -keepdc
 yosys rename -wire
 
 # ------------------------------------------------------------------
@@ -45,7 +71,7 @@ foreach cell $flop_dont_use {
   lappend dont_use_args -dont_use $cell
 }
 dfflibmap -liberty $cell_lib {*}$dont_use_args
-opt
+opt -keepdc
 
 # ------------------------------------------------------------------
 # Logic mapping for delay at the slow corner

@@ -108,3 +108,72 @@ figures are the rows of ``signoff/pending``. The project's own checks on its
 netlist: scan shift passes (3,425 and 147 flops), the four-state reset check
 passes, and the clock report gives clk_core insertion 3.14 ns and skew 1.01 ns,
 clk_mon insertion 3.27 ns and skew 1.32 ns.
+
+Run 16: the channel kept clear
+==============================
+
+Run 14 had placed most of ``u_rebuild`` in the channel beside ``u_wave1`` and
+``u_capture``, the only way between the bands. Run 16 kept global placement out of
+the channel with a soft blockage, and put the cells of the waveform SRAM wrappers
+in the playback region. Overflow fell to 1,585, and 1,582 of it now lay on tiles
+with no vertical capacity, over ``u_wave1`` and ``u_capture``. The congestion
+report named 59 nets, of three kinds::
+
+    net8328: u_wave0/place8327/A@121,992 u_wave1/u_macro/A_DIN[10]@120,603 ...
+    u_wave0/net9358: u_wave0/u_macro/A_DIN[10]@120,194 u_wave0/wire9358/X@123,873
+    u_playback/net7751: u_playback/place7750/A@128,875 fill_data_reg[78]/RESET_B@168,587 ...
+
+The rebuild's write data and the buffers that the placer and the repairs had put
+on it sat in the loop band, straight above the waveform SRAMs' pins, and so did
+buffers of the reset and scan-enable trees that drive playback flops. The global
+router searches near each net's bounding box, and took these nets over the SRAMs
+rather than round through the channel.
+
+Runs 17 and 18: buffers in the channel
+======================================
+
+``flow/channel_buffers.tcl`` finds every net with pins both above and below the
+stack and gives its far loads a buffer in the channel. In run 17 it ran after the
+placement repairs, on 390 nets, and again on 73 after the clock tree. Overflow rose
+to 1,973 and wire length to 3.56 m: the buffered trees crossed many times over, and
+all 463 buffers sat at one point in the channel.
+
+Run 18 changed the order. The global placer keeps none of its own timing buffers
+in the partition (``-keep_resize_below_overflow 0``), the channel buffers go in
+before ``repair_design`` at the mouth of the channel on the far side, spread across
+its width, and the repairs then buffer each side on its own. Only 133 nets needed
+a buffer, and none after the clock tree. The route stage also repairs setup and
+hold on global-route parasitics now, after reading the constraints again against
+the built tree (the stage had read them before marking the tree built, so its
+port budgets counted from an ideal clock and showed a false hold miss of 2.4 ns),
+and antenna repair is back in::
+
+    Total           999006        291537           29.18%             0 /  0 /  0
+    worst slack max -0.717      (global route, before repair)
+    worst slack min -0.110
+    worst slack max 0.038       (after 94 buffers, 124 resized, 120 hold buffers)
+    worst slack min 0.050
+    [INFO ANT-0002] Found 1 net violations.
+    [INFO DRT-0199]   Number of violations = 9906.    (iteration 0)
+    [INFO DRT-0199]   Number of violations = 0.
+
++----------------------------+---------+---------+---------+---------+
+| Run                        | 14      | 16      | 17      | 18      |
++============================+=========+=========+=========+=========+
+| global-route overflow      | 2,383   | 1,585   | 1,973   | 0       |
++----------------------------+---------+---------+---------+---------+
+| global-route wire (m)      | 2.59    | 3.18    | 3.56    | 2.76    |
++----------------------------+---------+---------+---------+---------+
+| channel buffers            | 0       | 0       | 463     | 133     |
++----------------------------+---------+---------+---------+---------+
+| router violations at end   | 614     |         |         | 0       |
++----------------------------+---------+---------+---------+---------+
+
+Runs 16 to 18 ran in scratch folders from the same committed scripts and were
+not taken further than detailed routing. Two processes of runs 16 and 17 were
+left running by mistake while run 18 started, and wrote into run 18's log, so the
+first attempt of run 18's route stage stopped and was repeated; the figures above
+are from the repeat. The falling-edge monitor flops of runs 14 to 18 hang on one
+inverter of fanout 24 (2.5 ns of clock slew), which the tree builder does not
+buffer; ``flow/clock_inverters.tcl`` splits such loads into branches of eight from
+run 20 on.

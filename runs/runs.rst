@@ -51,3 +51,12 @@ is placed standard cells plus macros.
 +-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
 | 15  | hpd_top    | global route     | 1            | -5.645   | -48.6       | -0.070   | 18,286   |     |              | top_clock_tree.rst                |
 +-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 16  | hpd_part   | global route     | 1            |          |             |          | 1,585    |     |              | partition_routing.rst             |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 17  | hpd_part   | global route     | 1            |          |             |          | 1,973    |     |              | partition_routing.rst             |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 18  | hpd_part   | detailed route   | 1            | +0.038   |             | +0.050   | 0        | 0   |              | partition_routing.rst             |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 19  | hpd_top    | GDS, on run 14   | 1            | -5.291   | -55.36      | +0.015   | 0        | 0   |              | top_clock_tree.rst                |
+|     |            | views            |              |          |             |          |          |     |              |                                   |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+

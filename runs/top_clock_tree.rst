@@ -87,3 +87,27 @@ antenna placement put a diode beside every gate that a partition output drives,
 which the 13 um south strip could not hold beside the 512 output buffers
 (DPL-0036); gates within 100 um of the pin now get none. The top's detailed route,
 GDS and sign-off run were not completed in this pass.
+
+Run 19: a south strip for the port buffers
+==========================================
+
+Every overflow tile of run 15 lay below y = 350 um. The 13 um strip under the
+partitions holds only two rows, so the buffers of the 512 ``wave_out`` ports and
+the 96 monitor inputs spread sideways, and their nets climbed into the partitions'
+footprint to run horizontally::
+
+    ('H', y 0 to 50 um) 5083      ('V', y 0 to 50 um) 3469
+    ('H', y 50 to 100 um) 2969    ... nets wave_out[*], mon*_data[*] and their buffers
+
+Run 19 places the partitions 35 um above the south edge (the first height from 35
+um up at which both pin rows fall in router tiles outside the partition). On run
+14's partition views it routed with no global-route overflow and no router
+violation, in 174 s of routing::
+
+    Total          1211182        179059           14.78%             0 /  0 /  0
+    [INFO DRT-0199]   Number of violations = 0.
+
+Its slow-corner setup slack of -5.291 ns runs from ``scan_en`` into a partition,
+whose run 14 view carries a setup requirement of 9.18 ns at that pin (the
+partition's slew misses); hold was +0.015 ns. These figures rest on run 14's
+views, which runs 20 and 21 replace.
