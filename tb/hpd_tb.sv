@@ -14,6 +14,7 @@ module hpd_tb;
   localparam int     PLAY_NORMAL  = 0;
   localparam int     PLAY_ZERO    = 1;
   localparam int     PLAY_UNKNOWN = 2;
+  localparam int     PLAY_RECORD  = 3;
   localparam int     ADC_QUIET    = 0;
   localparam int     ADC_DRIVER   = 1;
   localparam int     ADC_FILE     = 2;
@@ -586,6 +587,9 @@ module hpd_tb;
   logic signed [15:0] sram_wave  [32][256];
   bit                 sram_known [32];
   bit                 zero_next  [32];
+  bit                 record_next [32];
+  logic signed [15:0] recorded    [32][256];
+  int                 recorded_count [32];
   longint             play_strobe [32][2];
   int                 play_mode   [32][2];
   logic signed [15:0] play_wave   [32][2][256];
@@ -605,6 +609,7 @@ module hpd_tb;
     for (int e = 0; e < 32; e++) begin
       sram_known[e]     = 1'b0;
       zero_next[e]      = 1'b0;
+      record_next[e]    = 1'b0;
       play_strobe[e][0] = NONE;
       play_strobe[e][1] = NONE;
       play_latest[e]    = 0;
@@ -636,6 +641,11 @@ module hpd_tb;
       play_mode[e][slot] = PLAY_ZERO;
       overrun_q[e]       = 1'b1;
       zero_next[e]       = 1'b0;
+    end
+    else if (record_next[e]) begin
+      play_mode[e][slot] = PLAY_RECORD;
+      recorded_count[e]  = 0;
+      record_next[e]     = 1'b0;
     end
     else if (!sram_known[e])
       play_mode[e][slot] = PLAY_UNKNOWN;
@@ -681,6 +691,11 @@ module hpd_tb;
           end
         if (mode == PLAY_NORMAL)
           want = play_wave[e][slot][m - play_strobe[e][slot] - 8];
+        else if (mode == PLAY_RECORD) begin
+          recorded[e][m - play_strobe[e][slot] - 8] = got;
+          recorded_count[e]++;
+          check = 1'b0;
+        end
         else if (mode == PLAY_UNKNOWN || ignore_element[e])
           check = 1'b0;
         if (check && got !== want) begin
@@ -720,6 +735,40 @@ module hpd_tb;
   function automatic void forget_waves();
     for (int e = 0; e < 32; e++)
       sram_known[e] = 1'b0;
+  endfunction
+
+  // The next accepted strobe of the element is recorded instead of checked.
+  function automatic void record_strobe(int e);
+    record_next[e]    = 1'b1;
+    recorded_count[e] = 0;
+  endfunction
+
+  // A recorded playback with a free outcome: zeros with overrun, or the whole
+  // waveform of the shadows.
+  function automatic void check_recorded(int e, string what);
+    int first_wave;
+    int first_zero;
+    if (record_next[e] || recorded_count[e] != 256) begin
+      fail($sformatf("element %0d %s: %0d of 256 samples recorded", e, what, recorded_count[e]));
+      return;
+    end
+    if (!sram_known[e]) begin
+      fail($sformatf("element %0d %s: no known waveform to compare", e, what));
+      return;
+    end
+    first_wave = -1;
+    first_zero = -1;
+    for (int n = 255; n >= 0; n--) begin
+      if (recorded[e][n] !== 16'sd0)
+        first_zero = n;
+      if (recorded[e][n] !== sram_wave[e][n])
+        first_wave = n;
+    end
+    if (first_zero < 0)
+      overrun_q[e] = 1'b1;
+    else if (first_wave >= 0)
+      fail($sformatf("element %0d %s: neither zeros nor its rebuilt waveform, sample %0d is %0d, rebuilt %0d",
+                     e, what, first_wave, recorded[e][first_wave], sram_wave[e][first_wave]));
   endfunction
 
   // ------------------------------------------------------------------
@@ -2580,6 +2629,14 @@ module hpd_tb;
   localparam int SRC_SWEEP   = 3;
   localparam int EQUAL_LANE  = 2;
 
+  // Late strobes of the second equal-lanes loop, in cycles after its lane
+  // strobes. In the present RTL a strobe sampled 1,512 to 1,519 cycles after
+  // them reaches the partition between the end of the pass 2 broadcast and the
+  // start of the element's reload, and the partitions are spread over that
+  // range. The value must follow any change of the loop pipeline.
+  localparam int PASS_TWO_END    = 1515;
+  localparam int EDGE_SPREAD [4] = '{0, -2, 2, -3};
+
   function automatic logic [31:0] case_word(int source, int index, int j0, int w);
     if (source == SRC_VARIANT)
       return loop_var[(index * ALIGN + j0) * 6 + w];
@@ -3509,6 +3566,35 @@ module hpd_tb;
       check_lane_registers(p, 0, 8 * p + EQUAL_LANE, 8 * p + EQUAL_LANE, "equal lanes");
     end
     wait_quiet();
+    for (int p = 0; p < partitions; p++)
+      wr(A_PART_STATUS + 16'(4 * p), 32'h0003_FF00);
+
+    // Same loop again, with a second strobe where the broadcast of pass 2 ends
+    // and before its reload lands. Only the pending flag keeps the buffer of
+    // pass 1 from playing in front of the samples of pass 2 there.
+    xq.delete();
+    for (int p = 0; p < partitions; p++)
+      xq.push_back(xfer(1, coef_addr(0, 8 * p + EQUAL_LANE), params[P_V_COEF0]));
+    run_queue("equal lanes coefficients, second loop");
+    wr(A_CTRL, ctrl_word(1, 1, 0, 0, EQUAL_LANE, EQUAL_LANE));
+    base = next_base(16);
+    for (int p = 0; p < partitions; p++) begin
+      strobe(8 * p + EQUAL_LANE, base);
+      strobe(8 * p + EQUAL_LANE, base + PASS_TWO_END + EDGE_SPREAD[p]);
+      var_slot[p] = adc_add(p, base, ADC_FILE, 0, 8 * p + EQUAL_LANE, 8 * p + EQUAL_LANE, VAR_FILE, 0, ADC_COUNT);
+    end
+    wait_edge(base + 40);
+    for (int p = 0; p < partitions; p++)
+      record_strobe(8 * p + EQUAL_LANE);
+    wr(A_CTRL, ctrl_word(1, 0, 0, 0, EQUAL_LANE, EQUAL_LANE));
+    wait_loops(loops_q + 1, base + 2600, seen);
+    for (int p = 0; p < partitions; p++)
+      case_update(p, SRC_EQUAL, 0, 0, 0, 2'b11);
+    wait_edge(base + PASS_TWO_END + 280);
+    for (int p = 0; p < partitions; p++) begin
+      check_recorded(8 * p + EQUAL_LANE, "strobed at the end of pass 2");
+      check_lane_registers(p, 0, 8 * p + EQUAL_LANE, 8 * p + EQUAL_LANE, "equal lanes, second loop");
+    end
     for (int p = 0; p < partitions; p++)
       wr(A_PART_STATUS + 16'(4 * p), 32'h0003_FF00);
     play_check();
