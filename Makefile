@@ -116,8 +116,8 @@ late_env = $(call level_env,$(1)) CORNERS="slow fast" PART_LATENCY=$(PART_DIR)/c
 # ------------------------------------------------------------------
 
 .PHONY: all synth-part floorplan-part macros-part pins-part pdn-part place-part abstract-part \
-        cts-part route-part final-part views-part synth-top floorplan-top macros-top pins-top \
-        pdn-top place-top cts-top route-top final-top ci-flow clean FORCE
+        cts-part route-part eco-part final-part views-part synth-top floorplan-top macros-top pins-top \
+        pdn-top place-top cts-top route-top eco-top final-top ci-flow clean FORCE
 
 all: final-top views-part
 
@@ -130,6 +130,7 @@ place-part:     $(PART_DIR)/place.odb
 abstract-part:  $(ABSTRACT)
 cts-part:       $(PART_DIR)/cts.odb
 route-part:     $(PART_DIR)/route.odb
+eco-part:       $(PART_DIR)/eco.odb
 final-part:     $(PART_DIR)/final.odb
 views-part:     $(PART_VIEWS)
 
@@ -141,6 +142,7 @@ pdn-top:        $(TOP_DIR)/pdn.odb
 place-top:      $(TOP_DIR)/place.odb
 cts-top:        $(TOP_DIR)/cts.odb
 route-top:      $(TOP_DIR)/route.odb
+eco-top:        $(TOP_DIR)/eco.odb
 final-top:      $(TOP_DIR)/final.odb
 
 # The partition through global placement, with every stage's checks
@@ -266,11 +268,18 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sha $(BUILD)/$(1)/cts.odb
 	$$(call run,$(1),route,env $$(call late_env,$(1)) STAGE_IN=$$(@D)/cts.odb STAGE_OUT=$$@ \
 	  $(OPENROAD) -threads $(THREADS) flow/route.tcl)
 
-$(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/route.sha FORCE
+$(BUILD)/$(1)/eco.sha: $(BUILD)/$(1)/route.sha FORCE
+	$$(call stamp,$(1),$$< flow/eco.tcl constraints/$(1)_shift.sdc,$$(call late_env,$(1)))
+
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sha $(BUILD)/$(1)/route.odb
+	$$(call run,$(1),eco,env $$(call late_env,$(1)) STAGE_IN=$$(@D)/route.odb STAGE_OUT=$$@ \
+	  $(OPENROAD) -threads $(THREADS) flow/eco.tcl)
+
+$(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/eco.sha FORCE
 	$$(call stamp,$(1),$$< flow/final.tcl flow/gds.py $$($(1)_GDS),$$(call late_env,$(1)))
 
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sha $(BUILD)/$(1)/route.odb $$($(1)_GDS)
-	$$(call run,$(1),final,env $$(call late_env,$(1)) STAGE_IN=$$(@D)/route.odb STAGE_OUT=$$@ \
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sha $(BUILD)/$(1)/eco.odb $$($(1)_GDS)
+	$$(call run,$(1),final,env $$(call late_env,$(1)) STAGE_IN=$$(@D)/eco.odb STAGE_OUT=$$@ \
 	  $(OPENROAD) -threads $(THREADS) flow/final.tcl)
 	$$(call run,$(1),gds,env DESIGN=$(1) PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$$(@D)/final.def \
 	  GDS_FILE=$$(@D)/final.gds LEF_FILES="$(TECH_LEF) $(CELL_LEF) $$($(1)_MACRO_LEFS)" \

@@ -140,3 +140,52 @@ dict for {group arrival} [group_arrivals $branch_names $part_latency] {
   puts [format "balance_top: %-8s mean register arrival %.3f ns" $group [expr {$arrival * 1e9}]]
 }
 puts "balance_top: $padded delay cells"
+
+# ------------------------------------------------------------------
+# Fanout of the tree's buffers
+# ------------------------------------------------------------------
+
+# The kit's fanout limit of 8 holds on clock nets, and the tree builder
+# left 16 loads on the hclk root in run 21. Such loads are split by
+# position into groups of eight, each behind its own buffer.
+set dbu [$block getDbUnitsPerMicron]
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set group [lrange $loads $first [expr {$first + 7}]]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load x y load_inst pin
+      lappend pins [get_pins [$load_inst getName]/$pin]
+      incr sum_x $x
+      incr sum_y $y
+    }
+    insert_buffer -net [$net getName] -load_pins $pins -buffer_cell sg13g2_buf_8 \
+      -location [list [expr {$sum_x / [llength $group] / double($dbu)}] \
+                      [expr {$sum_y / [llength $group] / double($dbu)}]] \
+      -buffer_name clock_split -net_name clock_split_net
+    incr split
+  }
+  puts "balance_top: [$inst getName] drove [llength $loads] loads, now in groups of 8"
+}
+puts "balance_top: $split fanout buffers"

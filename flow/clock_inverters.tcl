@@ -48,7 +48,7 @@ foreach inst [$block getInsts] {
     set x [expr {$sum_x / [llength $group] / double($dbu)}]
     set y [expr {$sum_y / [llength $group] / double($dbu)}]
     insert_buffer -net [$net getName] -load_pins $pins -buffer_cell sg13g2_buf_8 \
-      -location [list $x $y] -buffer_name clock_branch_$branches -net_name clock_branch_$branches
+      -location [list $x $y] -buffer_name clock_branch -net_name clock_branch_net
     incr branches
   }
   puts "clock_inverters: [$inst getName] drives [llength $sinks] flops in [expr {([llength $sinks] + $group_size - 1) / $group_size}] branches"

@@ -26,6 +26,16 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 write_spef $::env(LEVEL_DIR)/final.spef
 
+# Parasitics extracted in the session reach only one corner, so the
+# written file is read back for each.
+if {[llength $::env(CORNERS)] == 1} {
+  read_spef $::env(LEVEL_DIR)/final.spef
+} else {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(LEVEL_DIR)/final.spef
+  }
+}
+
 report_wns -digits 3
 report_tns -digits 3
 report_worst_slack -max -digits 3

@@ -24,7 +24,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 50.40 -offset 12.60
+# TopMetal1 straps every 25.2 um: at 50.4 um the Metal1 rails between
+# them gave 1.03% of drop in the top band (run 21), over the top's share.
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 25.20 -offset 12.60
 # The first VDD and VSS pair of TopMetal2 straps lies in the 11 um
 # strip below the partitions, so that the output buffers there reach
 # the grid without crossing a partition.

@@ -25,7 +25,13 @@ if {$built} {
 }
 
 if {$::env(STAGE) eq "final"} {
-  read_spef $::env(LEVEL_DIR)/final.spef
+  if {[llength $::env(CORNERS)] == 1} {
+    read_spef $::env(LEVEL_DIR)/final.spef
+  } else {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(LEVEL_DIR)/final.spef
+    }
+  }
 } elseif {$placed} {
   estimate_parasitics -placement
 }

@@ -88,6 +88,7 @@ module capture (
 
   clock_gate u_cg_mon (
     .clk       (clk_mon),
+    .rst_n     (rst_n),
     .enable    (active),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)

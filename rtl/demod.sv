@@ -149,6 +149,7 @@ module demod
 
   clock_gate u_cg_demod (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (enable),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)

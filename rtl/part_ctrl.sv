@@ -156,6 +156,7 @@ module part_ctrl
   // from the same cycle as seq_arm.
   clock_gate u_cg_arm (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (seq_arm & ~loop_active),
     .scan_en   (scan_en),
     .gated_clk (arm_clk)
@@ -224,6 +225,7 @@ module part_ctrl
 
   clock_gate u_cg_ctrl (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (ctrl_enable),
     .scan_en   (scan_en),
     .gated_clk (ctrl_clk)
@@ -336,6 +338,7 @@ module part_ctrl
 
   clock_gate u_cg_coef (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (coef_clock_enable),
     .scan_en   (scan_en),
     .gated_clk (coef_clk)

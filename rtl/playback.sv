@@ -70,6 +70,7 @@ module playback (
 
   clock_gate u_cg_group0 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (group_enable[0]),
     .scan_en   (scan_en),
     .gated_clk (group_clk[0])
@@ -77,6 +78,7 @@ module playback (
 
   clock_gate u_cg_group1 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (group_enable[1]),
     .scan_en   (scan_en),
     .gated_clk (group_clk[1])

@@ -64,6 +64,7 @@ module rebuild (
 
   clock_gate u_cg_rebuild (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (enable),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)

@@ -26,6 +26,7 @@ module region_gates (
 
   clock_gate u_rg_part0 (
     .clk       (clk_core),
+    .rst_n     (rst_n),
     .enable    (enable_q[0]),
     .scan_en   (scan_en),
     .gated_clk (gclk_part[0])
@@ -33,6 +34,7 @@ module region_gates (
 
   clock_gate u_rg_part1 (
     .clk       (clk_core),
+    .rst_n     (rst_n),
     .enable    (enable_q[1]),
     .scan_en   (scan_en),
     .gated_clk (gclk_part[1])
@@ -40,6 +42,7 @@ module region_gates (
 
   clock_gate u_rg_part2 (
     .clk       (clk_core),
+    .rst_n     (rst_n),
     .enable    (enable_q[2]),
     .scan_en   (scan_en),
     .gated_clk (gclk_part[2])
@@ -47,6 +50,7 @@ module region_gates (
 
   clock_gate u_rg_part3 (
     .clk       (clk_core),
+    .rst_n     (rst_n),
     .enable    (enable_q[3]),
     .scan_en   (scan_en),
     .gated_clk (gclk_part[3])
@@ -54,6 +58,7 @@ module region_gates (
 
   clock_gate u_rg_top (
     .clk       (clk_core),
+    .rst_n     (rst_n),
     .enable    (enable_q[4]),
     .scan_en   (scan_en),
     .gated_clk (gclk_top)

@@ -59,6 +59,7 @@ module update (
 
   clock_gate u_cg_update (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (enable),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)

@@ -2,9 +2,9 @@
 .. partition_routing.rst : first global routes of the partition
 .. ------------------------------------------------------------------
 
-==============================
-Partition routing, runs 9 to 12
-==============================
+================================
+Partition routing, runs 9 to 22
+================================
 
 The partition's first clock tree (run 8) met setup (+0.100 ns) and hold (+0.052 ns
 after 658 hold buffers) at both corners. Global routing of that database then ended
@@ -177,3 +177,49 @@ are from the repeat. The falling-edge monitor flops of runs 14 to 18 hang on one
 inverter of fanout 24 (2.5 ns of clock slew), which the tree builder does not
 buffer; ``flow/clock_inverters.tcl`` splits such loads into branches of eight from
 run 20 on.
+
+Run 20: the partition to GDS from a clean checkout's scripts
+============================================================
+
+Run 20 is runs 16 to 18 as ``make`` builds them, with the synthesis that keeps
+every register and the clock inverter branches. Global routing had no overflow
+(wire 2.75 m), the repairs on its parasitics added 24 hold buffers, and detailed
+routing ended with no violation. The full ``signoff run`` on its final database
+(before any ECO) took 17 minutes::
+
+    PASS  rtl, drc, lvs, routing   (each listed FAIL only because its pending row
+                                    no longer fails)
+    OPEN  slack        setup -1.956 ns slow, u_playback/g_element[3].count_reg[1]
+                       to u_playback/wave_out_reg[54]; hold -0.066 ns, shift, fast
+    OPEN  electrical   7 pins over the slew limit (wave_out_reg[3]/D 3.27 ns),
+                       scan_in[1] meets logic without a buffer
+    OPEN  clocks       clock-pin slew 188 ps at typical on 19 pins (limit 150)
+    OPEN  antenna      13 nets
+
++-------------------------------+-------------------------+
+| Figure (signoff, run 20)      | Value                   |
++===============================+=========================+
+| utilization                   | 51.98%                  |
++-------------------------------+-------------------------+
+| cell area / macro area        | 497,476 / 333,117 um2   |
++-------------------------------+-------------------------+
+| power at the workload         | 16.67 mW                |
++-------------------------------+-------------------------+
+| static IR drop                | 0.054%                  |
++-------------------------------+-------------------------+
+| clock latency / skew          | 2.59 / 0.68 ns          |
++-------------------------------+-------------------------+
+
+The setup misses are weak cells (sg13g2_a221oi_1) that drive the long wires from
+the playback band to the ``wave_out`` registers in the south I/O row: 0.12 pF and
+2.4 ns of slew on extracted parasitics, which the global-route estimate did not
+show. The clock-pin slews are leaf nets of the ungated playback flops (strobes,
+slot counter) whose leaf buffers sit across the channel. The hold misses are the
+template inputs in scan shift, whose budget starts 0.1 ns earlier than the
+functional one that the flow repairs to. All of these are the subject of the ECO
+stage (``flow/eco.tcl``, run 22).
+
+A note on the flow's own timing report: ``final.tcl`` had reported the slack of
+parasitics extracted in the same session, which reach only one of the two loaded
+corners (setup +1.067 ns against -1.344 ns read back from the written file). The
+final stage and its report now read the written file back for each corner.

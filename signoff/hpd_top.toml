@@ -8,7 +8,7 @@ design  = "designs/hpd_top.json"
 # Timing views of the hardened partition, one session per corner
 [vars]
 part_lib_slow    = "build/hpd_part/hpd_part_slow.lib"
-part_lib_typical = "build/hpd_part/hpd_part_typ.lib"
+part_lib_typical = "build/hpd_part/hpd_part_typical.lib"
 part_lib_fast    = "build/hpd_part/hpd_part_fast.lib"
 
 [files]
@@ -109,6 +109,15 @@ reason = "host bridge request and acknowledge toggles"
 scheme = "qualified"
 from   = ["u_host_bridge.*address*", "u_host_bridge.*write*", "u_host_bridge.*data*", "u_host_bridge.*error*"]
 reason = "address, write flag and write data are held in hclk from the request toggle until the acknowledge returns, and read data and error in clk_core from the acknowledge until the next request; each side takes them only on its synchronized toggle"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "the slave decodes a transfer from htrans[1] alone: NONSEQ and SEQ are served alike, and BUSY, like IDLE, starts none"
 
 # ------------------------------------------------------------------
 # Scan
