@@ -880,6 +880,12 @@ the sequencer state and the core half of the host bridge, which must see a host
 request while everything else sleeps. Inside a partition, the strobe input
 registers and the slot counter are behind the regional gate only.
 
+Every gate is held open while its clock domain is in reset (the ``clock_gate``
+wrapper ORs the inverted domain reset into the enable), as the regional gates
+are. The registers behind it then see clock edges during reset, so a simulation
+that starts from random register values reaches the reset state too, as the
+hardware does through the asynchronous clear.
+
 The idle target is 15% of the full-load standard-cell power or less. Receive
 intervals take more than 95% of each frame, and in them all five regional gates
 are closed. The idle and workload runs of the testbench give the activity for both

@@ -223,3 +223,36 @@ A note on the flow's own timing report: ``final.tcl`` had reported the slack of
 parasitics extracted in the same session, which reach only one of the two loaded
 corners (setup +1.067 ns against -1.344 ns read back from the written file). The
 final stage and its report now read the written file back for each corner.
+
+Runs 22 and 23: an ECO stage on the routed database
+===================================================
+
+``flow/eco.tcl`` reads the routed database, extracts it, repairs electrical
+limits, setup and hold (hold again in scan shift) on the extracted parasitics,
+and routes again. Run 22 tried it on a copy of run 20's route. Three attempts
+stopped before the final version:
+
+- Keeping the wires of unchanged nets and removing only the changed ones left
+  diagonal wire segments at SRAM and port pins that the detailed router refused
+  (``[ERROR DRT-1010] Unsupported non-orthogonal wire``, 24 nets), also with pin
+  swaps, buffer removal and antenna jumpers switched off. Every signal wire is now
+  removed and the block is routed again on the updated guides.
+- Antenna repair on the global routes after that found 171 nets, put in 493
+  diodes and did not converge in its reroute. Diodes now go in after the detailed
+  route, from its own wires, followed by a second detailed route.
+- A port-buffer rule that took only ``sg13g2_buf_*`` as a buffer put 189 buffers
+  on ports whose first cell is a hold delay cell; delay cells and diodes now count
+  as buffers, which leaves ``scan_in[1]`` alone, as the sign-off run found.
+
+On run 20's database the ECO gave::
+
+    worst slack max -1.344   ->  -0.163    (slow corner, extracted, read back)
+    worst slack min -0.036   ->  -0.140    (u_wave1 data pins after the reroute)
+    [INFO ANT-0002] Found 17 net violations.   (after the first detailed route)
+    [INFO ANT-0002] Found 0 net violations.    (after diodes and the second one)
+
+Rerouting every net moved hold slack by up to 0.19 ns from the estimate the repair
+worked on, so its margins are 0.15 ns from run 24 on. Run 23 was the same stage
+under ``make`` in the build folder; its final stage stopped at ``DPL-0033``,
+because the antenna diodes overlapped placed cells. Legalization now follows the
+diode insertion.

@@ -60,3 +60,14 @@ is placed standard cells plus macros.
 | 19  | hpd_top    | GDS, on run 14   | 1            | -5.291   | -55.36      | +0.015   | 0        | 0   |              | top_clock_tree.rst                |
 |     |            | views            |              |          |             |          |          |     |              |                                   |
 +-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 20  | hpd_part   | GDS, views,      | 1            | -1.956   | -10.8       | -0.066   | 0        | 0   | 830,593      | partition_routing.rst             |
+|     |            | signoff          |              |          |             |          |          |     |              |                                   |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 21  | hpd_top    | GDS, signoff     | 1            | -1.109   | -8.61       | -0.505   | 0        |     | 6,787,227    | top_clock_tree.rst                |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 22  | hpd_part   | ECO trial on     | 1            | -0.163   |             | -0.140   |          | 0   |              | partition_routing.rst             |
+|     |            | run 20           |              |          |             |          |          |     |              |                                   |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 23  | hpd_part   | ECO stage, final | 1            |          |             |          |          | 0   |              | partition_routing.rst             |
+|     |            | stopped          |              |          |             |          |          |     |              |                                   |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+

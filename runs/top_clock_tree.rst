@@ -111,3 +111,36 @@ Its slow-corner setup slack of -5.291 ns runs from ``scan_en`` into a partition,
 whose run 14 view carries a setup requirement of 9.18 ns at that pin (the
 partition's slew misses); hold was +0.015 ns. These figures rest on run 14's
 views, which runs 20 and 21 replace.
+
+Run 21: the top on run 20's partition, and its first sign-off run
+=================================================================
+
+On the views of run 20, the top routed with no overflow and no router violation
+(route stage 169 s), with slow-corner setup -0.662 ns and hold +0.017 ns in the
+flow's report. The full ``signoff run`` on that database (before any ECO, from a
+snapshot of both levels' files) gave these misses::
+
+    FAIL  structure    unread input htrans[0]
+    FAIL  antenna      4 nets (ratios 200.1 to 245.6)
+    FAIL  electrical   28 pins over the slew limit, 24 over 300 fF (sequencer
+                       registers that drive all four partitions), clkbuf_0_hclk
+                       with fanout 16
+    FAIL  slack        setup -1.109 ns (u_sequencer/tpl_host_index_reg[7] to
+                       u_host_bridge/read_data_reg[9], weak cells on long wires);
+                       hold -0.505 ns in scan shift (fire[19] into its pin register)
+    FAIL  rtl          hresetn was described as a synchronous reset
+    FAIL  clocks       clock-pin slew 234 ps at typical on 17 pins
+    FAIL  ir           VDD 1.026 % (limit 1 % at the top) at a clock buffer of
+                       the top band
+    FAIL  gatesim      the synthesized top from random starts (seeds 2 and 3):
+                       wave_out elements 4 to 7 held their start values after reset
+
+The gatesim miss was also in the RTL from the same random start: the group gates
+of playback were closed during reset (their enables reset to 0), so the
+registers behind them saw no clock edge while reset was low, and a simulator
+applies an asynchronous clear only at an edge of the reset. From run 24 on every
+``clock_gate`` is open while its domain is in reset. ``htrans[0]`` is unread by
+design (the slave decodes ``htrans[1]`` alone) and is listed with its reason,
+``hresetn`` is described as asynchronous, the top's TopMetal1 straps are twice as
+dense, clock buffers with more than eight loads are split after the balancing, and
+the ECO stage covers the slew, capacitance, setup and shift-mode hold misses.
