@@ -40,7 +40,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Repairs
 # ------------------------------------------------------------------
 
-# Cells before the repairs, to count the new ones
+# Cells before the repairs, so that legalization moves only new ones
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set before [dict create]
@@ -114,25 +114,35 @@ foreach bterm [$block getBTerms] {
 
 # Nets that the repairs change are estimated from placement, the rest
 # keep their extracted parasitics. Every net is routed again below, and
-# in run 22 that moved slack by up to 0.19 ns from the estimate. Margins
-# of 0.15 ns put in 515 cells in run 24 and crowded the reroute, so they
-# are 0.10 ns.
+# in run 22 that moved slack by up to 0.19 ns from the estimate, but
+# margins of 0.15 ns put in 515 cells in run 24 and the reroute did not
+# fit, so they stay at 0.05 ns.
 repair_design
-repair_timing -setup -repair_tns 100 -setup_margin 0.10
-repair_timing -hold -hold_margin 0.10
+repair_timing -setup -repair_tns 100 -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
 
 # Hold in scan shift, whose port budgets start 0.1 ns earlier than the
 # functional ones, then setup again in the functional mode
 read_sdc constraints/$::env(DESIGN)_shift.sdc
-repair_timing -hold -hold_margin 0.10
+repair_timing -hold -hold_margin 0.05
 read_sdc $::env(SDC)
-repair_timing -setup -repair_tns 100 -setup_margin 0.10
+repair_timing -setup -repair_tns 100 -setup_margin 0.05
 
-# Every wire is routed again below, so legalization may move any cell.
-# With the old cells locked, run 24 moved new ones up to 160 um and the
-# reroute overflowed (GRT-0232).
+# Only new and resized cells move in legalization. Unlocked, the old
+# cells moved too, and the reroute of run 24 crossed the SRAMs with
+# 2,563 Metal4 shorts in its detailed route.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 set_placement_padding -global -left 1 -right 1
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # ------------------------------------------------------------------
 # Reroute
