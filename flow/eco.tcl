@@ -185,8 +185,20 @@ detailed_route -output_drc $::env(LEVEL_DIR)/reports/eco_drc.rpt -droute_end_ite
 set antenna_nets [check_antennas]
 if {$antenna_nets > 0} {
   remove_fillers
+  set routed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend routed $inst
+    }
+  }
   repair_antennas -diode_only -iterations 1 -ratio_margin 20
+  # Only the diodes move: legalizing routed cells too left 11,000
+  # violations that the second route did not clear (run 24).
   detailed_placement
+  foreach inst $routed {
+    $inst setPlacementStatus PLACED
+  }
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   detailed_route -output_drc $::env(LEVEL_DIR)/reports/eco_drc.rpt -droute_end_iter 16 \
