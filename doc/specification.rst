@@ -1050,17 +1050,17 @@ tiles outside it.
 +----------+----------+----------+-----------------------+
 | Instance | x        | y        | Orientation           |
 +==========+==========+==========+=======================+
-| u_part0  | 25.00    | 13.00    | R0                    |
+| u_part0  | 25.00    | 35.00    | R0                    |
 +----------+----------+----------+-----------------------+
-| u_part1  | 1,090.84 | 13.00    | R0                    |
+| u_part1  | 1,095.64 | 35.00    | R0                    |
 +----------+----------+----------+-----------------------+
-| u_part2  | 2,156.68 | 13.00    | R0                    |
+| u_part2  | 2,166.28 | 35.00    | R0                    |
 +----------+----------+----------+-----------------------+
-| u_part3  | 3,222.52 | 13.00    | R0                    |
+| u_part3  | 3,236.92 | 35.00    | R0                    |
 +----------+----------+----------+-----------------------+
-| u_tpl0   | 1,485.28 | 1,704.80 | R0, pins facing south |
+| u_tpl0   | 1,494.88 | 1,733.60 | R0, pins facing south |
 +----------+----------+----------+-----------------------+
-| u_tpl1   | 2,201.76 | 1,704.80 | R0, pins facing south |
+| u_tpl1   | 2,211.36 | 1,733.60 | R0, pins facing south |
 +----------+----------+----------+-----------------------+
 
 The template SRAMs sit at the north edge of the top band, either side of a 120 um

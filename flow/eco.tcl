@@ -144,6 +144,12 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
+# New cells that found no free site beside locked ones are legalized
+# again with every cell free (run 25 left eight overlaps at the top).
+if {[catch {check_placement}]} {
+  detailed_placement
+}
+
 # ------------------------------------------------------------------
 # Reroute
 # ------------------------------------------------------------------
@@ -179,11 +185,13 @@ global_connect
 detailed_route -output_drc $::env(LEVEL_DIR)/reports/eco_drc.rpt -droute_end_iter 16 \
   -or_seed 42 -verbose 1
 
-# Antennas of the new routes get diodes and a second detailed route.
+# Antennas of the new routes get diodes and a second detailed route. At
+# the top that second route stopped with DRT-0352 (congested guides for
+# the diodes, run 25), so there the route stage's diodes stand alone.
 # Repair on the global routes again put in 493 diodes and then did not
 # converge, so it works from the detailed routes here.
 set antenna_nets [check_antennas]
-if {$antenna_nets > 0} {
+if {$antenna_nets > 0 && $::env(DESIGN) eq "hpd_part"} {
   remove_fillers
   set routed {}
   foreach inst [$block getInsts] {
@@ -206,6 +214,11 @@ if {$antenna_nets > 0} {
   check_antennas
 }
 
+# The database is written before the extraction, which drops the
+# router's patches (run 24 lost its Metal2 to Metal4 minimum-area
+# patches that way).
+write_db $::env(STAGE_OUT)
+
 # ------------------------------------------------------------------
 # Timing after the reroute
 # ------------------------------------------------------------------
@@ -214,5 +227,3 @@ extract_all_corners $::env(LEVEL_DIR)/eco_after.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-write_db $::env(STAGE_OUT)

@@ -77,8 +77,8 @@ own-flat_timing:
 
 own-power_idle:
 	python3 scripts/power_idle.py --top $(TOP_DIR)/final.odb --part $(PART_DIR)/final.odb \
-	  --top-spef $(SIGNOFF_DIR)/hpd_top/parasitics/typical.spef \
-	  --part-spef $(SIGNOFF_DIR)/hpd_part/parasitics/typical.spef \
+	  --top-spef $(SIGNOFF_DIR)/hpd_top/parasitics/typ_1p20V_25C.spef \
+	  --part-spef $(SIGNOFF_DIR)/hpd_part/parasitics/typ_1p20V_25C.spef \
 	  --build $(OWN_DIR)/power --threads $(OWN_THREADS)
 
 own-gated_share:

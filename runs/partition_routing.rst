@@ -256,3 +256,53 @@ worked on, so its margins are 0.15 ns from run 24 on. Run 23 was the same stage
 under ``make`` in the build folder; its final stage stopped at ``DPL-0033``,
 because the antenna diodes overlapped placed cells. Legalization now follows the
 diode insertion.
+
+Run 24: the partition after RTL freeze, through its ECO stage
+=============================================================
+
+Run 24 is the frozen RTL (clock gates open during reset) through the whole flow:
+global route without overflow, detailed route without violations, and the ECO
+stage (89 cells added, every wire routed again, diodes on 20 antenna nets and a
+second detailed route to 0 violations). The sign-off run on it
+(``signoff run signoff/hpd_part.toml --record``, 16 minutes) passed 20 checks
+and left these open::
+
+    slack       setup -0.704 ns slow (11 endpoints into wave_out registers),
+                hold -0.069 ns fast (9 endpoints into u_wave1 data pins)
+    electrical  slew 2.552 ns on 2 pins, fanout 16 on clkbuf_0_capture_write_clk_regs,
+                scan_out[1] without a buffer
+    clocks      clock-pin slew 156 ps at typical on 1 of 3,598 pins
+    routing     9,813 minimum-area markers (Metal2 to Metal4), 3 Metal2 spacing
+    drc         M2.d 24,829, M3.d 2,952, M4.d 963, M2.b 1
+    antenna     1 net (ratio 215.4)
+
+The checks rtl, lvs and record passed; the run lists them as failed only because
+their pending rows no longer fail, and the rows are removed. The minimum-area
+markers come from the ECO stage itself: it wrote its database after
+``extract_parasitics``, which drops the detailed router's patches. The stage now
+writes the database first; the fix has not been rerun in this pass. The flow's
+own extracted timing after the ECO was -0.154 ns setup and -0.137 ns hold; the
+sign-off run reads the slow corner with 1.12 times the nominal capacitance, which
+accounts for most of the difference in setup.
+
++-------------------------------+-----------------+-----------------+
+| Figure (signoff)              | Run 20          | Run 24          |
++===============================+=================+=================+
+| setup slack, slow             | -1.956 ns       | -0.704 ns       |
++-------------------------------+-----------------+-----------------+
+| hold slack, worst corner      | -0.066 ns       | -0.069 ns       |
++-------------------------------+-----------------+-----------------+
+| clock-pin slew over 150 ps    | 19 pins         | 1 pin           |
++-------------------------------+-----------------+-----------------+
+| antenna nets                  | 13              | 1               |
++-------------------------------+-----------------+-----------------+
+| DRC markers                   | 0               | 28,745          |
++-------------------------------+-----------------+-----------------+
+| utilization                   | 51.98%          | 52.10%          |
++-------------------------------+-----------------+-----------------+
+| power at the workload         | 16.67 mW        | 16.78 mW        |
++-------------------------------+-----------------+-----------------+
+| static IR drop                | 0.054%          | 0.044%          |
++-------------------------------+-----------------+-----------------+
+| clock latency / skew          | 2.59 / 0.68 ns  | 2.72 / 0.66 ns  |
++-------------------------------+-----------------+-----------------+

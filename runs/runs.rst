@@ -71,3 +71,9 @@ is placed standard cells plus macros.
 | 23  | hpd_part   | ECO stage, final | 1            |          |             |          |          | 0   |              | partition_routing.rst             |
 |     |            | stopped          |              |          |             |          |          |     |              |                                   |
 +-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 24  | hpd_part   | ECO, GDS,        | 1            | -0.704   | -2.55       | -0.069   | 0        | 29k | 832,467      | partition_routing.rst             |
+|     |            | signoff          |              |          |             |          |          |     |              |                                   |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 25  | hpd_top    | ECO, GDS, partial| 1            | -0.909   | -4.81       | -0.384   | 0        |     | 6,786,900    | top_clock_tree.rst                |
+|     |            | signoff          |              |          |             |          |          |     |              |                                   |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+

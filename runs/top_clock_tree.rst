@@ -144,3 +144,18 @@ design (the slave decodes ``htrans[1]`` alone) and is listed with its reason,
 ``hresetn`` is described as asynchronous, the top's TopMetal1 straps are twice as
 dense, clock buffers with more than eight loads are split after the balancing, and
 the ECO stage covers the slew, capacitance, setup and shift-mode hold misses.
+
+Run 25: the top after RTL freeze, through its ECO stage
+=======================================================
+
+On run 24's views the top routed clean in its route stage. Its ECO stage added 63
+cells, rerouted every wire and ended with 24 router violations after 16 passes;
+the diode step is left out at the top, because its second detailed route stopped
+with ``DRT-0352`` (congested guides). The sign-off run (excerpt in
+runs/excerpts/signoff_hpd_top_run25_partial.txt) reported every check but drc and
+mutants before the session ended: IR drop 0.05% (passes with the denser
+TopMetal1 straps), gatesim 24 of 24 (passes with the gates open in reset),
+structure, rtl and power pass; slack, electrical, clocks, antenna, routing and
+lvs fail with the figures in ``signoff/pending``. ``[decks] extra_rules = false``
+had no effect, since the top's own cells are under 10,000, and was taken out
+again. The own checks on runs 24 and 25 are in runs/excerpts/own_checks_runs24_25.txt.

@@ -166,7 +166,7 @@ set netlists {}
 set parasitics {}
 foreach name $levels {
   lappend netlists $signoff_dir/$name/layout/final.v
-  dict set parasitics $name $signoff_dir/$name/parasitics/$corner.spef
+  dict set parasitics $name $signoff_dir/$name/parasitics/[dict get $cell_views $corner].spef
 }
 
 foreach file [concat $libraries $netlists [dict values $parasitics]] {

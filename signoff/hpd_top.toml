@@ -111,16 +111,6 @@ from   = ["u_host_bridge.*address*", "u_host_bridge.*write*", "u_host_bridge.*da
 reason = "address, write flag and write data are held in hclk from the request toggle until the acknowledge returns, and read data and error in clk_core from the acknowledge until the next request; each side takes them only on its synchronized toggle"
 
 # ------------------------------------------------------------------
-# Layout decks
-# ------------------------------------------------------------------
-
-# The kit's extra rules are left out at the top, as the release bars do
-# over 10,000 cells: with them the 8 mm2 die had not finished its first
-# four decks after 50 minutes (run 21). The partition runs them all.
-[decks]
-extra_rules = false
-
-# ------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------
 

@@ -10,67 +10,92 @@ partition `hpd_part` (eight elements, four SRAMs), placed four times, and a top
 `hpd_top` with the AHB-Lite registers, the firing sequencer, the regional clock
 gates and two template SRAMs.
 
-![hpd_part routed, first pass](runs/img/hpd_part_final.png)
+![hpd_part routed, run 24](runs/img/hpd_part_final.png)
 
-The design is **not signed off**. The RTL, the testbench and the flow to GDS are
-complete. The partition has been taken once through clock tree, routing and GDS
-and through a full `signoff run` (SIGNOFF FAIL, run 14: routing, antennas, DRC,
-LVS, slack, clocks, electrical and the RTL comparison fail; every miss stands in
-`signoff/pending` with its figure). The top is placed and its clock tree built on
-the routed partition's views; its routing, GDS and sign-off run have not been
-completed.
+The design is **not signed off**. `make` takes both levels from a clean checkout
+through routing, an ECO stage on each routed database, and GDS. Both levels have
+had a full `signoff run` on those databases (partition run 24: SIGNOFF FAIL,
+top run 25: not finished in the session, its DRC with the kit's extra rules still running; every other top check reported). Every miss stands in `signoff/pending` with its figure and cause
+and is listed under Open items below.
 
 ## Targets and results
 
-The specification's targets are listed below with the figure measured so far and
-the run that gave it. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
-and 3% setup uncertainty; hold also at the fast corner. Bench, coverage and
-mutant figures come from `signoff run --only lock,design,bench,coverage,mutants`
-on commit `f1a2152`, the others from the run named. Run 14's sign-off figures are
-in build/signoff/hpd_part/report.json after `make signoff-part`.
+The specification's targets are listed below with the figure measured and the run
+that gave it. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 3%
+setup uncertainty, hold also at the fast corner. "signoff" is `signoff run
+--record` on the run 24 partition and the run 25 top (reports under
+build/signoff/, figures in runs/signoff.csv); the project's own checks ran on the
+netlists and parasitics that those runs wrote. Bench, coverage and mutant figures
+come from `signoff run --only lock,design,bench,coverage,mutants` on the frozen
+RTL (the same runs in CI).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Output throughput | 512 bits per cycle | 512 | `hpd_tb +test=workload` (FIGURE wave_bits_per_cycle) |
-| Loop latency (L = 1) | 600 + 512/L = 1,112 cycles | 869, an upper bound measured at the ports | `hpd_tb +test=workload` (FIGURE loop_latency_cycles) |
-| Bench runs | all pass | 12 of 12 at both levels | `make ci` |
-| Coverage, lines and branches | 90% | top 99.47% and 99.09%, partition 99.28% and 98.74% | `make ci` |
-| Mutants caught | 26 of 30, 14 of 20 | partition 28 and 19; top 24 (miss, listed) and 16 | `make ci` |
-| Partition cells | planned 23,400 (limit 32,000) | 23,392 synthesized at L = 1 | runs/trial_synthesis.rst |
-| Top cells | planned 4,300 (limit 24,000) | about 4,300 without ABC buffers | `make synth-top` |
-| Partition utilization | 52% | 52% after clock tree and hold repair | runs/runs.rst run 12 |
-| Plain channels at the top | 30 um or less | 30.00 um | `scripts/floorplan_figures.py` on the placed top |
-| Gated clk_core flops | at least 90% | 98.9% of the design (top's own 87.9%) | `scripts/gated_share.py` on the placed databases |
-| Idle power | 15% of full load or less | 4.1% (estimate: placed netlists, no clock tree) | `scripts/power_idle.py` on the placed databases |
-| Partition setup and hold after its clock tree | met | +0.174 ns and -0.049 ns | runs/runs.rst run 12 |
-| Partition setup, routed (signoff, extracted) | met at slow and fast | -6.113 ns slow (511 endpoints), +1.487 ns fast | `signoff run`, run 14 |
-| Partition hold, routed (signoff) | met at every corner | -0.160 ns fast, -0.171 ns shift | `signoff run`, run 14 |
-| clk_core insertion | 5.1 ns | partition 3.14 ns from its pin (routed); top balanced at 3.73 to 3.80 ns mean for every group | `scripts/clock_report.tcl` on run 14; build/hpd_top/logs/cts.log |
-| clk_core skew | 0.6 ns per level, 0.8 ns top to partition | partition 1.01 ns (miss); top not yet routed | `scripts/clock_report.tcl` on run 14 |
-| clk_mon insertion, skew | 2.7 ns; 0.5 ns | 3.27 ns; 1.32 ns (both miss) | `scripts/clock_report.tcl` on run 14 |
-| Routing | no overflow, no DRC | partition: overflow 2,383, 726 router violations, DRC 54, one LVS short, 224 antenna nets | `signoff run`, run 14 |
-| Static IR drop, partition | 2.0% | 0.13% (1.56 mV) | `signoff run`, run 14 |
-| Partition power at workload | none | 17.3 mW (typical) | `signoff run`, run 14 |
-| Scan shift, partition | every chain | 2 chains, 3,425 and 147 flops, pass | `scripts/scan_shift.py` on run 14's netlist |
-| Four-state reset, partition | no unknown control output | pass | `scripts/reset_xcheck.py` on run 14's netlist |
-| Full sign-off at both levels | SIGNOFF PASS | partition SIGNOFF FAIL (20 passed, 9 failed, listed); top not run | `signoff run` |
+| Output throughput | 512 bits per cycle | 512 | `hpd_tb +test=workload` (figure bench_wave_bits_per_cycle) |
+| Loop latency (L = 1) | 600 + 512/L = 1,112 cycles | 869, an upper bound measured at the ports | `hpd_tb +test=workload` (figure bench_loop_latency_cycles) |
+| Bench runs | all pass | 12 of 12 at both levels, RTL and both netlists (gatesim 24 of 24 at each level) | signoff, runs 24 and 25 |
+| Coverage, lines and branches | 90% | top 99.47% and 99.09%, partition 99.28% and 98.74% | signoff |
+| Mutants caught | 85% of 30, 70% of 20 | partition 28 and 18; top 25 (83%, miss, listed) and 15 | signoff |
+| Partition cells | planned 23,400 (limit 32,000) | 25,882 synthesized, 30,987 placed | signoff, run 24 |
+| Partition utilization | 52% | 52.10% | signoff, run 24 |
+| Plain channels at the top | 30 um or less | 30.00 um between partitions; the 35 um south strip, which holds the 608 port buffers, fails the project's own check | `scripts/floorplan_figures.py`, run 25 |
+| Gated clk_core flops | at least 90% | 98.9% of the design | `scripts/gated_share.py`, runs 24 and 25 |
+| Idle power | 15% of full load or less | 4.78% | `scripts/power_idle.py` on the routed netlists, typical parasitics |
+| Setup, partition | met at slow and fast | -0.704 ns slow (11 endpoints), met at fast | signoff, run 24 |
+| Hold, partition | met at every corner | -0.069 ns fast (9 endpoints) | signoff, run 24 |
+| Setup, top | met | -0.909 ns slow (31 endpoints) | signoff, run 25 |
+| Hold, top | met at every corner | -0.384 ns (u_template/host_ack_reg to u_sequencer/part_req_q_reg) | signoff, run 25 |
+| Flat timing across the levels | met | setup -1.357 ns slow, hold -1.791 ns slow and -0.899 ns fast | `scripts/sta_check.py flat`, runs 24 and 25 |
+| clk_core insertion | 5.1 ns | 5.063 ns top registers, 4.46 ns partition registers | `scripts/sta_check.py clock` |
+| Regional gates from the port | 1.2 ns | 0.109 ns | `scripts/sta_check.py clock` |
+| clk_core skew | 0.6 ns per level, 0.8 ns top to partition | partition 0.66 ns, top 1.18 ns, top to partition 1.32 ns (misses) | `scripts/sta_check.py clock` |
+| clk_mon insertion, skew | 2.7 ns; 0.5 ns | 2.17 ns; 0.69 ns (skew misses) | `scripts/sta_check.py clock` |
+| Routing, DRC, LVS, partition | clean | router 0 after the ECO's detailed route, but 9,816 markers and 28,745 DRC markers (minimum area) because the ECO stage dropped the router's patches; LVS clean; 1 antenna net | signoff, run 24 |
+| Routing, DRC, LVS, top | clean | 26 router markers and 4 shorts beside partition pins after the ECO (none after the route stage), LVS 226 edge faults and 2 shorts, 17 antenna nets, DRC not finished | signoff, run 25 |
+| Static IR drop | 2.0% partition, 1.0% top | 0.044% partition, 0.05% top | signoff |
+| Power at the workload | none | partition 16.78 mW, top passes (figure in build/signoff/hpd_top when the run completes) | signoff |
+| Scan shift | every chain | partition 2 chains (3,451 and 147 flops) pass; top 10 chains, 15,887 flops, pass | `scripts/scan_shift.py` |
+| Four-state reset | no unknown control output | partition fails: scan_out[0] unknown 54 ns after the power-up reset; top fails on the same scan_out[0] of the partition | `scripts/reset_xcheck.py` |
+| Full sign-off at both levels | SIGNOFF PASS | partition SIGNOFF FAIL, top top run 25: not finished in the session, its DRC with the kit's extra rules still running; every other top check reported | signoff |
+
+## RTL freeze
+
+The RTL is frozen from commit `82bc00e` on (clock gates open during reset, the
+last change, made for the gate-level runs from random starts). Later RTL changes
+need a reason from a report, a review or a failing test; coverage and mutants run
+in CI. The areas below are the sign-off runs' figures.
+
+| Level | Cells placed | Standard-cell area | Macro area | Core | Utilization |
+|---|---|---|---|---|---|
+| hpd_part | 30,987 | 499,350 um2 | 333,117 um2 (4 SRAMs) | 1,031.04 x 1,549.80 um | 52.10% |
+| hpd_top | (see build/hpd_top reports) | 162,600 um2 (design area 6,786,900 um2 less macros) | 141,700 um2 (2 SRAMs) and 4 partitions | 4,298.88 x 1,874.88 um | |
+
+At 52% utilization the partition's cells and SRAMs need a core of 1,601,000 um2,
+which at 1:1.5 is 1,033 um by 1,549 um. The outline to lock is therefore the
+present one, a die of 1,040.64 um by 1,557.36 um with the core above. The top's
+die (4,302.72 um by 1,882.44 um at the present partition outline) follows from it
+as section 9.3 of the specification derives.
 
 ## Open items
 
-- Partition routing: global routing leaves overflow in the east channel beside
-  `u_wave1` and `u_capture` and along the playback band (runs/partition_routing.rst).
-  The detailed router's shorts, the antenna nets and the timing misses of run 14
-  follow from it. Antenna repair is left out of this pass.
-- The routed partition's clock trees miss their skew targets, and clk_mon its
-  insertion cap: the tree builder does not balance the branches behind the unit
-  clock gates, and the routed clock nets took detours.
-- The sign-off run's RTL comparison finds 39 registers whose next state differs
-  from the RTL; not yet analysed.
-- The top's routing, GDS, sign-off run, flat timing, clock report and idle power
-  on routed netlists have not been run.
-- Top mutants: 24 of 30 caught against 26 (survivors in `signoff/pending`).
-- RTL freeze is not declared, because the partition's routing is not yet closed.
-
+- Partition (run 24): setup -0.704 ns and hold -0.069 ns at sign-off, where the flow's own
+  extraction read -0.154 and -0.137 ns (sign-off takes 1.12 times the nominal capacitance at
+  the slow corner); the ECO stage's margins should model that.
+- Partition DRC and routing: minimum-area markers because the ECO stage wrote its database
+  after extraction, which drops the router's patches. `flow/eco.tcl` now writes first; not yet
+  rerun. One antenna net, two slew pins, a capture clock root of fanout 16, `scan_out[1]`
+  without a buffer, one clock pin at 156 ps.
+- Top (run 25): the ECO's full reroute left 26 router markers and 4 shorts beside partition
+  pins; setup -0.909 ns, hold -0.384 ns, slew, capacitance and port-skew misses; its full
+  sign-off run did not finish in the session (DRC with the extra rules, mutants, record).
+  The route stage's database had routed clean, so the next pass should reroute only the
+  changed nets at the top.
+- Clock skew misses at both levels and top to partition (1.32 ns against 0.8), which also
+  give the flat-timing misses; clk_mon skew 0.69 ns.
+- Chain 0 ends on a playback buffer register that loads SRAM data, so the four-state reset
+  check sees `scan_out[0]` unknown; the chain end must move to a control register.
+- The 35 um south strip fails the project's channel check (it holds the port buffers).
+- Top mutants 25 of 30 against 26; survivors and reasons in `signoff/pending`.
 ## Layout of the repository
 
 | Folder | Contents |
@@ -97,7 +122,11 @@ committed files; a stage reruns when the content of its inputs changes.
 | Command | Does |
 |---|---|
 | `make ci` | the test command that `.ci/run` calls: model tests, sign-off of design, bench, coverage and mutants on both levels, the partition through placement, early constraint checks on both levels and the floorplan check |
-| `make final-part views-part` | the partition to GDS, and its timing views (one corner a session) |
-| `make final-top` | the top to GDS, on the partition's routed views |
+| `make final-part views-part` | the partition to GDS through its ECO stage, and its timing views (one corner a session) |
+| `make final-top` | the top to GDS through its ECO stage, on the partition's routed views |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks (scan shift, four-state reset, clock report, flat timing, idle power, gated share, floorplan figures) |
 | `make clean` | removes `build/` contents |
+
+The stages of each level are synth, netlist, floorplan, macros, pins, pdn,
+place_global, place (scan stitching and detailed placement), cts, route, eco and
+final (GDS, DEF, netlist, SPEF), each saving its database under `build/LEVEL/`.
