@@ -124,6 +124,53 @@ def port(name):
     return bterm
 
 
+def has_reset(flop):
+    reset = flop.findITerm("RESET_B")
+    if reset is None or reset.getNet() is None:
+        return False
+    source = through_buffers(reset.getNet())
+    return not (isinstance(source, odb.dbITerm)
+                and source.getInst().getMaster().getName().startswith("sg13g2_tie"))
+
+
+reset_ports = {"rst_core_n", "rst_mon_n", "hresetn", "test_mode", "scan_en"}
+
+
+def known_after_reset(flop, limit=300):
+    """True when every flop in the sequential fan-in cone of the flop is
+    reset and the cone reaches no macro and no input port other than the
+    resets and test controls. A cone over the limit counts as unknown."""
+    seen = set()
+    nets = [flop.findITerm("D").getNet()]
+    if not has_reset(flop):
+        return False
+    while nets:
+        net = nets.pop()
+        if net is None or net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        if len(seen) > limit:
+            return False
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT" and bterm.getName() not in reset_ports:
+                return False
+        source = driver(net)
+        if not isinstance(source, odb.dbITerm):
+            continue
+        inst = source.getInst()
+        if inst.getMaster().isBlock():
+            return False
+        if inst.findITerm("CLK") is not None:
+            if not has_reset(inst):
+                return False
+            nets.append(inst.findITerm("D").getNet())
+            continue
+        for iterm in inst.getITerms():
+            if iterm.isInputSignal():
+                nets.append(iterm.getNet())
+    return True
+
+
 die_height = block.getDieArea().yMax()
 chains = {}
 for clock, index in sorted(chain_of_clock.items(), key=lambda item: item[1]):
@@ -138,11 +185,15 @@ for clock, index in sorted(chain_of_clock.items(), key=lambda item: item[1]):
                + serpentine([f for f in members if not falling[f.getName()]], start_north))
 
     # The last flop must not be a first stage and must not drive a port
-    # already, since its Q becomes scan_out.
+    # already, since its Q becomes scan_out. Its value after reset must
+    # also be known, so its whole sequential input cone must be reset
+    # flops (run 24 ended chain 0 on a register that loads SRAM read data
+    # through another register, and scan_out[0] was unknown after reset).
     for position in range(len(ordered) - 1, -1, -1):
         candidate = ordered[position]
         q_net = candidate.findITerm("Q").getNet()
-        if candidate.getName() not in first_stage and (q_net is None or q_net.getBTermCount() == 0):
+        if (candidate.getName() not in first_stage and (q_net is None or q_net.getBTermCount() == 0)
+                and known_after_reset(candidate)):
             ordered.append(ordered.pop(position))
             break
     else:
