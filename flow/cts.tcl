@@ -30,6 +30,9 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
   -balance_levels -repair_clock_nets -dont_use_dummy_load {*}$tree_options
 
 source flow/clock_inverters.tcl
+if {$::env(DESIGN) eq "hpd_part"} {
+  source flow/tree_part.tcl
+}
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
