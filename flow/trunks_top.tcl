@@ -59,10 +59,4 @@ for {set part 0} {$part < 4} {incr part} {
 # The trunks are built here, so the tree builder gets only the register
 # nets. The clk_core tree also takes the regional gates, which move to
 # the port once it is built.
-set branch_pins {}
-foreach pin [get_pins -of_objects [get_nets clk_core] -filter "direction == input"] {
-  if {![string match u_region_gates/u_rg_* [get_full_name $pin]]} {
-    lappend branch_pins [get_full_name $pin]
-  }
-}
 set tree_nets [list clk_core [[driven_net u_region_gates/u_rg_top/u_cell GCLK] getName] hclk]
