@@ -64,9 +64,9 @@ if level == "hpd_part":
     print(f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
           f"{growth} growth at {utilization:.0%}: core {core_area:.0f} um2")
 else:
-    # Four partitions in a row 40 um above the south edge with 30 um
+    # Four partitions in a row up to 30 um above the south edge with 30 um
     # channels, the top band of 260 um above them. The south strip holds
-    # the buffers of the 608 south ports in about eight rows; at 15 um
+    # the buffers of the 608 south ports in about seven rows; at 15 um
     # (run 15) they spilled sideways and the strip overflowed.
     partition = None
     for inst in block.getInsts():
@@ -75,7 +75,7 @@ else:
     part_width = partition.getWidth() / dbu
     part_height = partition.getHeight() / dbu
     side = 25.0
-    south = 40.0
+    south = 30.0
     band = 260.0
     north = 25.0
     margin_x = 4 * site_width

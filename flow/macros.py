@@ -151,14 +151,14 @@ else:
     template0 = find_one("RM_IHPSG13_1P_256x48", "u_tpl0")
     template1 = find_one("RM_IHPSG13_1P_256x48", "u_tpl1")
 
-    south = 40.0
     side = 25.0
     channel = 30.0
     north = 25.0
     centre_gap = 120.0
 
     # Both pin rows of each partition in router tiles outside it
-    south = next((round(y * 0.005, 3) for y in range(int(35.0 / 0.005), int(45.0 / 0.005))
+    # and the south strip no wider than the 30 um of a channel
+    south = next((round(y * 0.005, 3) for y in range(int(30.0 / 0.005), int(20.0 / 0.005), -1)
                  if 5.6 <= (y * 0.005) % TILE <= 6.8
                  and 0.4 <= (y * 0.005 + height(partitions[0])) % TILE <= 1.6), None)
     if south is None:
