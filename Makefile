@@ -74,7 +74,7 @@ hpd_part_DENSITY     := 0.55
 hpd_part_ABSTRACT    :=
 hpd_part_PDN         := pdn_part.tcl
 hpd_part_VIEWS       :=
-hpd_part_CTS_FILES   := flow/channel_buffers.tcl flow/clock_inverters.tcl
+hpd_part_CTS_FILES   := flow/channel_buffers.tcl flow/clock_inverters.tcl flow/tree_part.tcl
 hpd_part_PLACE_FILES := flow/channel_buffers.tcl
 hpd_part_ROUTE_FILES :=
 hpd_part_VIEWS_STAMP :=
@@ -269,14 +269,14 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sha $(BUILD)/$(1)/cts.odb
 	  $(OPENROAD) -threads $(THREADS) flow/route.tcl)
 
 $(BUILD)/$(1)/eco.sha: $(BUILD)/$(1)/route.sha FORCE
-	$$(call stamp,$(1),$$< flow/eco.tcl constraints/$(1)_shift.sdc,$$(call late_env,$(1)))
+	$$(call stamp,$(1),$$< flow/eco.tcl flow/parasitics.tcl flow/extract.tcl constraints/$(1)_shift.sdc,$$(call late_env,$(1)))
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sha $(BUILD)/$(1)/route.odb
 	$$(call run,$(1),eco,env $$(call late_env,$(1)) STAGE_IN=$$(@D)/route.odb STAGE_OUT=$$@ \
 	  $(OPENROAD) -threads $(THREADS) flow/eco.tcl)
 
 $(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/eco.sha FORCE
-	$$(call stamp,$(1),$$< flow/final.tcl flow/gds.py $$($(1)_GDS),$$(call late_env,$(1)))
+	$$(call stamp,$(1),$$< flow/final.tcl flow/parasitics.tcl flow/gds.py $$($(1)_GDS),$$(call late_env,$(1)))
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sha $(BUILD)/$(1)/eco.odb $$($(1)_GDS)
 	$$(call run,$(1),final,env $$(call late_env,$(1)) STAGE_IN=$$(@D)/eco.odb STAGE_OUT=$$@ \
@@ -311,7 +311,7 @@ $(ABSTRACT) &: $(PART_DIR)/abstract.sha $(PART_DIR)/place.odb
 # With several corners loaded, every view would take the slow corner's
 # clock-to-output and hide hold misses at the top.
 $(PART_DIR)/views.sha: $(PART_DIR)/final.sha FORCE
-	$(call stamp,hpd_part,$< flow/views.tcl flow/view_resets.tcl constraints/hpd_part_view.sdc,$(call level_env,hpd_part))
+	$(call stamp,hpd_part,$< flow/views.tcl flow/parasitics.tcl flow/view_resets.tcl constraints/hpd_part_view.sdc,$(call level_env,hpd_part))
 
 view_env = $(call level_env,hpd_part) CORNERS=$(1) STAGE_IN=$(PART_DIR)/final.odb \
            VIEW=$(PART_DIR)/hpd_part_$(1).lib SDC=constraints/hpd_part_view.sdc

@@ -4,6 +4,7 @@
 
 read_db $::env(STAGE_IN)
 source flow/timing.tcl
+source flow/parasitics.tcl
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
               sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1}
@@ -11,219 +12,327 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_sdc $::env(SDC)
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------
+# Helpers
+# ------------------------------------------------------------------
+
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [$::block getInsts] {
+    dict set states [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return $states
+}
+
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    lappend names {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+proc timing_summary {} {
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# ------------------------------------------------------------------
+# Edits
+# ------------------------------------------------------------------
+
+# Clock sinks whose pin slew is high, such as flops that legalization
+# left far from their leaf buffer, get a buffer beside them. Sinks of one
+# net are grouped by distance first, because one buffer at the centre of
+# a net with a distant sink left that sink at 153 ps at the typical
+# corner in run 26. At 0.16 ns of slow-corner slew a clock pin is close
+# to the 150 ps limit at the typical corner. Clock gate inputs are left
+# alone, since a buffer there moves every flop of the branch.
+proc clock_leaf_buffers {} {
+  set reach [expr {60 * $::dbu}]
+  set slow_nets [dict create]
+  foreach pin [get_pins -hierarchical {*/CLK */A_CLK */B_CLK}] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > 0.16 && [get_property [get_cells -of_objects $pin] ref_name] ni {sg13g2_slgcp_1 sg13g2_lgcp_1}} {
+      dict set slow_nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+  set leaves 0
+  foreach net_name [dict keys $slow_nets] {
+    set net [$::block findNet $net_name]
+    set groups {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] ni {CLK A_CLK B_CLK} || [[$inst getMaster] isBlock]
+          || [[$inst getMaster] getName] in {sg13g2_slgcp_1 sg13g2_lgcp_1}} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set placed 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index] seed_x seed_y pins
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+          lappend pins [list $x $y [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+          lset groups $index [list $seed_x $seed_y $pins]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list $x $y [list [list $x $y [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]]]
+      }
+    }
+    foreach group $groups {
+      set pins [lindex $group 2]
+      set count [llength $pins]
+      set sum_x 0
+      set sum_y 0
+      foreach pin $pins {
+        incr sum_x [lindex $pin 0]
+        incr sum_y [lindex $pin 1]
+      }
+      insert_buffer -net [get_full_name [get_nets -of_objects [lindex $pins 0 2]]] \
+        -load_pins [lmap pin $pins {lindex $pin 2}] -buffer_cell sg13g2_buf_8 \
+        -location [list [expr {$sum_x / $count / double($::dbu)}] [expr {$sum_y / $count / double($::dbu)}]] \
+        -buffer_name clock_leaf -net_name clock_leaf_net
+      incr leaves
+    }
+  }
+  puts "eco: $leaves clock leaf buffers"
+
+  # A partition's clk_mon pin hangs straight on its port, about 900 um
+  # away at the top, so a slow pin gets a buffer beside it.
+  foreach pin [get_pins -quiet u_part*/clk_mon] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= 0.16} {
+      continue
+    }
+    set iterm [$::block findITerm [get_full_name $pin]]
+    set box [$iterm getBBox]
+    insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin -buffer_cell sg13g2_buf_8 \
+      -location [list [expr {[$box xCenter] / double($::dbu)}] [expr {([$box yMin] - 5 * $::dbu) / double($::dbu)}]] \
+      -buffer_name clock_pin -net_name clock_pin_net
+    puts "eco: clock buffer for [get_full_name $pin]"
+  }
+}
+
+proc port_buffers {} {
+  # Ports that meet logic without a buffer: a scan input that the chain
+  # stitching connected after the port buffers went in, or a scan output
+  # taken straight from the chain's last flop
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set location [list [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}]]
+    set bare 0
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach load [$net getITerms] {
+        if {![regexp {^sg13g2_(buf_|dly|antenna)} [[[$load getInst] getMaster] getName]]} {
+          set bare 1
+        }
+      }
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal] && ![$master isBlock]
+            && ![regexp {^sg13g2_(buf_|tie)} [$master getName]]} {
+          set bare 1
+        }
+      }
+    }
+    if {$bare} {
+      insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -location $location \
+        -buffer_name port_buffer -net_name port_net
+      puts "eco: port buffer for [$bterm getName]"
+    }
+  }
+}
+
+# repair_design can stop on a net whose global route no longer reaches
+# all its pins (RSZ-0074 in a third round on the partition). The nets it
+# left are reported at the round's end, so the round goes on.
+proc design_repair {} {
+  if {[catch {repair_design} message]} {
+    puts "eco: repair_design stopped: $message"
+  }
+}
+
+# The last repair_design mends fanout that buffer removal in
+# repair_timing raised above the limit (run 24 left three such nets).
+proc repairs {setup_margin hold_margin} {
+  design_repair
+  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+
+  # Hold in scan shift, whose port budgets start 0.1 ns earlier than the
+  # functional ones, then setup again in the functional mode
+  read_sdc constraints/$::env(DESIGN)_shift.sdc
+  repair_timing -hold -hold_margin $hold_margin
+  read_sdc $::env(SDC)
+  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+  design_repair
+}
+
+# ------------------------------------------------------------------
+# One round of edits and reroute
+# ------------------------------------------------------------------
+
+# Only the nets whose pins, cells or cell positions changed lose their
+# wires. Rerouting every net moved slack by up to 0.22 ns (run 24) and
+# left shorts beside the partition pins at the top (run 25).
+proc eco_round {round edits} {
+  remove_fillers
+  set cells_before [cell_states]
+  set nets_before [net_pins]
+  global_route -start_incremental
+
+  uplevel #0 $edits
+
+  # Only new and resized cells move in legalization. Unlocked, the old
+  # cells moved too, and the reroute of run 24 crossed the SRAMs with
+  # 2,563 Metal4 shorts in its detailed route.
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $cells_before $name] 2] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Old cells stood closer than the padding in places, so the check is
+  # made without it. Cells that still overlap are legalized again with
+  # every cell free.
+  set_placement_padding -global -left 0 -right 0
+  if {[catch {check_placement -verbose}]} {
+    detailed_placement
+  }
+
+  # Changed nets
+  set changed [dict create]
+  set added 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      incr added
+    } elseif {[dict get $cells_before $name] eq [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  dict for {name pins} [net_pins] {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      dict set changed $name 1
+    }
+  }
+  set rewired 0
+  foreach name [dict keys $changed] {
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rewired
+    }
+  }
+  puts "eco round $round: $added cells added, [dict size $changed] nets changed, $rewired wires removed"
+
+  global_route -end_incremental -congestion_report_file $::env(LEVEL_DIR)/reports/congestion_eco_$round.rpt \
+    -allow_congestion
+
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $::env(LEVEL_DIR)/reports/eco_drc_$round.rpt -droute_end_iter 16 \
+    -or_seed 42 -verbose 1
+
+  # Antennas of the new routes get diodes and a further detailed route.
+  # Repair on the global routes again put in 493 diodes and then did not
+  # converge, so it works from the detailed routes here.
+  set antenna_nets [check_antennas]
+  if {$antenna_nets > 0} {
+    remove_fillers
+    set routed {}
+    foreach inst [$::block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend routed $inst
+      }
+    }
+    repair_antennas -diode_only -iterations 1 -ratio_margin 20
+    # Only the diodes move: legalizing routed cells too left 11,000
+    # violations that the second route did not clear (run 24).
+    detailed_placement
+    foreach inst $routed {
+      $inst setPlacementStatus PLACED
+    }
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route -output_drc $::env(LEVEL_DIR)/reports/eco_drc_$round.rpt -droute_end_iter 16 \
+      -or_seed 42 -verbose 1
+    check_antennas
+  }
+
+  write_db $::env(LEVEL_DIR)/eco_round$round.odb
+  extract_database $::env(LEVEL_DIR)/eco_round$round.odb $::env(LEVEL_DIR)/eco_round$round.spef
+  timing_summary
+}
+
 # ------------------------------------------------------------------
 # Timing on the routed wires
 # ------------------------------------------------------------------
 
-# Extracted in this session, the parasitics reach only one of the
-# corners (the slow corner read 2.4 ns better than from the written
-# file), so they are written out and read back for each corner.
-proc extract_all_corners {file} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-  write_spef $file
-  if {[llength $::env(CORNERS)] == 1} {
-    read_spef $file
-    return
-  }
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $file
-  }
-}
-
-define_process_corner -ext_model_index 0 X
-extract_all_corners $::env(LEVEL_DIR)/eco_before.spef
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+extract_database $::env(STAGE_IN) $::env(LEVEL_DIR)/eco_before.spef
+timing_summary
 
 # ------------------------------------------------------------------
-# Repairs
+# Rounds
 # ------------------------------------------------------------------
 
-# Cells before the repairs, so that legalization moves only new ones
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+# Clock leaf and port buffers are routed in a round of their own, since
+# repairs that saw their new nets without parasitics missed hold by
+# 0.25 ns after the reroute.
+eco_round 0 {
+  clock_leaf_buffers
+  port_buffers
 }
 
-remove_fillers
-global_route -start_incremental
-
-# Clock leaves whose wire runs far from their driver, such as playback
-# flops fed from a leaf buffer on the other side of the SRAMs, get a
-# buffer beside their sinks. At 0.16 ns of slow-corner slew a clock pin
-# is close to the 150 ps limit at the typical corner.
-set leaf_limit 0.16
-set leaf_nets [dict create]
-foreach pin [get_pins -hierarchical {*/CLK */A_CLK */B_CLK}] {
-  set slew [get_property $pin slew_max]
-  if {$slew ne "" && $slew > $leaf_limit} {
-    dict set leaf_nets [get_full_name [get_nets -of_objects $pin]] 1
+# Repairs see their own new nets without parasitics until they are
+# routed, so further rounds run while the last reroute left setup, hold
+# or an electrical limit missed on the extracted wires.
+set round 1
+while 1 {
+  eco_round $round {repairs 0.10 0.05}
+  set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
+  set hold_slack [expr {[sta::worst_slack_cmd min] * 1e9}]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+                        + [sta::max_fanout_violation_count]}]
+  puts [format "eco round %d: setup %.3f ns, hold %.3f ns, %d electrical" $round $setup_slack $hold_slack $electrical]
+  if {($setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0) || $round == 3} {
+    break
   }
-}
-set leaves 0
-foreach net_name [dict keys $leaf_nets] {
-  set net [$block findNet $net_name]
-  set pins {}
-  set sum_x 0
-  set sum_y 0
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] in {CLK A_CLK B_CLK} && ![[[$iterm getInst] getMaster] isBlock]} {
-      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-  }
-  if {[llength $pins] == 0} {
-    continue
-  }
-  insert_buffer -net $net_name -load_pins $pins -buffer_cell sg13g2_buf_8 \
-    -location [list [expr {$sum_x / [llength $pins] / double($dbu)}] [expr {$sum_y / [llength $pins] / double($dbu)}]] \
-    -buffer_name clock_leaf -net_name clock_leaf_net
-  incr leaves
-}
-puts "eco: $leaves clock leaf buffers"
-
-# Ports that meet logic without a buffer, such as a scan input that the
-# chain stitching connected after the port buffers went in
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set logic 0
-  foreach load [$net getITerms] {
-    if {![string match {sg13g2_buf_*} [[[$load getInst] getMaster] getName]]
-        && ![string match {sg13g2_dly*} [[[$load getInst] getMaster] getName]]
-        && ![string match {sg13g2_antenna*} [[[$load getInst] getMaster] getName]]} {
-      set logic 1
-    }
-  }
-  if {!$logic} {
-    continue
-  }
-  set box [$bterm getBBox]
-  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
-    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-    -buffer_name port_buffer -net_name port_net
-  puts "eco: port buffer for [$bterm getName]"
+  incr round
 }
 
-# Nets that the repairs change are estimated from placement, the rest
-# keep their extracted parasitics. Every net is routed again below, and
-# in run 22 that moved slack by up to 0.19 ns from the estimate, but
-# margins of 0.15 ns put in 515 cells in run 24 and the reroute did not
-# fit, so they stay at 0.05 ns.
-repair_design
-repair_timing -setup -repair_tns 100 -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05
-
-# Hold in scan shift, whose port budgets start 0.1 ns earlier than the
-# functional ones, then setup again in the functional mode
-read_sdc constraints/$::env(DESIGN)_shift.sdc
-repair_timing -hold -hold_margin 0.05
-read_sdc $::env(SDC)
-repair_timing -setup -repair_tns 100 -setup_margin 0.05
-
-# Only new and resized cells move in legalization. Unlocked, the old
-# cells moved too, and the reroute of run 24 crossed the SRAMs with
-# 2,563 Metal4 shorts in its detailed route.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# New cells that found no free site beside locked ones are legalized
-# again with every cell free (run 25 left eight overlaps at the top).
-if {[catch {check_placement}]} {
-  detailed_placement
-}
-
-# ------------------------------------------------------------------
-# Reroute
-# ------------------------------------------------------------------
-
-# Kept wires of changed nets came back to the detailed router with
-# diagonal segments at SRAM and port pins (DRT-1010), so every signal
-# wire is removed and the whole block is routed again on the updated
-# guides.
-set added 0
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    incr added
-  }
-}
-set rewired 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rewired
-    }
-  }
-}
-puts "eco: $added cells added, $rewired wires removed"
-
-global_route -end_incremental -congestion_report_file $::env(LEVEL_DIR)/reports/congestion_eco.rpt \
-  -allow_congestion
-
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-
-detailed_route -output_drc $::env(LEVEL_DIR)/reports/eco_drc.rpt -droute_end_iter 16 \
-  -or_seed 42 -verbose 1
-
-# Antennas of the new routes get diodes and a second detailed route. At
-# the top that second route stopped with DRT-0352 (congested guides for
-# the diodes, run 25), so there the route stage's diodes stand alone.
-# Repair on the global routes again put in 493 diodes and then did not
-# converge, so it works from the detailed routes here.
-set antenna_nets [check_antennas]
-if {$antenna_nets > 0 && $::env(DESIGN) eq "hpd_part"} {
-  remove_fillers
-  set routed {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend routed $inst
-    }
-  }
-  repair_antennas -diode_only -iterations 1 -ratio_margin 20
-  # Only the diodes move: legalizing routed cells too left 11,000
-  # violations that the second route did not clear (run 24).
-  detailed_placement
-  foreach inst $routed {
-    $inst setPlacementStatus PLACED
-  }
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  detailed_route -output_drc $::env(LEVEL_DIR)/reports/eco_drc.rpt -droute_end_iter 16 \
-    -or_seed 42 -verbose 1
-  check_antennas
-}
-
-# The database is written before the extraction, which drops the
-# router's patches (run 24 lost its Metal2 to Metal4 minimum-area
-# patches that way).
-write_db $::env(STAGE_OUT)
-
-# ------------------------------------------------------------------
-# Timing after the reroute
-# ------------------------------------------------------------------
-
-extract_all_corners $::env(LEVEL_DIR)/eco_after.spef
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+file copy -force $::env(LEVEL_DIR)/eco_round$round.odb $::env(STAGE_OUT)
+file copy -force $::env(LEVEL_DIR)/eco_round$round.spef $::env(LEVEL_DIR)/eco_after.spef

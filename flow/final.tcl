@@ -4,6 +4,7 @@
 
 read_db $::env(STAGE_IN)
 source flow/timing.tcl
+source flow/parasitics.tcl
 
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
@@ -28,13 +29,7 @@ write_spef $::env(LEVEL_DIR)/final.spef
 
 # Parasitics extracted in the session reach only one corner, so the
 # written file is read back for each.
-if {[llength $::env(CORNERS)] == 1} {
-  read_spef $::env(LEVEL_DIR)/final.spef
-} else {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(LEVEL_DIR)/final.spef
-  }
-}
+read_corner_parasitics $::env(LEVEL_DIR)/final.spef
 
 report_wns -digits 3
 report_tns -digits 3

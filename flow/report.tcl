@@ -4,6 +4,7 @@
 
 read_db $::env(STAGE_OUT)
 source flow/timing.tcl
+source flow/parasitics.tcl
 
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
@@ -25,13 +26,7 @@ if {$built} {
 }
 
 if {$::env(STAGE) eq "final"} {
-  if {[llength $::env(CORNERS)] == 1} {
-    read_spef $::env(LEVEL_DIR)/final.spef
-  } else {
-    foreach corner $::env(CORNERS) {
-      read_spef -corner $corner $::env(LEVEL_DIR)/final.spef
-    }
-  }
+  read_corner_parasitics $::env(LEVEL_DIR)/final.spef
 } elseif {$placed} {
   estimate_parasitics -placement
 }

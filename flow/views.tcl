@@ -4,11 +4,12 @@
 
 read_db $::env(STAGE_IN)
 source flow/timing.tcl
+source flow/parasitics.tcl
 
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_sdc $::env(SDC)
-read_spef $::env(LEVEL_DIR)/final.spef
+read_corner_parasitics $::env(LEVEL_DIR)/final.spef
 
 # The top balances its own registers against this mean latency from
 # the clk_core pin to the partition's registers.
