@@ -161,12 +161,19 @@ proc port_buffers {} {
 }
 
 # repair_design can stop on a net whose global route no longer reaches
-# all its pins (RSZ-0074 in a third round on the partition). The nets it
-# left are reported at the round's end, so the round goes on.
+# all its pins (RSZ-0074 in the top's second round, run 27, which left
+# 21 slew and 4 capacitance misses). It is then repeated on placement
+# estimates, and the extracted parasitics are read again afterwards.
 proc design_repair {} {
-  if {[catch {repair_design} message]} {
-    puts "eco: repair_design stopped: $message"
+  if {![catch {repair_design} message]} {
+    return
   }
+  puts "eco: repair_design stopped: $message"
+  estimate_parasitics -placement
+  if {[catch {repair_design} message]} {
+    puts "eco: repair_design on placement estimates stopped: $message"
+  }
+  read_corner_parasitics $::last_spef
 }
 
 # The last repair_design mends fanout that buffer removal in
@@ -294,7 +301,8 @@ proc eco_round {round edits} {
   }
 
   write_db $::env(LEVEL_DIR)/eco_round$round.odb
-  extract_database $::env(LEVEL_DIR)/eco_round$round.odb $::env(LEVEL_DIR)/eco_round$round.spef
+  set ::last_spef $::env(LEVEL_DIR)/eco_round$round.spef
+  extract_database $::env(LEVEL_DIR)/eco_round$round.odb $::last_spef
   timing_summary
 }
 
@@ -302,7 +310,8 @@ proc eco_round {round edits} {
 # Timing on the routed wires
 # ------------------------------------------------------------------
 
-extract_database $::env(STAGE_IN) $::env(LEVEL_DIR)/eco_before.spef
+set last_spef $::env(LEVEL_DIR)/eco_before.spef
+extract_database $::env(STAGE_IN) $last_spef
 timing_summary
 
 # ------------------------------------------------------------------
@@ -318,8 +327,10 @@ eco_round 0 {
 }
 
 # Repairs see their own new nets without parasitics until they are
-# routed, so further rounds run while the last reroute left setup, hold
-# or an electrical limit missed on the extracted wires.
+# routed, so further rounds run while the last reroute left setup within
+# 0.03 ns, hold or an electrical limit missed on the extracted wires.
+# The flow's constraints leave scan_en and test_mode free, and sign-off's
+# functional mode read the top 0.025 ns worse than they did (run 27).
 set round 1
 while 1 {
   eco_round $round {repairs 0.10 0.05}
@@ -328,7 +339,7 @@ while 1 {
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
                         + [sta::max_fanout_violation_count]}]
   puts [format "eco round %d: setup %.3f ns, hold %.3f ns, %d electrical" $round $setup_slack $hold_slack $electrical]
-  if {($setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0) || $round == 3} {
+  if {($setup_slack >= 0.03 && $hold_slack >= 0 && $electrical == 0) || $round == 3} {
     break
   }
   incr round
