@@ -306,3 +306,56 @@ accounts for most of the difference in setup.
 +-------------------------------+-----------------+-----------------+
 | clock latency / skew          | 2.59 / 0.68 ns  | 2.72 / 0.66 ns  |
 +-------------------------------+-----------------+-----------------+
+
+Runs 26 and 28: ECO in rounds on corner-scaled parasitics
+=========================================================
+
+Run 24's flow read -0.154 ns of setup where sign-off read -0.704 ns. The
+difference is the corner scaling of the extraction: sign-off reads the slow
+corner with 1.12 times the nominal capacitance and the fast corner with 0.88
+times (its SPEF files carry ``*C_UNIT 1.12 PF`` and ``0.88 PF``). The worst path,
+count registers to ``wave_out`` registers across the playback band, hangs on
+``sg13g2_buf_1`` fanout buffers that drive about 200 fF, so it moves by half a
+nanosecond with the capacitance. The flow now reads its extraction the same way
+(flow/parasitics.tcl), and extraction runs in a session of its own, because in
+the routing session it drops the router's minimum-area patches.
+
+The ECO stage now works in rounds. Round 0 adds clock leaf and port buffers,
+later rounds repair on the extracted wires, and only the nets whose pins, cells
+or positions changed are rerouted (about 200 of 31,000, against every net in run
+24). A round runs again while setup, hold or an electrical limit is missed::
+
+    run 26   before the ECO       setup -1.716   hold -0.125   (flow, scaled)
+             round 1              setup -0.574   hold +0.039   7 electrical
+             round 2              setup +0.017   hold +0.051   1 electrical
+             round 3              setup +0.102   hold +0.051   0 electrical
+
+The partition's clock trees were reworked at the same time (tree_part.tcl:
+wide clock nets split, far leaves moved, gated branches padded), and chain 0 now
+ends on ``u_playback/wave_address_reg[6]``, whose input cone is reset.
+
+Run 26's sign-off run passed 22 checks, among them slack (setup +0.191 ns,
+hold +0.071 ns), electrical, routing, drc, lvs and antenna. It left one pin
+open in clocks: ``u_part_ctrl/coef_newer_reg[2]/CLK`` at 152.6 ps at the typical
+corner. That flop shared a leaf net with strobe registers 320 um away, and the
+round-0 leaf buffer went to the centre of all the sinks. Run 28 groups a slow
+net's sinks by distance (60 um) and buffers each group; its ECO ended at
+setup +0.077 ns and hold +0.052 ns in two rounds.
+
++-------------------------------+-----------------+-----------------+-----------------+
+| Figure (signoff)              | Run 24          | Run 26          | Run 28          |
++===============================+=================+=================+=================+
+| setup slack, slow             | -0.704 ns       | +0.191 ns       | +0.196 ns       |
++-------------------------------+-----------------+-----------------+-----------------+
+| hold slack, worst corner      | -0.069 ns       | +0.071 ns       | +0.071 ns       |
++-------------------------------+-----------------+-----------------+-----------------+
+| clock-pin slew over 150 ps    | 1 pin           | 1 pin           | 0               |
++-------------------------------+-----------------+-----------------+-----------------+
+| antenna nets                  | 1               | 0               | 0               |
++-------------------------------+-----------------+-----------------+-----------------+
+| DRC markers                   | 28,745          | 0               | 0               |
++-------------------------------+-----------------+-----------------+-----------------+
+| power at the workload         | 16.78 mW        | 16.64 mW        | 16.57 mW        |
++-------------------------------+-----------------+-----------------+-----------------+
+| result                        | SIGNOFF FAIL    | SIGNOFF FAIL    | SIGNOFF PASS    |
++-------------------------------+-----------------+-----------------+-----------------+

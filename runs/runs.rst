@@ -77,3 +77,15 @@ is placed standard cells plus macros.
 | 25  | hpd_top    | ECO, GDS, partial| 1            | -0.909   | -4.81       | -0.384   | 0        |     | 6,786,900    | top_clock_tree.rst                |
 |     |            | signoff          |              |          |             |          |          |     |              |                                   |
 +-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 26  | hpd_part   | ECO rounds, GDS, | 1            | +0.191   | 0           | +0.071   | 0        | 0   | 831,027      | partition_routing.rst             |
+|     |            | signoff          |              |          |             |          |          |     |              |                                   |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 27  | hpd_top    | ECO rounds, GDS, | 1            | -0.014   | -0.014      | met      | 0        |     | cells 165,020| top_clock_tree.rst                |
+|     |            | partial signoff  |              |          |             |          |          |     |              |                                   |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 28  | hpd_part   | ECO rounds, GDS, | 1            | +0.196   | 0           | +0.071   | 0        | 0   | 829,987      | partition_routing.rst             |
+|     |            | signoff          |              |          |             |          |          |     |              |                                   |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 29  | hpd_top    | ECO rounds, GDS  | 1            | n/a      |             | n/a      | 0        |     |              | top_clock_tree.rst                |
+|     |            |                  |              |          |             |          |          |     |              |                                   |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+

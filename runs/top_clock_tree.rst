@@ -159,3 +159,44 @@ structure, rtl and power pass; slack, electrical, clocks, antenna, routing and
 lvs fail with the figures in ``signoff/pending``. ``[decks] extra_rules = false``
 had no effect, since the top's own cells are under 10,000, and was taken out
 again. The own checks on runs 24 and 25 are in runs/excerpts/own_checks_runs24_25.txt.
+
+Runs 27 and 29: balanced to the partitions, 28 um south strip, ECO in rounds
+============================================================================
+
+Run 25's top registers spread over 1.18 ns, 1.32 ns from the partitions'. The
+tree builder had clustered the strobe registers ``u_fire_in/fire_q_reg[16..31]``
+and the region-gate enables with leaf buffers up to 1.2 mm away (0.58 ns of
+slew), and one delay cell drove the gated root's 270 um wire. balance_top.tcl now
+feeds registers more than 300 um from their driver by repeater chains, trims early
+subtrees level by level, drives the gated root from a ``sg13g2_buf_16``, and pads
+every group to the partitions' late arrival. At the clock-tree stage on run 25's
+placement the top's flop skew fell from 0.536 to 0.183 ns and the estimate to the
+partitions from 0.898 to 0.494 ns.
+
+The partitions now sit 28.235 um above the south edge, the highest height within
+the 30 um channel limit at which both pin rows stay outside the router tiles.
+Global routing had no overflow and detailed routing ended with 0 violations.
+The ECO stage works in rounds with a selective reroute, as in the partition
+(partition_routing.rst, runs 26 and 28), so the route stage's wires stand except
+on changed nets.
+
+Run 27 (on run 26's views) was signed off without drc, bench, coverage, mutants
+and rtl, to save time::
+
+    PASS  clocks       16 of 17 (the one failure is the stale pending row)
+    PASS  routing      6 of 7   (the same), gatesim 24 of 24, ir, power, grid
+    OPEN  slack        setup -0.014 ns, u_reset_core/synced_reg/Q to
+                       u_region_gates/u_rg_part3/u_cell/GATE; hold met
+    OPEN  electrical   21 slew pins (3.063 ns at u_sequencer/_2009_/A2),
+                       4 capacitance pins (323.4 fF at active_setup_q_reg[0]/Q)
+    OPEN  antenna      18 nets (ratios up to 306.6)
+    OPEN  lvs          the partition is not yet shown clean by its own sign-off
+
+The electrical misses are the sequencer's broadcast nets: repair_design stopped
+with ``RSZ-0074`` (a net whose global route no longer reached its pins) in the
+second and third rounds. It is now repeated on placement estimates, a round
+runs again while setup is within 0.03 ns, and the top gets antenna diodes in
+its ECO rounds like the partition. Run 29 is the top on run 28's views with
+these changes.
+
+Run 29 reached GDS through the ECO stage; it has no sign-off run yet.

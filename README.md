@@ -10,22 +10,23 @@ partition `hpd_part` (eight elements, four SRAMs), placed four times, and a top
 `hpd_top` with the AHB-Lite registers, the firing sequencer, the regional clock
 gates and two template SRAMs.
 
-![hpd_part routed, run 24](runs/img/hpd_part_final.png)
+![hpd_part routed, run 28](runs/img/hpd_part_final.png)
 
 The design is **not signed off**. `make` takes both levels from a clean checkout
-through routing, an ECO stage on each routed database, and GDS. Both levels have
-had a full `signoff run` on those databases (partition run 24: SIGNOFF FAIL,
-top run 25: not finished in the session, its DRC with the kit's extra rules still running; every other top check reported). Every miss stands in `signoff/pending` with its figure and cause
-and is listed under Open items below.
+through routing, an ECO stage on each routed database, and GDS. The partition's
+full `signoff run --record` on run 28 gave SIGNOFF PASS. The top has not had a full
+sign-off run on its latest database: run 27 was signed off without drc and the
+function checks (excerpt in runs/excerpts),; run 29, the top on run 28's views with the ECO changes below, has no sign-off run. Every miss stands in
+`signoff/pending` with its figure and cause and is listed under Open items below.
 
 ## Targets and results
 
 The specification's targets are listed below with the figure measured and the run
 that gave it. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 3%
 setup uncertainty, hold also at the fast corner. "signoff" is `signoff run
---record` on the run 24 partition and the run 25 top (reports under
-build/signoff/, figures in runs/signoff.csv); the project's own checks ran on the
-netlists and parasitics that those runs wrote. Bench, coverage and mutant figures
+--record` on the run 28 partition (figures in runs/signoff.csv) and a partial
+`signoff run` on the run 27 top; the project's own checks ran on the netlists and
+parasitics of runs 24 and 25 and were not rerun on runs 26 to 29. Bench, coverage and mutant figures
 come from `signoff run --only lock,design,bench,coverage,mutants` on the frozen
 RTL (the same runs in CI).
 
@@ -36,27 +37,27 @@ RTL (the same runs in CI).
 | Bench runs | all pass | 12 of 12 at both levels, RTL and both netlists (gatesim 24 of 24 at each level) | signoff, runs 24 and 25 |
 | Coverage, lines and branches | 90% | top 99.47% and 99.09%, partition 99.28% and 98.74% | signoff |
 | Mutants caught | 85% of 30, 70% of 20 | partition 28 and 18; top 25 (83%, miss, listed) and 15 | signoff |
-| Partition cells | planned 23,400 (limit 32,000) | 25,882 synthesized, 30,987 placed | signoff, run 24 |
-| Partition utilization | 52% | 52.10% | signoff, run 24 |
-| Plain channels at the top | 30 um or less | 30.00 um between partitions; the 35 um south strip, which holds the 608 port buffers, fails the project's own check | `scripts/floorplan_figures.py`, run 25 |
+| Partition cells | planned 23,400 (limit 32,000) | 25,882 synthesized | signoff, run 28 |
+| Partition utilization | 52% | 51.9% (496,870 um2 of cells and 333,117 um2 of SRAMs on a 1,597,900 um2 core, from the run's figures) | signoff, run 28 |
+| Plain channels at the top | 30 um or less | 30.00 um between partitions, 28.235 um south strip by construction (flow/macros.py); the script's last measurement (run 25, 35 um strip) failed and was not rerun | `scripts/floorplan_figures.py`, run 25 |
 | Gated clk_core flops | at least 90% | 98.9% of the design | `scripts/gated_share.py`, runs 24 and 25 |
 | Idle power | 15% of full load or less | 4.78% | `scripts/power_idle.py` on the routed netlists, typical parasitics |
-| Setup, partition | met at slow and fast | -0.704 ns slow (11 endpoints), met at fast | signoff, run 24 |
-| Hold, partition | met at every corner | -0.069 ns fast (9 endpoints) | signoff, run 24 |
-| Setup, top | met | -0.909 ns slow (31 endpoints) | signoff, run 25 |
-| Hold, top | met at every corner | -0.384 ns (u_template/host_ack_reg to u_sequencer/part_req_q_reg) | signoff, run 25 |
-| Flat timing across the levels | met | setup -1.357 ns slow, hold -1.791 ns slow and -0.899 ns fast | `scripts/sta_check.py flat`, runs 24 and 25 |
+| Setup, partition | met at slow and fast | +0.196 ns slow, met at fast | signoff, run 28 |
+| Hold, partition | met at every corner | +0.071 ns | signoff, run 28 |
+| Setup, top | met | -0.014 ns slow (1 endpoint, the u_rg_part3 enable) | partial signoff, run 27 |
+| Hold, top | met at every corner | met | partial signoff, run 27 |
+| Flat timing across the levels | met | setup -1.357 ns slow, hold -1.791 ns slow and -0.899 ns fast (runs 24 and 25; not rerun on the rebalanced trees) | `scripts/sta_check.py flat`, runs 24 and 25 |
 | clk_core insertion | 5.1 ns | 5.063 ns top registers, 4.46 ns partition registers | `scripts/sta_check.py clock` |
 | Regional gates from the port | 1.2 ns | 0.109 ns | `scripts/sta_check.py clock` |
-| clk_core skew | 0.6 ns per level, 0.8 ns top to partition | partition 0.66 ns, top 1.18 ns, top to partition 1.32 ns (misses) | `scripts/sta_check.py clock` |
-| clk_mon insertion, skew | 2.7 ns; 0.5 ns | 2.17 ns; 0.69 ns (skew misses) | `scripts/sta_check.py clock` |
-| Routing, DRC, LVS, partition | clean | router 0 after the ECO's detailed route, but 9,816 markers and 28,745 DRC markers (minimum area) because the ECO stage dropped the router's patches; LVS clean; 1 antenna net | signoff, run 24 |
-| Routing, DRC, LVS, top | clean | 26 router markers and 4 shorts beside partition pins after the ECO (none after the route stage), LVS 226 edge faults and 2 shorts, 17 antenna nets, DRC not finished | signoff, run 25 |
+| clk_core skew | 0.6 ns per level, 0.8 ns top to partition | runs 24 and 25: partition 0.66 ns, top 1.18 ns, top to partition 1.32 ns (misses); at the clock-tree stage after the rework, partition 0.264 ns, top 0.183 ns, top to partition 0.494 ns (estimates, not the script) | `scripts/sta_check.py clock`, runs 24 and 25 |
+| clk_mon insertion, skew | 2.7 ns; 0.5 ns | runs 24 and 25: 2.17 ns; 0.69 ns (skew misses); 0.311 ns at the clock-tree stage after the rework (estimate) | `scripts/sta_check.py clock`, runs 24 and 25 |
+| Routing, DRC, LVS, partition | clean | router, DRC with the kit's extra rules, LVS and antennas clean | signoff, run 28 |
+| Routing, DRC, LVS, top | clean | router clean, 18 antenna nets, LVS waits for the partition's recorded pass, DRC not run | partial signoff, run 27 |
 | Static IR drop | 2.0% partition, 1.0% top | 0.044% partition, 0.05% top | signoff |
-| Power at the workload | none | partition 16.78 mW, top passes (figure in build/signoff/hpd_top when the run completes) | signoff |
+| Power at the workload | none | partition 16.57 mW, top 84.63 mW | signoff, runs 28 and 27 |
 | Scan shift | every chain | partition 2 chains (3,451 and 147 flops) pass; top 10 chains, 15,887 flops, pass | `scripts/scan_shift.py` |
-| Four-state reset | no unknown control output | partition fails: scan_out[0] unknown 54 ns after the power-up reset; top fails on the same scan_out[0] of the partition | `scripts/reset_xcheck.py` |
-| Full sign-off at both levels | SIGNOFF PASS | partition SIGNOFF FAIL, top top run 25: not finished in the session, its DRC with the kit's extra rules still running; every other top check reported | signoff |
+| Four-state reset | no unknown control output | runs 24 and 25 failed on scan_out[0] (chain 0 ended on a register loading SRAM data); chain 0 now ends on a register whose input cone is reset, not yet simulated | `scripts/reset_xcheck.py`, runs 24 and 25 |
+| Full sign-off at both levels | SIGNOFF PASS | partition SIGNOFF PASS (run 28); top not run in full on run 27 or 29 | signoff |
 
 ## RTL freeze
 
@@ -78,24 +79,23 @@ as section 9.3 of the specification derives.
 
 ## Open items
 
-- Partition (run 24): setup -0.704 ns and hold -0.069 ns at sign-off, where the flow's own
-  extraction read -0.154 and -0.137 ns (sign-off takes 1.12 times the nominal capacitance at
-  the slow corner); the ECO stage's margins should model that.
-- Partition DRC and routing: minimum-area markers because the ECO stage wrote its database
-  after extraction, which drops the router's patches. `flow/eco.tcl` now writes first; not yet
-  rerun. One antenna net, two slew pins, a capture clock root of fanout 16, `scan_out[1]`
-  without a buffer, one clock pin at 156 ps.
-- Top (run 25): the ECO's full reroute left 26 router markers and 4 shorts beside partition
-  pins; setup -0.909 ns, hold -0.384 ns, slew, capacitance and port-skew misses; its full
-  sign-off run did not finish in the session (DRC with the extra rules, mutants, record).
-  The route stage's database had routed clean, so the next pass should reroute only the
-  changed nets at the top.
-- Clock skew misses at both levels and top to partition (1.32 ns against 0.8), which also
-  give the flat-timing misses; clk_mon skew 0.69 ns.
-- Chain 0 ends on a playback buffer register that loads SRAM data, so the four-state reset
-  check sees `scan_out[0]` unknown; the chain end must move to a control register.
-- The 35 um south strip fails the project's channel check (it holds the port buffers).
-- Top mutants 25 of 30 against 26; survivors and reasons in `signoff/pending`.
+- Top: no full sign-off run on its latest database. Run 27's partial run left setup
+  -0.014 ns (the u_rg_part3 enable), 21 slew and 4 capacitance pins on the sequencer's
+  broadcast nets (repair_design stopped with RSZ-0074 in the ECO rounds), 18 antenna nets,
+  and LVS waiting for the partition's recorded pass. The ECO now repeats repair_design on
+  placement estimates, runs another round within 0.03 ns of setup, and adds diodes at the
+  top; run 29 carries these changes.
+- Top DRC with the kit's extra rules (over 40 minutes) and the record have not run on the
+  top since run 25.
+- The project's own checks (clock report, flat timing, four-state reset, floorplan figures,
+  scan shift, power, gated share) were not rerun on runs 26 to 29. The clock trees, the
+  chain ends and the south strip were changed for their misses, which stand in
+  `signoff/pending` with the figures of runs 24 and 25.
+- Top mutants 25 of 30 against 26. Survivors 20, 25 and 16 showed no output difference
+  from their original units in random unit simulations that are not kept in the
+  repository (not a proof), and the specification leaves the port effects of 6 and 15
+  free (reasons in `signoff/pending`).
+
 ## Layout of the repository
 
 | Folder | Contents |
