@@ -26,7 +26,8 @@ that gave it. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 3%
 setup uncertainty, hold also at the fast corner. "signoff" is `signoff run
 --record` on the run 28 partition (figures in runs/signoff.csv) and a partial
 `signoff run` on the run 27 top; the project's own checks ran on the netlists and
-parasitics of runs 24 and 25 and were not rerun on runs 26 to 29. Bench, coverage and mutant figures
+parasitics of runs 24 and 25, and only the partition's scan shift and four-state
+reset were run again, on run 28. Bench, coverage and mutant figures
 come from `signoff run --only lock,design,bench,coverage,mutants` on the frozen
 RTL (the same runs in CI).
 
@@ -55,8 +56,8 @@ RTL (the same runs in CI).
 | Routing, DRC, LVS, top | clean | router clean, 18 antenna nets, LVS waits for the partition's recorded pass, DRC not run | partial signoff, run 27 |
 | Static IR drop | 2.0% partition, 1.0% top | 0.044% partition, 0.05% top | signoff |
 | Power at the workload | none | partition 16.57 mW, top 84.63 mW | signoff, runs 28 and 27 |
-| Scan shift | every chain | partition 2 chains (3,451 and 147 flops) pass; top 10 chains, 15,887 flops, pass | `scripts/scan_shift.py` |
-| Four-state reset | no unknown control output | runs 24 and 25 failed on scan_out[0] (chain 0 ended on a register loading SRAM data); chain 0 now ends on a register whose input cone is reset, not yet simulated | `scripts/reset_xcheck.py`, runs 24 and 25 |
+| Scan shift | every chain | partition 2 chains (3,451 and 147 flops) pass on run 28; top 10 chains, 15,887 flops, pass on run 25 | `scripts/scan_shift.py`, runs 28 and 25 |
+| Four-state reset | no unknown control output | partition passes on run 28 (chain 0 now ends on a register whose input cone is reset); the top failed on run 25 on the partition's scan_out[0] and was not rerun | `scripts/reset_xcheck.py`, runs 28 and 25 |
 | Full sign-off at both levels | SIGNOFF PASS | partition SIGNOFF PASS (run 28); top not run in full on run 27 or 29 | signoff |
 
 ## RTL freeze
@@ -87,8 +88,8 @@ as section 9.3 of the specification derives.
   top; run 29 carries these changes.
 - Top DRC with the kit's extra rules (over 40 minutes) and the record have not run on the
   top since run 25.
-- The project's own checks (clock report, flat timing, four-state reset, floorplan figures,
-  scan shift, power, gated share) were not rerun on runs 26 to 29. The clock trees, the
+- The project's own checks other than the partition's scan shift and four-state reset
+  (both pass on run 28) were not rerun on runs 26 to 29. The clock trees, the
   chain ends and the south strip were changed for their misses, which stand in
   `signoff/pending` with the figures of runs 24 and 25.
 - Top mutants 25 of 30 against 26. Survivors 20, 25 and 16 showed no output difference
