@@ -160,18 +160,19 @@ proc port_buffers {} {
   }
 }
 
-# repair_design can stop on a net whose global route no longer reaches
-# all its pins (RSZ-0074 in the top's second round, run 27, which left
-# 21 slew and 4 capacitance misses). It is then repeated on placement
-# estimates, and the extracted parasitics are read again afterwards.
-proc design_repair {} {
-  if {![catch {repair_design} message]} {
+# A repair can stop on a net whose global route no longer reaches all
+# its pins (RSZ-0074 on the sequencer's nets to the partition pins in the
+# top's runs 27 and 29, once in repair_design and once in repair_timing).
+# The repair is then repeated on placement estimates, and the extracted
+# parasitics are read again afterwards.
+proc guarded {args} {
+  if {![catch {{*}$args} message]} {
     return
   }
-  puts "eco: repair_design stopped: $message"
+  puts "eco: [lindex $args 0] stopped: $message"
   estimate_parasitics -placement
-  if {[catch {repair_design} message]} {
-    puts "eco: repair_design on placement estimates stopped: $message"
+  if {[catch {{*}$args} message]} {
+    puts "eco: [lindex $args 0] on placement estimates stopped: $message"
   }
   read_corner_parasitics $::last_spef
 }
@@ -179,17 +180,17 @@ proc design_repair {} {
 # The last repair_design mends fanout that buffer removal in
 # repair_timing raised above the limit (run 24 left three such nets).
 proc repairs {setup_margin hold_margin} {
-  design_repair
-  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  guarded repair_design
+  guarded repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+  guarded repair_timing -hold -hold_margin $hold_margin
 
   # Hold in scan shift, whose port budgets start 0.1 ns earlier than the
   # functional ones, then setup again in the functional mode
   read_sdc constraints/$::env(DESIGN)_shift.sdc
-  repair_timing -hold -hold_margin $hold_margin
+  guarded repair_timing -hold -hold_margin $hold_margin
   read_sdc $::env(SDC)
-  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-  design_repair
+  guarded repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+  guarded repair_design
 }
 
 # ------------------------------------------------------------------
