@@ -86,6 +86,9 @@ is placed standard cells plus macros.
 | 28  | hpd_part   | ECO rounds, GDS, | 1            | +0.196   | 0           | +0.071   | 0        | 0   | 829,987      | partition_routing.rst             |
 |     |            | signoff          |              |          |             |          |          |     |              |                                   |
 +-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
-| 29  | hpd_top    | ECO rounds, GDS  | 1            | n/a      |             | n/a      | 0        |     |              | top_clock_tree.rst                |
+| 29  | hpd_top    | ECO, stopped     | 1            | n/a      |             | n/a      | 0        |     |              | top_clock_tree.rst                |
 |     |            |                  |              |          |             |          |          |     |              |                                   |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 30  | hpd_top    | ECO rounds, GDS, | 1            | +0.070   |             | +0.076   | 0        |     |              | top_clock_tree.rst                |
+|     |            | partial signoff  |              |          |             |          |          |     |              |                                   |
 +-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+

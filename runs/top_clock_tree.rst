@@ -199,4 +199,47 @@ runs again while setup is within 0.03 ns, and the top gets antenna diodes in
 its ECO rounds like the partition. Run 29 is the top on run 28's views with
 these changes.
 
-Run 29 reached GDS through the ECO stage; it has no sign-off run yet.
+Run 29, the top on run 28's views, stopped in its third ECO round::
+
+    eco round 1: setup -0.442 ns, hold -0.023 ns, 35 electrical
+    eco round 2: setup -0.548 ns, hold 0.049 ns, 34 electrical
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+      'u_sequencer/_1574_/Y' and net 'u_sequencer/_0648_' ... found route to
+      1 pins, expected 4
+
+The electrical misses are the same broadcast nets (slew up to 3.27 ns at
+``u_sequencer/_1953_/B`` and the route stage's antenna cells beside the partition
+pins), which every repair_design round left. The stop came from repair_timing,
+outside the guard that covered repair_design. Every repair command now runs
+through one guard. Run 30 is run 29 again with that change.
+
+Run 30 ended its ECO after three rounds at setup -0.031 ns and hold +0.051 ns on the
+flow's constraints, with repair_timing stopped once by RSZ-0074 and repeated on
+placement estimates. Its partial sign-off run (excerpt in
+runs/excerpts/signoff_hpd_top_run30_partial.txt) passes setup (+0.070 ns), hold
+(+0.076 ns), clocks, routing, antennas and LVS, the last against the partition's
+recorded run 28. Electrical still fails on the sequencer's broadcast nets::
+
+    slew         31 pins, worst u_sequencer/_1953_/B 3.262 ns (limit 2.507)
+    capacitance  3 pins, worst u_sequencer/active_setup_q_reg[1]/Q 362.5 fF (limit 300)
+
+The global routes of those nets end at the partition pins, and every repair on
+them stops with RSZ-0074, so they need a buffer tree of their own.
+
++-------------------------------+-----------------+-----------------+-----------------+
+| Figure (signoff)              | Run 25          | Run 27          | Run 30          |
++===============================+=================+=================+=================+
+| setup slack, slow             | -0.909 ns       | -0.014 ns       | +0.070 ns       |
++-------------------------------+-----------------+-----------------+-----------------+
+| hold slack, worst corner      | -0.384 ns       | +0.076 ns       | +0.076 ns       |
++-------------------------------+-----------------+-----------------+-----------------+
+| clocks check                  | fail            | pass            | pass            |
++-------------------------------+-----------------+-----------------+-----------------+
+| router markers, shorts        | 26, 4           | 0, 0            | 0, 0            |
++-------------------------------+-----------------+-----------------+-----------------+
+| antenna nets                  | 17              | 18              | 0               |
++-------------------------------+-----------------+-----------------+-----------------+
+| slew / capacitance pins       | 15 / 22         | 21 / 4          | 31 / 3          |
++-------------------------------+-----------------+-----------------+-----------------+
+| power at the workload         |                 | 84.63 mW        | 84.40 mW        |
++-------------------------------+-----------------+-----------------+-----------------+

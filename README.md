@@ -15,9 +15,11 @@ gates and two template SRAMs.
 The design is **not signed off**. `make` takes both levels from a clean checkout
 through routing, an ECO stage on each routed database, and GDS. The partition's
 full `signoff run --record` on run 28 gave SIGNOFF PASS. The top has not had a full
-sign-off run on its latest database: run 27 was signed off without drc and the
-function checks (excerpt in runs/excerpts),; run 29, the top on run 28's views with the ECO changes below, has no sign-off run. Every miss stands in
-`signoff/pending` with its figure and cause and is listed under Open items below.
+sign-off run on its latest database. Run 27 was signed off without drc and the
+function checks (excerpt in runs/excerpts). Run 29, on run 28's views, stopped in
+its ECO stage on RSZ-0074, and run 30 repeats it with every repair guarded
+RUN30_README. Every miss stands in `signoff/pending` with its figure and cause and
+is listed under Open items below.
 
 ## Targets and results
 
@@ -45,17 +47,17 @@ RTL (the same runs in CI).
 | Idle power | 15% of full load or less | 4.78% | `scripts/power_idle.py` on the routed netlists, typical parasitics |
 | Setup, partition | met at slow and fast | +0.196 ns slow, met at fast | signoff, run 28 |
 | Hold, partition | met at every corner | +0.071 ns | signoff, run 28 |
-| Setup, top | met | -0.014 ns slow (1 endpoint, the u_rg_part3 enable) | partial signoff, run 27 |
-| Hold, top | met at every corner | met | partial signoff, run 27 |
+| Setup, top | met | +0.070 ns | partial signoff, run 30 |
+| Hold, top | met at every corner | +0.076 ns | partial signoff, run 30 |
 | Flat timing across the levels | met | setup -1.357 ns slow, hold -1.791 ns slow and -0.899 ns fast (runs 24 and 25; not rerun on the rebalanced trees) | `scripts/sta_check.py flat`, runs 24 and 25 |
 | clk_core insertion | 5.1 ns | 5.063 ns top registers, 4.46 ns partition registers | `scripts/sta_check.py clock` |
 | Regional gates from the port | 1.2 ns | 0.109 ns | `scripts/sta_check.py clock` |
 | clk_core skew | 0.6 ns per level, 0.8 ns top to partition | runs 24 and 25: partition 0.66 ns, top 1.18 ns, top to partition 1.32 ns (misses); at the clock-tree stage after the rework, partition 0.264 ns, top 0.183 ns, top to partition 0.494 ns (estimates, not the script) | `scripts/sta_check.py clock`, runs 24 and 25 |
 | clk_mon insertion, skew | 2.7 ns; 0.5 ns | runs 24 and 25: 2.17 ns; 0.69 ns (skew misses); 0.311 ns at the clock-tree stage after the rework (estimate) | `scripts/sta_check.py clock`, runs 24 and 25 |
 | Routing, DRC, LVS, partition | clean | router, DRC with the kit's extra rules, LVS and antennas clean | signoff, run 28 |
-| Routing, DRC, LVS, top | clean | router clean, 18 antenna nets, LVS waits for the partition's recorded pass, DRC not run | partial signoff, run 27 |
+| Routing, DRC, LVS, top | clean | router, LVS (against the partition's recorded run 28) and antennas clean; DRC not run since run 25 | partial signoff, run 30 |
 | Static IR drop | 2.0% partition, 1.0% top | 0.044% partition, 0.05% top | signoff |
-| Power at the workload | none | partition 16.57 mW, top 84.63 mW | signoff, runs 28 and 27 |
+| Power at the workload | none | partition 16.57 mW, top 84.40 mW | signoff, runs 28 and 30 |
 | Scan shift | every chain | partition 2 chains (3,451 and 147 flops) pass on run 28; top 10 chains, 15,887 flops, pass on run 25 | `scripts/scan_shift.py`, runs 28 and 25 |
 | Four-state reset | no unknown control output | partition passes on run 28 (chain 0 now ends on a register whose input cone is reset); the top failed on run 25 on the partition's scan_out[0] and was not rerun | `scripts/reset_xcheck.py`, runs 28 and 25 |
 | Full sign-off at both levels | SIGNOFF PASS | partition SIGNOFF PASS (run 28); top not run in full on run 27 or 29 | signoff |
@@ -80,12 +82,13 @@ as section 9.3 of the specification derives.
 
 ## Open items
 
-- Top: no full sign-off run on its latest database. Run 27's partial run left setup
-  -0.014 ns (the u_rg_part3 enable), 21 slew and 4 capacitance pins on the sequencer's
-  broadcast nets (repair_design stopped with RSZ-0074 in the ECO rounds), 18 antenna nets,
-  and LVS waiting for the partition's recorded pass. The ECO now repeats repair_design on
-  placement estimates, runs another round within 0.03 ns of setup, and adds diodes at the
-  top; run 29 carries these changes.
+- Top: no full sign-off run on its latest database. Run 30's partial run (without drc
+  and the function checks) passes slack (setup +0.070 ns, hold +0.076 ns), clocks,
+  routing, antennas, LVS, IR and gatesim, and fails electrical: slew up to 3.262 ns on 31
+  pins and 362.5 fF on 3 pins of the sequencer's nets to all four partitions. The ECO's
+  repairs stop on those nets with RSZ-0074 (their global routes end at the partition
+  pins) and do not mend them on placement estimates either; a buffer tree for these
+  broadcast nets is the next step.
 - Top DRC with the kit's extra rules (over 40 minutes) and the record have not run on the
   top since run 25.
 - The project's own checks other than the partition's scan shift and four-state reset
