@@ -17,8 +17,8 @@ through routing, an ECO stage on each routed database, and GDS. The partition's
 full `signoff run --record` on run 28 gave SIGNOFF PASS. The top has not had a full
 sign-off run on its latest database. Run 27 was signed off without drc and the
 function checks (excerpt in runs/excerpts). Run 29, on run 28's views, stopped in
-its ECO stage on RSZ-0074, and run 30 repeats it with every repair guarded
-RUN30_README. Every miss stands in `signoff/pending` with its figure and cause and
+its ECO stage on RSZ-0074, and run 30 repeats it with every repair guarded and
+reaches GDS. Its partial sign-off run passes everything it ran but electrical. Every miss stands in `signoff/pending` with its figure and cause and
 is listed under Open items below.
 
 ## Targets and results
