@@ -12,6 +12,8 @@ gates and two template SRAMs.
 
 ![hpd_part routed, run 28](runs/img/hpd_part_final.png)
 
+![hpd_top routed, run 30](runs/img/hpd_top_final.png)
+
 The design is **not signed off**. `make` takes both levels from a clean checkout
 through routing, an ECO stage on each routed database, and GDS. The partition's
 full `signoff run --record` on run 28 gave SIGNOFF PASS. The top has not had a full
