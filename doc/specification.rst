@@ -960,11 +960,25 @@ scan, tree and repair.
 +--------------------+------------------------------------------------------------------+
 
 The trial synthesis at L = 1 gave about 428,000 um2 of cells before the clock tree
-and repair, against the planned 360,000. ``flow/floorplan.py`` computes the outline
-from the synthesized netlist, with 18% allowed for the tree and repair, and then
-adds rows until the die height lets the top place the partition with both pin rows
-in router tiles outside it (section 9.2). For the netlist at RTL freeze the core is
-1,031.04 um by 1,549.80 um and the die 1,040.64 um by 1,557.36 um (run 20). The
+and repair, against the planned 360,000. The outline was fixed at RTL freeze from the
+netlist of that time, with 18% allowed for the tree and repair and with the die
+height chosen so that the top can place the partition with both pin rows in router
+tiles outside it (section 9.2). It is locked with the sign-off limits
+(``die_area_um2`` between 1,588,000 and 1,621,000 um2).
+
+The frozen outline is given below.
+
++--------------------+------------------------------------------------------------------+
+| Item               | Value                                                            |
++====================+==================================================================+
+| die                | 1,040.64 um by 1,557.36 um (1,620,650 um2)                       |
++--------------------+------------------------------------------------------------------+
+| core               | 1,031.04 um by 1,549.80 um (1,597,910 um2), 4.80 um and 3.78 um  |
+|                    | in from the die edges                                            |
++--------------------+------------------------------------------------------------------+
+
+``flow/floorplan.py`` holds these values. It stops with a message when a synthesized
+netlist, with the 18% allowance, would need more than the frozen core at 52%. The
 measured utilization after routing is given in the README.
 
 9.2 Partition bands

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# floorplan.py : die, core, rows and tracks from synthesized area
+# floorplan.py : die, core, rows and tracks
 # ------------------------------------------------------------------
 
 import math
@@ -43,26 +43,27 @@ for inst in block.getInsts():
 # ------------------------------------------------------------------
 
 if level == "hpd_part":
-    # The partition is a 1:1.5 rectangle at 52% utilization once the
-    # clock tree, repair and hold buffers have grown the cells by 18%.
-    utilization = 0.52
-    growth = 1.18
+    # The outline is frozen at RTL freeze and locked with the limits
+    # (1,040.64 um by 1,557.36 um). A netlist that no longer reaches 52%
+    # utilization on its core, with 18% allowed for the clock tree, repair
+    # and hold buffers, stops here rather than moving the outline.
+    die_width = 1040.64
+    die_height = 1557.36
     margin_x = 10 * site_width
     margin_y = row_height
-    core_area = (macro_area + growth * cell_area) / utilization
-    core_width = snap(math.sqrt(core_area / 1.5), site_width)
-    core_height = snap(1.5 * core_width, row_height)
-
-    # The top's global router must reach the pin rows on both edges from
-    # tiles that lie outside the partition, which its placement there can
-    # do only when the height falls in this window of the 7.2 um tile.
-    tile = 15 * 0.48
-    while not 0.8 <= (core_height + 2 * margin_y) % tile <= 3.2:
-        core_height += row_height
-    die_width = core_width + 2 * margin_x
-    die_height = core_height + 2 * margin_y
+    core_width = die_width - 2 * margin_x
+    core_height = die_height - 2 * margin_y
+    utilization = 0.52
+    growth = 1.18
+    needed = (macro_area + growth * cell_area) / utilization
     print(f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
-          f"{growth} growth at {utilization:.0%}: core {core_area:.0f} um2")
+          f"{growth} growth at {utilization:.0%}: core {needed:.0f} um2 "
+          f"of {core_width * core_height:.0f} um2")
+    if needed > core_width * core_height:
+        raise SystemExit(
+            f"floorplan.py: the synthesized netlist needs a core of {needed:.0f} um2 "
+            f"at {utilization:.0%}, more than the frozen outline's "
+            f"{core_width * core_height:.0f} um2")
 else:
     # Four partitions in a row up to 30 um above the south edge with 30 um
     # channels, the top band of 260 um above them. The south strip holds

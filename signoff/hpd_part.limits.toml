@@ -28,3 +28,11 @@ ir_drop_pct = 2.0                  # the partition's share of the 3% limit
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# outline at RTL freeze: 52% utilization of the core on a 1:1.5 die of
+# 1,040.64 um by 1,557.36 um (1,620,650 um2); the band holds utilization
+# within about one point of 52%
+[[goal]]
+figure = "die_area_um2"
+min = 1588000
+max = 1621000
