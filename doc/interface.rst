@@ -587,6 +587,14 @@ firing start, when the capture SRAM has not been released, when the capture side
 is in reset or still aborting at the arm, or when the second lane strobe comes more
 than 255 cycles after the first.
 
+The core side of partition p takes the release of ``rst_mon<p>_n``, and the
+acknowledge of an abort, only while the regional gate of partition p is open. One
+that comes while the gates are closed (specification, section 2.8) is taken only
+after the gate opens again. A write of ``CTRL`` that sets RUN and ADAPT together
+opens the gate and arms the loop in the same few cycles, and the arm comes first.
+That arm sets ``capture_missed``, and the first loop skips both lanes of
+partition p.
+
 4.7 AMP
 -------
 

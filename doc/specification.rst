@@ -1259,7 +1259,7 @@ partition where it stands. Its runs are listed below.
 |            | access in the first cycle after the release while idle, then the first firing    |
 +------------+----------------------------------------------------------------------------------+
 | reset_mon  | rst_mon<p>_n alone during capture, capture_aborted, arms during the reset, the   |
-|            | first capture after it                                                           |
+|            | first capture after it, a reset while the gates are closed and the arm after it  |
 +------------+----------------------------------------------------------------------------------+
 | reset_ahb  | hresetn alone during core-side transfers, a transfer in the first hclk cycle     |
 |            | after the release                                                                |
@@ -1270,7 +1270,7 @@ partition where it stands. Its runs are listed below.
 | hazards    | strobes during rebuilds, a setup change and a REBUILD during a loop, a stopped   |
 |            | monitor clock, a late done after an abort, host accesses during passes and the   |
 |            | longest wait, a coefficient write against its update, strobes held high across   |
-|            | RUN being cleared and set                                                        |
+|            | RUN being cleared and set, an abort acknowledged while the gates are closed      |
 +------------+----------------------------------------------------------------------------------+
 | errors     | every ERROR case of the AHB slave                                                |
 +------------+----------------------------------------------------------------------------------+
@@ -1299,6 +1299,13 @@ unknown after reset, flat timing across both levels, the clock report, idle agai
 full-load power with the gated-flop share, and utilization and channel widths. In
 CI a script also holds the placed design to the floorplan and scan rules of
 sections 9 and 10.
+
+Some mutants of the sign-off draw change registers that no output reads.
+``tests/survivors`` (run as ``python3 -m pytest -q tests/survivors``) simulates the
+demodulator and the playback unit with its waveform SRAMs next to a copy that
+carries one such change, with the same random stimulus, and compares every output
+in every cycle. A control change that does reach the outputs must be reported as
+different.
 
 What has run is recorded in ``runs/`` and in the results table of the README.
 Figures in this specification are planning figures unless they cite a run, and

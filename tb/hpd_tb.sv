@@ -2524,6 +2524,32 @@ module hpd_tb;
         variant_check(p, 1, 0, 0, 2'b11, "monitor reset of partition 0 while armed");
     variant_coefs(0);
     variant_loop(3, 4'h0, "last loop");
+    variant_coefs(0);
+
+    // monitor reset of partition 0 while RUN is 0 and the gates are closed
+    base = next_base(16);
+    variant_fire(base, 0);
+    wait_edge(base + 40);
+    wr(A_CTRL, ctrl_word(1, 0, 0, 0, var_lane[0], var_lane[1]));
+    wait_loops(loops_q + 1, base + 2600, seen);
+    for (int p = 0; p < partitions; p++)
+      variant_check(p, 0, 0, 0, 2'b11, "before the idle monitor reset");
+    variant_coefs(0);
+    wr(A_CTRL, ctrl_word(0, 0, 0, 0, var_lane[0], var_lane[1]));
+    wait_cycles(60);
+    mon_reset_len[0] = 100000;
+    mon_reset_at[0]  = now_ps();
+    wait_resets_done();
+    wait_cycles(200);
+
+    // The release waits behind the closed gate, so the arm of the write that
+    // sets RUN and ADAPT still finds the monitor side of partition 0 in reset.
+    wr(A_CTRL, ctrl_word(1, 1, 0, 0, var_lane[0], var_lane[1]));
+    missed_q[0] = 1'b1;
+    variant_loop(1, 4'h1, "monitor reset released behind the closed gate of partition 0");
+    wr(A_PART_STATUS, 32'h0001_0000);
+    variant_coefs(0);
+    variant_loop(2, 4'h0, "after the idle monitor reset");
   endtask
 
   // ------------------------------------------------------------------
@@ -3357,6 +3383,33 @@ module hpd_tb;
     wait_cycles(100);
     wr(A_CTRL, ctrl_word(1, 1, 0, 0, var_lane[0], var_lane[1]));
     variant_loop(1, 4'h0, "after the monitor clock ran again");
+    variant_coefs(0);
+
+    // clk_mon0 stopped, and restarted while RUN is 0
+    mon_run[0] = 1'b0;
+    base = next_base(16);
+    variant_fire(base, 3);
+    wait_edge(base + 40);
+    wr(A_CTRL, ctrl_word(1, 0, 0, 0, var_lane[0], var_lane[1]));
+    wait_loops(loops_q + 1, base + 2600, seen);
+    aborted_q[0] = 1'b1;
+    for (int p = 0; p < partitions; p++)
+      variant_check(p, 3, 0, 0, p == 0 ? 2'b00 : 2'b11, "monitor clock 0 stopped before the capture");
+    wr(A_PART_STATUS, 32'h0002_0000);
+    variant_coefs(0);
+    wr(A_CTRL, ctrl_word(0, 0, 0, 0, var_lane[0], var_lane[1]));
+    wait_cycles(60);
+    mon_run[0] = 1'b1;
+    wait_cycles(100);
+
+    // The acknowledge waits behind the closed gate, so the arm of the write
+    // that sets RUN and ADAPT still finds partition 0 aborting.
+    wr(A_CTRL, ctrl_word(1, 1, 0, 0, var_lane[0], var_lane[1]));
+    missed_q[0] = 1'b1;
+    variant_loop(1, 4'h1, "acknowledge behind the closed gate of partition 0");
+    wr(A_PART_STATUS, 32'h0001_0000);
+    variant_coefs(0);
+    variant_loop(2, 4'h0, "after the acknowledge of partition 0");
     variant_coefs(0);
 
     // host waits for the template during a rebuild
