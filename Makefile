@@ -16,9 +16,13 @@ FLOW_HOME    ?= /opt/orfs/flow
 KIT          := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
+# The cells' Liberty is the flow platform's copy (revision 0.1.3), the
+# one that sign-off times with. The kit's own (0.1.4) gave up to 10% less
+# delay on some buffers, so flat timing read 0.05 ns less hold than
+# sign-off on one top path in run 35.
 TECH_LEF      := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 CELL_LEF      := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-CELL_LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LEF       = $(KIT)/sg13g2_sram/lef/$(1).lef
 SRAM_LIB_SLOW  = $(KIT)/sg13g2_sram/lib/$(1)_slow_1p08V_125C.lib
 CELL_GDS      := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
@@ -194,7 +198,7 @@ TOOLS = $(shell $(YOSYS) -V; openroad -version)
 define level_rules
 
 $(BUILD)/$(1)/synth.sha: FORCE
-	$$(call stamp,$(1),flow/synth.tcl $$($(1)_RTL),$$(call level_env,$(1)) $$(TOOLS))
+	$$(call stamp,$(1),flow/synth.tcl $$($(1)_RTL) $(CELL_LIB_SLOW),$$(call level_env,$(1)) $$(TOOLS))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sha
 	@rm -f $$(@D)/reports/runtime.txt

@@ -18,6 +18,9 @@ KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 BUILD = Path("build/own/power")
 PLATFORM_DIR = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
 
+# Cells take the flow platform's Liberty, as sign-off and the flow do.
+CELL_LIBERTY = PLATFORM_DIR / "lib"
+
 IDLE_LIMIT_PCT = 15.0
 ANNOTATED_MIN_PCT = 90.0
 
@@ -342,7 +345,7 @@ KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endm
 
 def liberty_views(corner, macros):
     cell_view, sram_view = CORNERS[corner]
-    views = [KIT / "sg13g2_stdcell" / "lib" / f"sg13g2_stdcell_{cell_view}.lib"]
+    views = [CELL_LIBERTY / f"sg13g2_stdcell_{cell_view}.lib"]
     views += [KIT / "sg13g2_sram" / "lib" / f"{macro}_{sram_view}.lib" for macro in sorted(macros)]
     for view in views:
         if not view.is_file():
@@ -660,6 +663,17 @@ def read_power_report(log):
 # Main
 # ------------------------------------------------------------------
 
+def spef_by_corner(pairs, level, corners, parser):
+    given = {}
+    for corner, spef in pairs:
+        if corner not in corners:
+            parser.error(f"--{level}-spef names the corner {corner}, which is not among --corners")
+        if corner in given:
+            parser.error(f"--{level}-spef names the corner {corner} twice")
+        given[corner] = spef
+    return given
+
+
 def main():
     parser = argparse.ArgumentParser(prog="power_idle.py",
                                      description="Idle against full-load standard-cell power on the netlists "
@@ -667,42 +681,58 @@ def main():
     parser.add_argument("--top", default="build/hpd_top/final.odb", help="top netlist (.v) or database (.odb)")
     parser.add_argument("--part", default="build/hpd_part/final.odb",
                         help="partition netlist (.v) or database (.odb)")
-    parser.add_argument("--top-spef", help="top parasitics; a placed database gives an estimate without it")
-    parser.add_argument("--part-spef", help="partition parasitics, read for each of the four copies")
+    parser.add_argument("--corners", nargs="+", choices=sorted(CORNERS), default=["slow", "typical"],
+                        help="corners to measure; every one must meet the limit, and slow must be among them")
+    parser.add_argument("--top-spef", nargs=2, action="append", default=[], metavar=("CORNER", "SPEF"),
+                        help="top parasitics at one corner; a placed database gives an estimate without any")
+    parser.add_argument("--part-spef", nargs=2, action="append", default=[], metavar=("CORNER", "SPEF"),
+                        help="partition parasitics at one corner, read for each of the four copies")
     parser.add_argument("--no-parasitics", action="store_true", help="pin loads only")
-    parser.add_argument("--corner", choices=sorted(CORNERS), default="typical")
     parser.add_argument("--build", default=str(BUILD), help="build folder")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
 
+    corners = list(dict.fromkeys(args.corners))
+    given_spefs = {"top": spef_by_corner(args.top_spef, "top", corners, parser),
+                   "part": spef_by_corner(args.part_spef, "part", corners, parser)}
+    if args.no_parasitics and (args.top_spef or args.part_spef):
+        parser.error("--no-parasitics excludes --top-spef and --part-spef")
+
     started = time.time()
     build = Path(args.build)
     threads = max(1, min(args.threads, 4))
-    cell_view, sram_view = CORNERS[args.corner]
     results = {}
     try:
         # --------------------------------------------------------------
         # Netlists and parasitics
         # --------------------------------------------------------------
-        levels = {"top": (args.top, args.top_spef), "part": (args.part, args.part_spef)}
+        levels = {"top": args.top, "part": args.part}
         netlists = {}
-        parasitics = {}
-        for level, (design, given) in levels.items():
+        parasitics = {corner: {} for corner in corners}
+        for level, design in levels.items():
             design = ROOT / design
-            if given:
-                given = ROOT / given
-                if not given.is_file():
-                    raise Failure(f"{given} does not exist")
+            given = given_spefs[level]
+
+            # A level's parasitics are either extracted at every corner
+            # or estimated once from placement for all of them.
+            if given and set(given) != set(corners):
+                missing = ", ".join(corner for corner in corners if corner not in given)
+                raise Failure(f"no {level} parasitics for the corner {missing}")
+            for corner in given:
+                given[corner] = ROOT / given[corner]
+                if not given[corner].is_file():
+                    raise Failure(f"{given[corner]} does not exist")
             estimate = None
             if design.suffix == ".odb" and not given and not args.no_parasitics:
                 estimate = build / "netlist" / f"{level}_estimate.spef"
             netlists[level], _ = netlist_from(design, level, build / "netlist", estimate)
-            if not args.no_parasitics:
-                parasitics[level] = given or estimate
             key(f"{level}_design", design)
             key(f"{level}_netlist", netlists[level])
-            key(f"{level}_parasitics", (f"{parasitics[level]} (placement estimate)" if estimate
-                                        else parasitics.get(level) or "none, pin loads only"))
+            for corner in corners:
+                if not args.no_parasitics:
+                    parasitics[corner][level] = given.get(corner) or estimate
+                key(f"{level}_parasitics_{corner}", (f"{estimate} (placement estimate)" if estimate
+                                                     else parasitics[corner].get(level) or "none, pin loads only"))
 
         used = {}
         for level in ("part", "top"):
@@ -712,13 +742,24 @@ def main():
                 raise Failure(f"{netlists[level]} does not define {expected}")
             for master, count in masters.items():
                 used[master] = used.get(master, 0) + count
-        cells = read_liberty(KIT / "sg13g2_stdcell" / "lib" / f"sg13g2_stdcell_{cell_view}.lib")
         macros = sorted(master for master in used if master.startswith("RM_IHPSG13"))
-        unknown = sorted(master for master in used
-                         if master not in cells and master not in macros and master != "hpd_part")
-        if unknown:
-            raise Failure(f"cells with neither a Liberty view nor a netlist: {', '.join(unknown)}")
-        key("corner", f"{args.corner} (sg13g2_stdcell_{cell_view}.lib, SRAM {sram_view})")
+        standard = sorted(master for master in used if master not in macros and master != "hpd_part")
+
+        # Every corner must describe every cell, and with the same
+        # function, because one bench gives the activity of all corners.
+        models = None
+        for corner in corners:
+            cell_view, sram_view = CORNERS[corner]
+            cells = read_liberty(CELL_LIBERTY / f"sg13g2_stdcell_{cell_view}.lib")
+            unknown = [master for master in standard if master not in cells]
+            if unknown:
+                raise Failure(f"cells with neither a {corner} Liberty view nor a netlist: {', '.join(unknown)}")
+            corner_models = "".join(cell_model(master, cells[master]) for master in standard)
+            if models is not None and corner_models != models:
+                raise Failure(f"the {corner} Liberty view gives other cell functions than the {corners[0]} one")
+            models = corner_models
+            liberty_views(corner, macros)
+            key(f"corner_{corner}", f"sg13g2_stdcell_{cell_view}.lib, SRAM {sram_view}")
         key("macros", " ".join(macros))
 
         # --------------------------------------------------------------
@@ -727,7 +768,6 @@ def main():
         simulation = build / "sim"
         simulation.mkdir(parents=True, exist_ok=True)
         cells_file = simulation / "cells.v"
-        models = "".join(cell_model(master, cells[master]) for master in sorted(used) if master in cells)
         if not cells_file.is_file() or cells_file.read_text() != models:
             cells_file.write_text(models)
         binary, seconds = build_bench([netlists["part"], netlists["top"]], cells_file, macros, simulation, threads)
@@ -750,54 +790,70 @@ def main():
                     print(f"      {line}")
 
         # --------------------------------------------------------------
-        # Power of each window
+        # Power of each window at each corner
         # --------------------------------------------------------------
-        spefs = []
-        if parasitics.get("top"):
-            spefs.append(("-", parasitics["top"]))
-        if parasitics.get("part"):
-            spefs += [(f"u_part{index}", parasitics["part"]) for index in range(4)]
         power = {}
-        for run in RUNS:
-            report, seconds = power_session([netlists["part"], netlists["top"]], spefs, macros, args.corner,
-                                            results[run]["vcd"], build / f"power_{run}.log", threads)
-            power[run] = report
-            origins = report["origins"]
-            pins = sum(origins.values())
-            annotated = 100.0 * origins["vcd"] / pins
-            rows = report["rows"]
-            standard = rows["Total"][3] - rows["Macro"][3] - rows["Pad"][3]
-            report["standard"] = standard
-            report["annotated"] = annotated
-            key(f"{run}_pins_annotated", f"{origins['vcd']} of {pins} ({annotated:.2f}%)")
-            for group in ("Sequential", "Combinational", "Clock"):
-                key(f"{run}_{group.lower()}_mw", f"{1e3 * rows[group][3]:.4f}")
-            key(f"{run}_stdcell_mw", f"{1e3 * standard:.4f}")
-            key(f"{run}_macro_mw", f"{1e3 * rows['Macro'][3]:.4f}")
-            key(f"{run}_power_s", f"{seconds:.0f}")
-        for name in sorted(power["workload"]["macros"]):
-            key(f"macro_mw {name}", f"workload {1e3 * power['workload']['macros'][name]:.4f}"
-                                    f"  idle {1e3 * power['idle']['macros'].get(name, float('nan')):.4f}")
+        for corner in corners:
+            spefs = []
+            if parasitics[corner].get("top"):
+                spefs.append(("-", parasitics[corner]["top"]))
+            if parasitics[corner].get("part"):
+                spefs += [(f"u_part{index}", parasitics[corner]["part"]) for index in range(4)]
+            power[corner] = {}
+            for run in RUNS:
+                report, seconds = power_session([netlists["part"], netlists["top"]], spefs, macros, corner,
+                                                results[run]["vcd"], build / f"power_{corner}_{run}.log", threads)
+                power[corner][run] = report
+                origins = report["origins"]
+                pins = sum(origins.values())
+                annotated = 100.0 * origins["vcd"] / pins
+                rows = report["rows"]
+                report["standard"] = rows["Total"][3] - rows["Macro"][3] - rows["Pad"][3]
+                report["annotated"] = annotated
+                label = f"{corner}_{run}"
+                key(f"{label}_pins_annotated", f"{origins['vcd']} of {pins} ({annotated:.2f}%)")
+                for group in ("Sequential", "Combinational", "Clock"):
+                    key(f"{label}_{group.lower()}_mw", f"{1e3 * rows[group][3]:.4f}")
+                key(f"{label}_stdcell_mw", f"{1e3 * report['standard']:.4f}")
+                key(f"{label}_macro_mw", f"{1e3 * rows['Macro'][3]:.4f}")
+                key(f"{label}_power_s", f"{seconds:.0f}")
+            workload, idle = power[corner]["workload"]["macros"], power[corner]["idle"]["macros"]
+            for name in sorted(workload):
+                key(f"{corner}_macro_mw {name}", f"workload {1e3 * workload[name]:.4f}"
+                                                 f"  idle {1e3 * idle.get(name, float('nan')):.4f}")
     except Failure as error:
         print(f"FAIL  {error}")
         key("run_time_s", f"{time.time() - started:.0f}")
         return 1
 
+    # ------------------------------------------------------------------
+    # Verdict
+    # ------------------------------------------------------------------
     failed = False
-    if power["workload"]["standard"] <= 0:
-        print("FAIL  the workload window shows no standard-cell power")
-        return 1
-    ratio = 100.0 * power["idle"]["standard"] / power["workload"]["standard"]
-    key("idle_ratio_pct", f"{ratio:.2f}")
-    key("idle_limit_pct", f"{IDLE_LIMIT_PCT:g}")
-    if ratio > IDLE_LIMIT_PCT:
-        print(f"FAIL  idle standard-cell power is {ratio:.2f}% of full load, above {IDLE_LIMIT_PCT:g}%")
-        failed = True
-    for run in RUNS:
-        if power[run]["annotated"] < ANNOTATED_MIN_PCT:
-            print(f"FAIL  the {run} VCD annotates {power[run]['annotated']:.2f}% of the pins, "
-                  f"under {ANNOTATED_MIN_PCT:g}%")
+    for corner in corners:
+        workload, idle = power[corner]["workload"]["standard"], power[corner]["idle"]["standard"]
+        if workload <= 0:
+            print(f"FAIL  the workload window shows no standard-cell power at the {corner} corner")
             failed = True
+            continue
+        ratio = 100.0 * idle / workload
+        key(f"idle_ratio_pct_{corner}", f"{ratio:.2f}  ({1e3 * idle:.2f} mW against {1e3 * workload:.2f} mW)")
+        if ratio > IDLE_LIMIT_PCT:
+            print(f"FAIL  idle standard-cell power is {ratio:.2f}% of full load at the {corner} corner, "
+                  f"above {IDLE_LIMIT_PCT:g}%")
+            failed = True
+        for run in RUNS:
+            if power[corner][run]["annotated"] < ANNOTATED_MIN_PCT:
+                print(f"FAIL  the {run} VCD annotates {power[corner][run]['annotated']:.2f}% of the pins "
+                      f"at the {corner} corner, under {ANNOTATED_MIN_PCT:g}%")
+                failed = True
+    key("idle_limit_pct", f"{IDLE_LIMIT_PCT:g}")
+
+    # The specification's targets hold at the slow corner, so a run
+    # without it cannot pass.
+    if "slow" not in corners:
+        print("FAIL  the slow corner was not measured")
+        failed = True
     for run in bench_failed:
         print(f"FAIL  the bench run +test={run} fails on the netlists")
         failed = True

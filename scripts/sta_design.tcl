@@ -156,7 +156,10 @@ if {$level ni {hpd_part hpd_top}} {
   stop "unknown level $level"
 }
 
-set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_views $corner].lib]
+# The cells are timed with the flow platform's Liberty, as sign-off
+# times them, and the SRAMs with the kit's.
+set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/lib
+set libraries [list $platform/sg13g2_stdcell_[dict get $cell_views $corner].lib]
 foreach macro $macros {
   lappend libraries $kit/sg13g2_sram/lib/${macro}_[dict get $macro_views $corner].lib
 }
