@@ -5,12 +5,11 @@
 source /opt/signoff/sdc.tcl
 source constraints/ocv.sdc
 
-# The partitions are timed by abstracts written from their placed
-# database, so their arcs take the 10% derate of an estimated view.
-if {[llength [get_lib_cells -quiet */hpd_part]] > 0} {
-    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */hpd_part]
-    set_timing_derate -late  1.10 -cell_delay [get_lib_cells */hpd_part]
-}
+# The partitions are timed by views of their routed database, one
+# corner each. write_timing_model leaves every derate out, so their delay
+# arcs take the same 5% as any cell above. Their setup and hold checks
+# carry no derate of the clock and data paths inside the partition, which
+# the top's hold margin covers (flow/eco.tcl).
 
 # ------------------------------------------------------------------
 # Clocks

@@ -5,12 +5,11 @@
 source /opt/signoff/sdc.tcl
 source constraints/ocv.sdc
 
-# The partitions are timed by abstracts written from their placed
-# database, so their arcs take the 10% derate of an estimated view.
-if {[llength [get_lib_cells -quiet */hpd_part]] > 0} {
-    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */hpd_part]
-    set_timing_derate -late  1.10 -cell_delay [get_lib_cells */hpd_part]
-}
+# The partitions are timed by views of their routed database, one
+# corner each. write_timing_model leaves every derate out, so their delay
+# arcs take the same 5% as any cell above. Their setup and hold checks
+# carry no derate of the clock and data paths inside the partition, which
+# the top's hold margin covers (flow/eco.tcl).
 
 # ------------------------------------------------------------------
 # Scan clock
@@ -85,6 +84,15 @@ foreach p {0 1 2 3} {
 
 # The tester moves the resets only while the scan clock is held, at
 # least half a scan period before the next edge, which bounds them.
+# With the synchronizers bypassed, rst_core_n also reaches a data input
+# (u_host_bridge/core_in_reset_reg/D, the sampled core-reset status), so
+# the resets get the tester's pin budget like every other input.
+set_input_delay {*}$core_reference -max $shift_max [get_ports rst_core_n]
+set_input_delay {*}$core_reference -min $shift_min [get_ports rst_core_n]
+foreach p {0 1 2 3} {
+    set_input_delay -clock clk_mon$p -max $shift_max [get_ports rst_mon${p}_n]
+    set_input_delay -clock clk_mon$p -min $shift_min [get_ports rst_mon${p}_n]
+}
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_mon*_n}]
 # A release may fall anywhere in the cycle, so removal is not checked.
 set_false_path -hold -from [get_ports {rst_core_n rst_mon*_n}]

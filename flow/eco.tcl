@@ -43,6 +43,7 @@ proc net_pins {} {
 proc timing_summary {} {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
+  report_checks -path_delay min -digits 3 -fields {cap slew}
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
@@ -271,9 +272,20 @@ proc repairs {setup_margin hold_margin} {
   guarded repair_timing -hold -hold_margin $hold_margin
 
   # Hold in scan shift, whose port budgets start 0.1 ns earlier than the
-  # functional ones, then setup again in the functional mode
+  # functional ones, then setup again in the functional mode. read_sdc
+  # adds to the constraints in force, so the shift mode's case analysis
+  # and reset input delays are taken off before the flow's constraints
+  # are read again. Left on, they hid every path through a scan or reset
+  # bypass multiplexer: the partition's run 36 read +0.131 ns here and
+  # -0.809 ns in a fresh session on the same database.
   read_sdc constraints/$::env(DESIGN)_shift.sdc
   guarded repair_timing -hold -hold_margin $hold_margin
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  foreach port [get_ports -quiet rst_*_n] {
+    foreach clock [all_clocks] {
+      unset_input_delay -clock $clock $port
+    }
+  }
   read_sdc $::env(SDC)
   guarded repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
   guarded repair_design
@@ -430,13 +442,19 @@ proc round_figures {} {
   return [list $setup $hold $electrical]
 }
 
+# The top's hold margin covers the partition views, whose setup and hold
+# checks leave out the 5% derate of the partition's own clock and data
+# paths. Flat timing read 0.095 ns less hold than sign-off at
+# u_part2/tpl_harm_i[7] in run 35.
+set hold_margin [expr {$::env(DESIGN) eq "hpd_top" ? 0.10 : 0.05}]
+
 set round 1
 set best_round 0
 set best_setup -1e9
 while 1 {
   eco_round $round {
     driver_buffers
-    repairs 0.10 0.05
+    repairs 0.10 $::hold_margin
   }
   lassign [round_figures] setup_slack hold_slack electrical
   puts [format "eco round %d: setup %.3f ns, hold %.3f ns, %d electrical" $round $setup_slack $hold_slack $electrical]
