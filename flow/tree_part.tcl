@@ -67,6 +67,182 @@ proc sta_pin {iterm} {
 }
 
 # ------------------------------------------------------------------
+# clk_core tree
+# ------------------------------------------------------------------
+
+# The builder's H-tree splits in two at every level, so the 769 flops
+# of a playback group sat eleven buffers below their gate and the tree
+# was 3.15 ns deep from the pin (run 35), where 1.8 ns is planned. Its
+# buffers below the clk_core pin are removed, and each gate's flops and
+# the ungated flops are clustered by position into groups of eight, the
+# fanout limit, level by level. Every branch gets the same number of
+# levels, so a branch differs from another only by wire and gate.
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+# Groups of at most size, by halving along the wider spread, and also
+# halved while wider than diameter (in database units) when one is given
+proc position_groups {items size {diameter 0}} {
+  set count [llength $items]
+  if {$count <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count <= $size && ($diameter == 0 || $width + $height <= $diameter)} {
+    return [list $items]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $items]
+  set groups [expr {max(2, ($count + $size - 1) / $size)}]
+  set cut [expr {int(round(double($count) * ($groups / 2) / $groups))}]
+  return [concat [position_groups [lrange $sorted 0 [expr {$cut - 1}]] $size $diameter] \
+                 [position_groups [lrange $sorted $cut end] $size $diameter]]
+}
+
+# Loads below a net through buffers, and the buffers passed
+proc loads_through_buffers {net} {
+  set loads {}
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lassign [loads_through_buffers [[$inst findITerm X] getNet]] below passed
+      lappend buffers $inst {*}$passed
+      lappend loads {*}$below
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return [list $loads $buffers]
+}
+
+proc strip_buffers {net} {
+  lassign [loads_through_buffers $net] loads buffers
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach inst $buffers {
+    set output [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+  }
+  return $loads
+}
+
+# Levels of buffers below a net, each driving up to eight loads. A leaf
+# drives flops within 100 um (half-perimeter) of each other, so that no
+# flop hangs far from its leaf.
+proc cluster_levels {net loads levels {leaf_cell sg13g2_buf_8}} {
+  global dbu
+  for {set level 1} {$level <= $levels} {incr level} {
+    set cell [expr {$level == 1 ? $leaf_cell : "sg13g2_buf_16"}]
+    set diameter [expr {$level == 1 ? 100 * $dbu : 0}]
+    set items [lmap iterm $loads {list {*}[pin_xy $iterm] $iterm}]
+    set next {}
+    foreach group [position_groups $items 8 $diameter] {
+      set pins [lmap item $group {lindex $item 2}]
+      set xs [lmap item $group {lindex $item 0}]
+      set ys [lmap item $group {lindex $item 1}]
+      set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0 / $dbu}]
+      set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0 / $dbu}]
+      insert_buffer -net [$net getName] -load_pins [lmap iterm $pins {sta_pin $iterm}] -buffer_cell $cell \
+        -location [list $x $y] -buffer_name clock_core -net_name clock_core_net
+      lappend next [[[[lindex $pins 0] getNet] getFirstOutput] getInst]
+    }
+    set loads [lmap inst $next {$inst findITerm A}]
+  }
+  return $loads
+}
+
+proc levels_for {count} {
+  set levels 1
+  while {$count > 8} {
+    set count [expr {($count + 7) / 8}]
+    incr levels
+  }
+  return $levels
+}
+
+set core_net [[$block findBTerm clk_core] getNet]
+set core_loads [strip_buffers $core_net]
+set gates {}
+set ungated {}
+foreach iterm $core_loads {
+  if {[regexp {^sg13g2_(slgcp|lgcp)_} [[[$iterm getInst] getMaster] getName]]} {
+    lappend gates [$iterm getInst]
+  } else {
+    lappend ungated $iterm
+  }
+}
+
+set gate_loads {}
+set depth 1
+foreach gate $gates {
+  set net [[$gate findITerm GCLK] getNet]
+  set loads [strip_buffers $net]
+  foreach iterm $loads {
+    if {[clock_cell [$iterm getInst]]} {
+      error "tree_part.tcl: clock cell [[$iterm getInst] getName] below [$gate getName]"
+    }
+  }
+  dict set gate_loads $gate $loads
+  set depth [expr {max($depth, [levels_for [llength $loads]])}]
+}
+foreach gate $gates {
+  cluster_levels [[$gate findITerm GCLK] getNet] [dict get $gate_loads $gate] $depth
+}
+
+# Trunk
+# The gates and the ungated flops' leaves hang on a star from buffers
+# beside the pin, so that each wire runs straight to its load. A trunk
+# built like the branches, with buffers at the middle of their loads,
+# sent the ungated flops 400 um south and back (run 36). The branch
+# balance below pads the nearer loads.
+# Each ungated leaf gets a chain of buffers beside it in place of the
+# gate and the levels that the gated flops pass.
+set trunk_loads [lmap gate $gates {$gate findITerm CLK}]
+if {[llength $ungated]} {
+  foreach leaf [cluster_levels $core_net $ungated 1] {
+    lassign [pin_xy $leaf] x y
+    for {set level 0} {$level <= $depth} {incr level} {
+      insert_buffer -net [$core_net getName] -load_pins [sta_pin $leaf] -buffer_cell sg13g2_buf_4 \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clock_core_chain -net_name clock_core_chain_net
+      set leaf [[[[$leaf getNet] getFirstOutput] getInst] findITerm A]
+    }
+    lappend trunk_loads $leaf
+  }
+}
+set pin_box [[lindex [$core_net getBTerms] 0] getBBox]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set root_y [expr {[$pin_box yMin] / double($dbu) - 10.0}]
+set items [lmap iterm $trunk_loads {list {*}[pin_xy $iterm] $iterm}]
+foreach group [position_groups $items 8] {
+  set pins [lmap item $group {lindex $item 2}]
+  insert_buffer -net [$core_net getName] -load_pins [lmap iterm $pins {sta_pin $iterm}] \
+    -buffer_cell sg13g2_buf_16 -location [list $root_x $root_y] \
+    -buffer_name clock_core_star -net_name clock_core_star_net
+}
+insert_buffer -net [$core_net getName] -buffer_cell sg13g2_buf_16 -location [list $root_x $root_y] \
+  -buffer_name clock_core_root -net_name clock_core_root_net
+repair_clock_nets -max_wire_length 400
+puts "tree_part: clk_core rebuilt, [llength $gates] gates, $depth levels below each"
+
+# ------------------------------------------------------------------
 # Fanout
 # ------------------------------------------------------------------
 
@@ -138,19 +314,23 @@ puts "tree_part: $moved leaf buffers moved to their flops"
 
 # The builder balances the gated branches against the ungated ones from
 # its own delay model, which left 0.58 ns of clk_core and 0.74 ns of
-# clk_mon flop skew at this stage in run 24. Each branch (the flops
-# below one clock gate or inverter, or below no gate at all) is timed,
-# and every branch whose earliest flop is more than the target ahead of
-# the clock's latest flop gets one buffer per round at the top of its
-# own subtree, as long as its latest flop stays behind the latest. The
-# tree is legalized first, because legalization alone moved branch
-# arrivals by about 0.1 ns.
+# clk_mon flop skew at this stage in run 24. Every clock cell's cone of
+# flops is timed, and each cone whose earliest flop is more than the
+# target ahead of the clock's latest flop gets one buffer per round at
+# its input, as long as its latest flop stays a step (0.15 ns, a little
+# more than the buffer) behind the latest. Only
+# the highest such cell on a path is padded in a round. Padding whole
+# branches at their gate alone (run 36) left 0.37 ns inside one gate's
+# branch and 0.81 ns of routed skew. The tree is legalized first,
+# because legalization alone moved arrivals by about 0.1 ns. The routed
+# skew came out 0.32 ns above the target of 0.30 in run 35, so clk_core
+# is balanced to 0.15 ns here.
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
-set balance_target {clk_core 0.30 clk_mon 0.20}
+set balance_target {clk_core 0.15 clk_mon 0.20}
 set delay_cell     sg13g2_buf_2
-set delay_step     0.10
+set delay_step     0.15
 set rounds         8
 
 # Latest arrival of the active edge at a flop, in ns from its source edge
@@ -171,105 +351,85 @@ proc flop_arrival {pin} {
   return $late
 }
 
-# Flop clock pins, with their chain of clock cells up to the port
-set flops {}
-set chains {}
-foreach pin [all_registers -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  set chain {}
-  set net [$iterm getNet]
-  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL" && [clock_cell [$driver getInst]]} {
-    lappend chain [$driver getInst]
-    set net [[clock_input [$driver getInst]] getNet]
-  }
-  dict set chains $iterm $chain
-  if {![get_property [[$pin instance] liberty_cell] is_memory]} {
-    dict set flops $iterm $pin
-  }
-}
-
-proc branch_of {chain} {
-  foreach inst $chain {
-    if {[regexp {^sg13g2_(inv|slgcp|lgcp)_} [[$inst getMaster] getName]]} {
-      return [$inst getName]
+# Flop clock pins, each with its chain of clock cells up to the root
+proc flop_chains {} {
+  set chains {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property [[$pin instance] liberty_cell] is_memory]} {
+      continue
     }
-  }
-  return port
-}
-
-# Cells whose whole sink cone is one branch's flops
-set cones {}
-dict for {iterm chain} $chains {
-  foreach inst $chain {
-    dict lappend cones $inst $iterm
-  }
-}
-set tops {}
-dict for {iterm pin} $flops {
-  set chain [dict get $chains $iterm]
-  set branch [branch_of $chain]
-  set top ""
-  foreach inst $chain {
-    set pure 1
-    foreach sink [dict get $cones $inst] {
-      if {![dict exists $flops $sink] || [branch_of [dict get $chains $sink]] ne $branch} {
-        set pure 0
-        break
-      }
+    set chain {}
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL" && [clock_cell [$driver getInst]]} {
+      lappend chain [$driver getInst]
+      set net [[clock_input [$driver getInst]] getNet]
     }
-    if {!$pure} {
-      break
-    }
-    set top $inst
+    dict set chains $pin $chain
   }
-  if {$top ne ""} {
-    dict set tops $branch $top 1
-  }
+  return $chains
 }
 
 set added 0
 for {set round 0} {$round < $rounds} {incr round} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
+  set chains [flop_chains]
+
+  # Window of each cell's cone, and the latest flop of each clock
   set windows {}
   set latest {}
-  dict for {iterm pin} $flops {
+  set clock_of {}
+  dict for {pin chain} $chains {
     set arrival [flop_arrival $pin]
     if {$arrival eq ""} {
       continue
     }
     lassign $arrival clock time
-    set key [list $clock [branch_of [dict get $chains $iterm]]]
-    if {![dict exists $windows $key]} {
-      dict set windows $key [list $time $time]
-    }
-    lassign [dict get $windows $key] early late
-    dict set windows $key [list [expr {min($early, $time)}] [expr {max($late, $time)}]]
     if {![dict exists $latest $clock] || $time > [dict get $latest $clock]} {
       dict set latest $clock $time
     }
+    foreach inst $chain {
+      if {![dict exists $windows $inst]} {
+        dict set windows $inst [list $time $time]
+        dict set clock_of $inst $clock
+      }
+      lassign [dict get $windows $inst] early late
+      dict set windows $inst [list [expr {min($early, $time)}] [expr {max($late, $time)}]]
+    }
   }
-  set padded 0
-  dict for {key window} $windows {
-    lassign $key clock branch
+
+  # Early cones, the highest on each path
+  set early_cells {}
+  dict for {inst window} $windows {
+    set clock [dict get $clock_of $inst]
     lassign $window early late
     set limit [expr {[dict get $latest $clock] - [dict get $balance_target $clock]}]
-    if {$early >= $limit || $late + $delay_step > [dict get $latest $clock] || ![dict exists $tops $branch]} {
-      continue
+    if {$early < $limit && $late + $delay_step <= [dict get $latest $clock]} {
+      dict set early_cells $inst 1
     }
-    foreach inst [dict keys [dict get $tops $branch]] {
-      set input [clock_input $inst]
-      lassign [$inst getLocation] x y
-      insert_buffer -net [[$input getNet] getName] -load_pins [sta_pin $input] -buffer_cell $delay_cell \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name clock_delay -net_name clock_delay_net
-      incr added
-      incr padded
-    }
-    puts [format "tree_part: round %d %s %s flops %.3f to %.3f, latest %.3f" \
-            $round $clock $branch $early $late [dict get $latest $clock]]
   }
-  if {$padded == 0} {
+  set padded {}
+  dict for {pin chain} $chains {
+    set highest ""
+    foreach inst $chain {
+      if {[dict exists $early_cells $inst]} {
+        set highest $inst
+      }
+    }
+    if {$highest ne ""} {
+      dict set padded $highest 1
+    }
+  }
+  foreach inst [dict keys $padded] {
+    set input [clock_input $inst]
+    lassign [$inst getLocation] x y
+    insert_buffer -net [[$input getNet] getName] -load_pins [sta_pin $input] -buffer_cell $delay_cell \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_delay -net_name clock_delay_net
+    incr added
+  }
+  puts [format "tree_part: round %d, %d cones padded, latest %s" $round [dict size $padded] $latest]
+  if {[dict size $padded] == 0} {
     break
   }
 }
