@@ -3,10 +3,13 @@
 # ------------------------------------------------------------------
 
 # The partition's abstract carries no antenna areas, so the router's
-# repair can't see the gates inside it or the long wires that its
-# outputs drive. Each partition input gets a diode beside its pin, and
+# repair can't see the gates inside it or the partition's own wire to
+# an output pin. Every partition signal pin gets a diode beside it, and
 # each gate that a partition output drives from afar gets one beside
-# its input.
+# its input. In run 35 the kit's antenna deck, in the stricter form that
+# ignores a driver joined only by a higher metal, found 53 top gates
+# within 100 um of partition output pins at ratios up to 445 (limit
+# 200), all from Metal4 inside the partition.
 set block  [ord::get_db_block]
 set diode  [[ord::get_db] findMaster sg13g2_antennanp]
 set count  0
@@ -29,13 +32,12 @@ foreach partition [$block getInsts] {
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
       continue
     }
+    set box [$iterm getBBox]
+    add_diode $net [$box xMin] [$box yMin]
     if {[$iterm isInputSignal]} {
-      set box [$iterm getBBox]
-      add_diode $net [$box xMin] [$box yMin]
       continue
     }
-    # A gate within 100 um of the pin, such as a port buffer in the south
-    # strip, hangs on too little wire to need one.
+    # A gate within 100 um of the pin shares the pin's diode.
     set pin_box [$iterm getBBox]
     foreach sink [$net getITerms] {
       if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {

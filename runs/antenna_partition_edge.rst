@@ -1,0 +1,44 @@
+.. ------------------------------------------------------------------
+.. antenna_partition_edge.rst : antenna ratios across the partition edge
+.. ------------------------------------------------------------------
+
+=========================================
+Antennas across the partition edge, run 35
+=========================================
+
+The partition's abstract carries no antenna values, so neither the top's router
+nor sign-off's antenna check on the routed top sees a partition's own wire to
+its pin. The kit's antenna deck was therefore run once on the top GDS of run 35
+in its stricter form, which does not count a driver that only a higher metal
+joins as protection (the deck with its diode term replaced as ``signoff help
+closing`` gives it, ``klayout -b -r strict.drc``, 4 threads, 813 s).
+
+Findings
+========
+
+The deck flagged 64 gate areas on rule Ant.b, the same ones at Metal4, Metal5,
+TopMetal1 and TopMetal2, at 53 gate locations of the top::
+
+    Ant.b_Metal4   64 items, worst cumulative ratio 444.7 at (4094.46, 1590.07)
+                   m1 0.7  m2 3.6  m3 7.5  m4 432.9   (limit 200)
+
+Every location lies within 100 um of a partition output pin: about 12 port
+buffers in the south strip of each partition (x from 720 to 844 um in
+``u_part0``, and the same offsets in the others) and one register above each
+partition's north edge. The Metal4 comes from inside the partition, from the
+wire between its output register and its pin. ``flow/antennas_top.tcl`` put a
+diode at every partition input and beside every gate that a partition output
+drives from more than 100 um away, on the view that a gate near the pin hangs
+on too little wire.
+
+Fix
+===
+
+Every partition signal pin, inputs and outputs, gets an sg13g2_antennanp beside
+it, and the far gates keep theirs. The top of run 36 placed 1,927 diodes at the
+partition pins.
+
+Result
+======
+
+ANTENNA37
