@@ -5,8 +5,9 @@ ITASCA-HPD chip integration
 1. Design
 =========
 
-The HPD is delivered as the hardened block ``hpd_top``, 3,900 um by 1,710 um in
-IHP SG13G2, with its four partitions ``u_part0`` to ``u_part3`` inside. It takes
+The HPD is delivered as the hardened block ``hpd_top``, 4,302.72 um by 1,874.88 um
+in IHP SG13G2 (run 35 layout), with its four partitions ``u_part0`` to ``u_part3``
+inside. It takes
 ``clk_core`` from the chip clock generator, the 32 fire strobes from the transmit
 beamformer and the forwarded clocks and data of four monitor ADCs. It drives 512
 bits of waveform samples per cycle to the driver bank and is programmed over an
@@ -63,55 +64,182 @@ a parameter. The delivered block is built with one value, which software reads f
 The block decodes ``haddr[15:0]`` only, so the chip decoder gives it a 64 KB
 region through ``hsel``.
 
-3. Clocks and resets
+3. Hand-off views
+=================
+
+``make handoff`` writes the views of both levels from their routed databases into
+``build/handoff/hpd_top/`` and ``build/handoff/hpd_part/``. The views are built,
+not kept in the repository, and the target fails when any of them is missing or
+empty. Each file is named by level, corner or mode, as listed below for
+``hpd_top``. The partition's files follow the same pattern, and the chip needs them
+only to read the GDS and netlist of ``hpd_top`` in full.
+
++------------------------------+------------------------------------------------------------+
+| File                         | Content                                                    |
++==============================+============================================================+
+| hpd_top.gds                  | routed layout, the four partitions and the kit's SRAMs     |
+|                              | included                                                   |
++------------------------------+------------------------------------------------------------+
+| hpd_top.lef                  | abstract with signal and supply pins, every layer from     |
+|                              | Metal1 to TopMetal2 obstructed over the whole die          |
++------------------------------+------------------------------------------------------------+
+| hpd_top.v                    | gate-level netlist with the scan chains, partitions as     |
+|                              | instances of hpd_part                                      |
++------------------------------+------------------------------------------------------------+
+| hpd_top_slow.lib,            | timing view at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, |
+| hpd_top_typical.lib,         | each written with one corner loaded and without input      |
+| hpd_top_fast.lib             | drivers, on the partition's view of the same corner        |
++------------------------------+------------------------------------------------------------+
+| hpd_top_slow.spef,           | extracted parasitics, the nominal extraction with its      |
+| hpd_top_typical.spef,        | capacitance scaled by 1.12, 1 and 0.88, as sign-off reads  |
+| hpd_top_fast.spef            | it                                                         |
++------------------------------+------------------------------------------------------------+
+| hpd_top_func.sdc,            | constraints of each mode, written out by the timer with    |
+| hpd_top_shift.sdc            | every reference pin resolved                               |
++------------------------------+------------------------------------------------------------+
+
+The constraint files need the netlist, because each port budget names the clock
+pin of a register near the mean clock arrival as its reference (section 8). The
+Liberty views carry the block's clock insertion in their arcs and must be timed
+with propagated clocks. With ideal clocks the timer takes the view's clock-tree
+arc (1.39 ns on ``clk_core`` at the slow corner, run 35) for the insertion, which
+is not the insertion to the registers. The views carry no derate, so the chip must
+give the ``hpd_top`` cell the 5% on-chip variation of every other cell.
+
+``make handoff-check`` times the top's view in a wrapper against the routed netlist
+with the run's parasitics, on the same port budgets. On the run 35 database, with
+the view derated by 5%, clock-to-output of ``wave_out`` and ``hrdata`` came within
+0.064 ns of the netlist at the slow corner and 0.014 ns at the fast corner, and
+the output slacks within 0.065 ns. The input checks of the view are slightly
+optimistic, because a derate does not reach a setup or hold check. The worst
+input setup slack read up to 0.22 ns better than the netlist at the slow corner
+(``fire``), and 1.49 ns better on ``hresetn``, whose checks stand for the
+synchronizers of two clocks. A chip that times the block's inputs close to their
+budgets should use the netlist and parasitics.
+
+4. Pins
+=======
+
+Every signal pin is on Metal4, at the north or south die edge, and the supply pins
+are on TopMetal2. The pins of run 35 are listed below by edge, x counted from the
+west die edge.
+
++------------+---------------------------------------+-------+----------------------+
+| Edge       | Ports                                 | Layer | x (um)               |
++============+=======================================+=======+======================+
+| north      | scan_in[9:0], scan_out[9:0], scan_en, | Metal4| 852.00 to 1,184.16   |
+|            | test_mode, hclk, hresetn, hsel,       |       |                      |
+|            | haddr, htrans, hwrite, hsize, hwdata, |       |                      |
+|            | hready, hrdata, hreadyout, hresp      |       |                      |
++------------+---------------------------------------+-------+----------------------+
+| north      | fire[31:0], either side of the        | Metal4| 1,470.24 to 2,844.00 |
+|            | template SRAMs                        |       |                      |
++------------+---------------------------------------+-------+----------------------+
+| north      | clk_core                              | Metal4| 2,151.36             |
++------------+---------------------------------------+-------+----------------------+
+| north      | rst_core_n                            | Metal4| 2,191.20             |
++------------+---------------------------------------+-------+----------------------+
+| south      | wave_out[128p+127:128p] under         | Metal4| 724.32 to 4,058.40   |
+|            | partition p                           |       | in all               |
++------------+---------------------------------------+-------+----------------------+
+| south      | clk_mon0, rst_mon0_n, mon0_data[23:0] | Metal4| 914.40 to 938.40     |
++------------+---------------------------------------+-------+----------------------+
+| south      | clk_mon1, rst_mon1_n, mon1_data[23:0] | Metal4| 1,984.80 to 2,008.80 |
++------------+---------------------------------------+-------+----------------------+
+| south      | clk_mon2, rst_mon2_n, mon2_data[23:0] | Metal4| 3,080.16 to 3,104.16 |
++------------+---------------------------------------+-------+----------------------+
+| south      | clk_mon3, rst_mon3_n, mon3_data[23:0] | Metal4| 4,150.56 to 4,174.56 |
++------------+---------------------------------------+-------+----------------------+
+
+The pins are placed by ``flow/pins.tcl``. The west and east edges carry no pin.
+
+5. Power grid
+=============
+
+The block has one supply domain, ``VDD`` and ``VSS`` at 1.2 V. Its supply pins are
+horizontal TopMetal2 straps over the full width of the die (x 1.92 um to
+4,300.80 um), 3.0 um wide, 47 for each net at a pitch of 40.0 um, ``VSS`` 5.0 um
+below each ``VDD`` strap (run 35). The chip grid must join every strap, from
+TopMetal2 or from a layer above, along its length. Inside, the top's vertical
+TopMetal1 straps tie the TopMetal2 straps to the rails of the top rows, and each
+partition joins them through its own TopMetal1 supply pins. The kit's SRAM
+supplies ``VDD!`` and ``VDDARRAY!`` are tied to ``VDD`` and ``VSS!`` to ``VSS``
+inside the block.
+
+The static IR-drop limit of 3% per rail (36 mV at 1.2 V) is measured from the
+block's pins. It is divided as 2.0% (24 mV) inside a partition and 1.0% (12 mV)
+at the top, because the drops of the two levels add at a partition cell. Run 35
+measured 0.056% in the partition and 0.578% at the top (sign-off). The drop of the
+chip grid up to the TopMetal2 straps must be budgeted by the chip.
+
+The block is routed on Metal1 to TopMetal1 and carries its supply on TopMetal2, so
+its abstract obstructs every layer from Metal1 to TopMetal2 over the whole die.
+No chip signal or supply may cross the block, and chip routing reaches each pin
+on Metal4 from outside the die edge. No keep-out beyond the die edge is needed by
+the block.
+
+6. Clocks and resets
 ====================
 
-The clocks must meet the requirements below.
+The clocks enter at the pins of section 4. Their insertion from the pin to the
+registers, measured on run 35 with sign-off's parasitics at the slow corner
+(``build/own/clock_report.log``), is listed below. The chip clock generator must
+balance the logic that talks to the block against these figures.
 
-+------------------------+------------+--------------------------+----------------------------------------------------+
-| Clock                  | Frequency  | Source                   | Requirement                                        |
-+========================+============+==========================+====================================================+
-| clk_core               | 133.33 MHz | chip clock generator     | runs whenever rst_core_n is high and during every  |
-|                        |            |                          | reset. The block inserts up to 5.1 ns (design      |
-|                        |            |                          | target 3.1 ns), and the clock report gives the     |
-|                        |            |                          | latency at each regional gate.                     |
-+------------------------+------------+--------------------------+----------------------------------------------------+
-| clk_mon0 to clk_mon3   | 50 MHz     | forwarded by monitor ADC | asynchronous to every other clock. It may stop,    |
-|                        |            | p with its data          | and a capture then times out.                      |
-+------------------------+------------+--------------------------+----------------------------------------------------+
-| hclk                   | 40 MHz     | AHB-Lite fabric          | asynchronous to every other clock                  |
-+------------------------+------------+--------------------------+----------------------------------------------------+
-| all clock ports in     | 25 MHz     | tester                   | one synchronous group                              |
-| shift                  |            |                          |                                                    |
-+------------------------+------------+--------------------------+----------------------------------------------------+
++-------------------+-----------------+----------------------+-----------------+-----------------+
+| Clock             | Period          | Source               | Insertion (ns)  | Skew (ns)       |
++===================+=================+======================+=================+=================+
+| clk_core          | 7.5 ns          | chip clock generator | top registers   | 0.481 top,      |
+|                   | (133.33 MHz)    |                      | 3.397 to 4.293, | 0.623 in a      |
+|                   |                 |                      | partition       | partition,      |
+|                   |                 |                      | registers up to | top to          |
+|                   |                 |                      | 4.506           | partition up to |
+|                   |                 |                      |                 | 0.694           |
++-------------------+-----------------+----------------------+-----------------+-----------------+
+| clk_mon0 to       | 20 ns (50 MHz)  | monitor ADC p,       | 1.476 to 1.851  | 0.142           |
+| clk_mon3          |                 | forwarded with its   |                 |                 |
+|                   |                 | data                 |                 |                 |
++-------------------+-----------------+----------------------+-----------------+-----------------+
+| hclk              | 25 ns (40 MHz)  | AHB-Lite fabric      | 0.486 to 0.576  | 0.013           |
++-------------------+-----------------+----------------------+-----------------+-----------------+
+| every clock port  | 40 ns (25 MHz)  | tester               | as above        | as above        |
+| in shift          |                 |                      |                 |                 |
++-------------------+-----------------+----------------------+-----------------+-----------------+
 
-The resets must meet the requirements below.
+The ``clk_core`` specification allows 5.1 ns of insertion, 0.6 ns of skew in a
+level and 0.8 ns from top to partition. The partition skew of run 35 misses its
+limit by 0.023 ns, which is an open item of the README. ``clk_mon<p>`` reaches only
+partition p, and the clocks are asynchronous to each other in func.
 
-+--------------------------+------------------+----------------------------------------------------------+
-| Reset                    | Minimum low time | Release                                                  |
-+==========================+==================+==========================================================+
-| rst_core_n               | 100 ns           | at any time, synchronized inside                         |
-+--------------------------+------------------+----------------------------------------------------------+
-| rst_mon0_n to rst_mon3_n | 100 ns           | at any time, synchronized inside                         |
-+--------------------------+------------------+----------------------------------------------------------+
-| hresetn                  | 100 ns           | synchronously to hclk, 2.0 to 13.75 ns after an hclk     |
-|                          |                  | rising edge at the pin, like the other AHB inputs        |
-|                          |                  |                                                          |
-+--------------------------+------------------+----------------------------------------------------------+
+The resets are active low and asserted asynchronously. The requirements are
+listed below. Every reset must be held low for at least 100 ns with ``clk_core``,
+every ``clk_mon<p>`` and ``hclk`` running, which is 4 ``hclk``, 5 ``clk_mon`` and
+13.3 ``clk_core`` periods. The specification (section 3.6) derives the figure.
 
-The minimum of 100 ns (4 ``hclk``, 5 ``clk_mon`` and 13.3 ``clk_core`` periods)
-holds with all clocks running. ``hresetn`` must come from a flop of the reset
-controller clocked by ``hclk``, because the AHB slave uses it without a
-synchronizer so that it can accept a transfer in the first cycle after the
-release. ``rst_core_n`` and ``rst_mon<p>_n`` may come from any source. Each reset
-may be applied alone, and the specification (section 3.5) describes what a reset
-of one domain alone does.
++--------------------------+------------------+----------------------------------------------------+
+| Reset                    | Minimum low time | Release                                            |
++==========================+==================+====================================================+
+| rst_core_n               | 100 ns           | at any time, synchronized inside, and within one   |
+|                          |                  | clk_core period (7.5 ns) of the pin at every       |
+|                          |                  | synchronizer                                       |
++--------------------------+------------------+----------------------------------------------------+
+| rst_mon0_n to rst_mon3_n | 100 ns           | at any time, synchronized inside                   |
++--------------------------+------------------+----------------------------------------------------+
+| hresetn                  | 100 ns           | from a flop of the reset controller on hclk, 2.0   |
+|                          |                  | to 13.75 ns after an hclk rising edge at the pin   |
++--------------------------+------------------+----------------------------------------------------+
 
-SRAM contents survive every reset. After power-up the templates, coefficients and
-waveforms are undefined, and the elements must not be fired before the first
-rebuild (section 8).
+At power-up all resets are asserted together while the clocks start. They may
+then be released in any order, ``hresetn`` in its window. The AHB slave accepts a
+transfer in the first ``hclk`` cycle after the release of ``hresetn``, and the
+core side is ready when ``HSTATUS.CORE_RESET`` reads 0 (section 11). Each reset
+may also be applied alone later, with the effects given in the specification
+(section 3.5). ``hresetn`` is used without a synchronizer, so it must never come
+from an asynchronous source. SRAM contents survive every reset. After power-up
+the templates, coefficients and waveforms are undefined, and the elements must not
+be fired before the first rebuild.
 
-4. Monitor ADC and clk_mon forwarding
+7. Monitor ADC and clk_mon forwarding
 =====================================
 
 Each monitor ADC forwards its clock ``clk_mon<p>`` with its data ``mon<p>_data``.
@@ -124,82 +252,95 @@ sampling edge inside that window. Lane 0 is in ``[11:0]`` and lane 1 in
 per firing. Software tells the block which element each lane watches through
 ``CTRL.LANE0`` and ``CTRL.LANE1``, the same element index within every partition.
 
-5. Port budgets
+8. Port budgets
 ===============
 
-The specification's port budgets are listed below. All hold in mode func at the
-slow corner with OCV, and hold is also met at the fast corner.
+In func every budget counts from the clock's mean arrival at the block's
+registers, and the func constraints name the register nearest that mean as the
+reference pin. Counted from the clock pin, a budget is therefore later by that
+register's insertion. On the run 35 database at the slow corner this was 3.579 ns
+early and 4.025 ns late for ``clk_core`` and 0.491 ns early and 0.569 ns late for
+``hclk`` (``make handoff-check``). The ``clk_mon<p>`` budgets count from the clock
+pin. The func budgets are listed below. All hold at the slow corner with 5% OCV,
+and hold is also met at the fast corner.
 
-+--------------------+--------------------------------+--------------------------+----------------------------------+
-| Interface          | Ports                          | Edge                     | Budget                           |
-+====================+================================+==========================+==================================+
-| waveform out       | wave_out[511:0], element e in  | south, in partition      | output delay 3.0 ns max and -0.3 |
-|                    | [16e+15:16e]                   | order                    | ns min against clk_core          |
-+--------------------+--------------------------------+--------------------------+----------------------------------+
-| monitor ADC p      | clk_mon<p>, mon<p>_data[23:0]  | south, beside partition  | data valid 1.0 to 8.0 ns after   |
-|                    |                                | p                        | clk_mon<p> rises, at the pin     |
-+--------------------+--------------------------------+--------------------------+----------------------------------+
-| fire strobes       | fire[31:0]                     | north, [15:0] west and   | input delay 3.4 ns against       |
-|                    |                                | [31:16] east of the      | clk_core                         |
-|                    |                                | template SRAMs           |                                  |
-+--------------------+--------------------------------+--------------------------+----------------------------------+
-| AHB inputs         | hsel, haddr, htrans, hwrite,   | north, west              | input delay 13.75 ns against     |
-|                    | hsize, hwdata, hready          |                          | hclk                             |
-+--------------------+--------------------------------+--------------------------+----------------------------------+
-| AHB outputs        | hrdata, hreadyout, hresp       | north, west              | output delay 12.5 ns against     |
-|                    |                                |                          | hclk                             |
-+--------------------+--------------------------------+--------------------------+----------------------------------+
-| AHB reset          | hresetn                        | north, west              | release 2.0 to 13.75 ns after    |
-|                    |                                |                          | hclk rises                       |
-+--------------------+--------------------------------+--------------------------+----------------------------------+
-| core clock and     | clk_core, rst_core_n           | north centre             | insertion up to 5.1 ns inside    |
-| reset              |                                |                          | the block                        |
-+--------------------+--------------------------------+--------------------------+----------------------------------+
-| scan               | scan_en, test_mode,            | north, west              | shift mode, 25 MHz               |
-|                    | scan_in[9:0], scan_out[9:0]    |                          |                                  |
-+--------------------+--------------------------------+--------------------------+----------------------------------+
++--------------------+--------------------------------+------------+-------------------+-------------------+
+| Interface          | Ports                          | Clock      | Max (ns)          | Min (ns)          |
++====================+================================+============+===================+===================+
+| waveform out       | wave_out[511:0], element e of  | clk_core   | output delay 3.0  | output delay -0.3 |
+|                    | partition p in                 |            |                   |                   |
+|                    | [128p+16e+15:128p+16e]         |            |                   |                   |
++--------------------+--------------------------------+------------+-------------------+-------------------+
+| fire strobes       | fire[31:0]                     | clk_core   | input delay 3.4   | input delay 3.4   |
++--------------------+--------------------------------+------------+-------------------+-------------------+
+| monitor ADC p      | mon<p>_data[23:0]              | clk_mon<p> | input delay 8.0   | input delay 1.0   |
++--------------------+--------------------------------+------------+-------------------+-------------------+
+| AHB inputs         | hsel, haddr, htrans, hwrite,   | hclk       | input delay 13.75 | input delay 13.75 |
+|                    | hsize, hwdata, hready          |            |                   |                   |
++--------------------+--------------------------------+------------+-------------------+-------------------+
+| AHB outputs        | hrdata, hreadyout, hresp       | hclk       | output delay 12.5 | output delay 0.0  |
++--------------------+--------------------------------+------------+-------------------+-------------------+
+| AHB reset          | hresetn                        | hclk       | input delay 13.75 | input delay 0.5   |
++--------------------+--------------------------------+------------+-------------------+-------------------+
+| scan, clk_core     | scan_in and scan_out [3:0],    | clk_core   | 1.0               | 0.0               |
+|                    | [8]                            |            |                   |                   |
++--------------------+--------------------------------+------------+-------------------+-------------------+
+| scan, clk_mon      | scan_in and scan_out [4+p]     | clk_mon<p> | 1.0               | 0.0               |
++--------------------+--------------------------------+------------+-------------------+-------------------+
+| scan, hclk         | scan_in[9], scan_out[9]        | hclk       | 1.0               | 0.0               |
++--------------------+--------------------------------+------------+-------------------+-------------------+
+| resets             | rst_core_n, rst_mon0_n to      | none       | 7.5 to every      | not checked       |
+|                    | rst_mon3_n                     |            | synchronizer      |                   |
++--------------------+--------------------------------+------------+-------------------+-------------------+
 
-The waveform output and the fire strobes are timed against ``clk_core`` at the
-block pin. The chip clock generator balances the driver bank and the beamformer
-against the insertion of the block.
+The inputs see a ``sg13g2_buf_4`` driver and the outputs a load of 0.020 pF. In
+func ``scan_en`` and ``test_mode`` are held at 0, so the scan budgets only bound
+the static scan ports.
 
-6. Scan chains
-==============
+In shift the tester drives and strobes every data pin 10 ns from the 40 ns scan
+clock, each way, with a minimum of 0. The AHB ports, ``hresetn`` and
+``scan_in[9]``/``scan_out[9]`` count from ``hclk``, ``mon<p>_data`` and chain
+4+p from ``clk_mon<p>``, and the rest from ``clk_core``. The resets are moved only
+while the scan clock is held and reach every flop within 20 ns. ``scan_en`` and
+``test_mode`` are held at 1.
+
+9. Scan
+=======
 
 The block has ten scan chains. In shift, every clock port carries the 25 MHz scan
-clock, and ``scan_en`` and ``test_mode`` are 1. In func both must be 0. The chains
-are listed below.
+clock, ``scan_en`` and ``test_mode`` are 1, the clock gates are forced on and the
+reset synchronizers pass their pin through. In func both controls must be 0. The
+chains of run 35 (``scripts/scan_shift.py``) are listed below.
 
-+--------+--------------+---------------+------------+-------------------------------+
-| Chain  | scan_in      | scan_out      | Clock port | Contents                      |
-+========+==============+===============+============+===============================+
-| 0 to 3 | scan_in[p]   | scan_out[p]   | clk_core   | clk_core flops of partition p |
-+--------+--------------+---------------+------------+-------------------------------+
-| 4 to 7 | scan_in[4+p] | scan_out[4+p] | clk_mon<p> | clk_mon flops of partition p  |
-+--------+--------------+---------------+------------+-------------------------------+
-| 8      | scan_in[8]   | scan_out[8]   | clk_core   | clk_core flops of the top     |
-+--------+--------------+---------------+------------+-------------------------------+
-| 9      | scan_in[9]   | scan_out[9]   | hclk       | hclk flops of the top         |
-+--------+--------------+---------------+------------+-------------------------------+
++--------+--------------+---------------+------------+-------+--------------------------------+
+| Chain  | scan_in      | scan_out      | Clock port | Flops | Contents                       |
++========+==============+===============+============+=======+================================+
+| 0 to 3 | scan_in[p]   | scan_out[p]   | clk_core   | 3,451 | clk_core flops of partition p  |
+|        |              |               |            | each  |                                |
++--------+--------------+---------------+------------+-------+--------------------------------+
+| 4 to 7 | scan_in[4+p] | scan_out[4+p] | clk_mon<p> | 147   | clk_mon flops of partition p   |
+|        |              |               |            | each  |                                |
++--------+--------------+---------------+------------+-------+--------------------------------+
+| 8      | scan_in[8]   | scan_out[8]   | clk_core   | 1,402 | clk_core flops of the top      |
++--------+--------------+---------------+------------+-------+--------------------------------+
+| 9      | scan_in[9]   | scan_out[9]   | hclk       | 93    | hclk flops of the top          |
++--------+--------------+---------------+------------+-------+--------------------------------+
 
-No chain crosses a clock domain, so the chip test controller may drive each chain
-from its own clock port. The chain lengths are recorded in ``runs/`` after scan
-insertion.
+The chains hold 15,887 flops. No chain crosses a clock domain and none needs a
+lockup latch, so the chip test controller may drive each chain from its own clock
+port.
 
-7. Power
-========
+10. SRAM pins
+=============
 
-The block grid is on TopMetal2, in horizontal straps that are the supply pins of
-``hpd_top`` in its abstract. Inside, each partition carries its own grid on Metal5
-and TopMetal1, with its supply pins on TopMetal1 joined to the TopMetal2 straps.
-The block uses every routing layer up to TopMetal2, so no chip signal or supply
-can cross it. The static IR-drop limit is 3% per rail (36 mV at 1.2 V), measured
-from the block pins. It is divided as 2.0% inside a partition and 1.0% at the top,
-because the drops of the two levels add. The drop of the chip grid up to the block
-pins must be budgeted by the chip.
+The 18 SRAMs of the kit sit inside the block, and none of their pins reaches a
+block pin. Each wrapper ties ``A_DLY`` (and ``B_DLY`` on the two-port capture
+SRAM) to 1, as the SRAM datasheet asks, and every BIST input to 0. The SRAM BIST
+is therefore not usable from the chip, and the SRAMs are tested through the
+functional AHB path.
 
-8. Software bring-up
-====================
+11. Software bring-up
+=====================
 
 The host brings the block up in the steps below. The register map is in the
 interface specification, section 4.
@@ -238,38 +379,10 @@ reset, and the transfer can be repeated after it. ``HSTATUS.ABORT`` reports a
 transfer cut short by a core reset. It is cleared by writing 1, and the transfer
 should be repeated.
 
-9. Hand-off views
-=================
-
-The Makefile builds each view from the routed database of its level. The views
-are listed below.
-
-+---------+-------------------+--------------------------------------------------+
-| View    | Levels            | Content                                          |
-+=========+===================+==================================================+
-| GDS     | hpd_top, hpd_part | routed layout, hpd_top containing the partitions |
-+---------+-------------------+--------------------------------------------------+
-| LEF     | hpd_top, hpd_part | abstract with pins, obstructions and supply pins |
-+---------+-------------------+--------------------------------------------------+
-| Liberty | hpd_top, hpd_part | timing model at the slow and fast corners        |
-+---------+-------------------+--------------------------------------------------+
-| netlist | hpd_top, hpd_part | Verilog gate-level netlist with scan chains      |
-+---------+-------------------+--------------------------------------------------+
-| SPEF    | hpd_top, hpd_part | extracted parasitics                             |
-+---------+-------------------+--------------------------------------------------+
-| SDC     | hpd_top, hpd_part | constraints for mode func and mode shift         |
-+---------+-------------------+--------------------------------------------------+
-
-A clock report with the latency at every regional gate and the skew per level goes
-with the views.
-
-10. Status
+12. Status
 ==========
 
-Nothing is signed off yet. The hand-off views are produced by the later flow
-stages (routing, extraction and sign-off) and are not yet delivered. Until they
-are, this document and the port budgets of the specification are the basis for
-chip planning. The die size and the cell counts are planned figures. The partition cell
-count of 16,000 stands until the first synthesis is recorded in ``runs/``, and the
-outline may change at RTL freeze. The README gives the results table, which shows
-the stages that have run and their figures.
+Every figure in this document comes from run 35. The partition signed off
+(SIGNOFF PASS), and the top passes every sign-off check except mutants, so the
+block is not yet signed off. The README lists the open items, the partition's
+``clk_core`` skew among them. The figures will be refreshed with the next run.

@@ -5,6 +5,7 @@
 SIGNOFF_DIR   := $(BUILD)/signoff
 OWN_DIR       := $(BUILD)/own
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 OWN_THREADS   ?= 4
 
 PART_NETLIST := $(SIGNOFF_DIR)/hpd_part/layout/final.v
@@ -30,10 +31,10 @@ signoff:
 # ------------------------------------------------------------------
 
 signoff-part: $(PART_DIR)/final.odb $(PART_VIEWS)
-	signoff run signoff/hpd_part.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/hpd_part
+	signoff run signoff/hpd_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/hpd_part
 
 signoff-top: $(TOP_DIR)/final.odb $(PART_VIEWS)
-	signoff run signoff/hpd_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/hpd_top
+	signoff run signoff/hpd_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/hpd_top
 
 # ------------------------------------------------------------------
 # The project's own checks, on the netlists and parasitics that the
@@ -75,10 +76,15 @@ own-flat_timing:
 	SIGNOFF_DIR=$(SIGNOFF_DIR) STA_DIR=$(OWN_DIR)/sta python3 scripts/sta_check.py flat \
 	  --threads $(OWN_THREADS)
 
+# The specification's idle target holds at the slow corner, and the
+# typical corner is reported beside it.
 own-power_idle:
 	python3 scripts/power_idle.py --top $(TOP_DIR)/final.odb --part $(PART_DIR)/final.odb \
-	  --top-spef $(SIGNOFF_DIR)/hpd_top/parasitics/typ_1p20V_25C.spef \
-	  --part-spef $(SIGNOFF_DIR)/hpd_part/parasitics/typ_1p20V_25C.spef \
+	  --corners slow typical \
+	  --top-spef  slow    $(SIGNOFF_DIR)/hpd_top/parasitics/slow_1p08V_125C.spef \
+	  --part-spef slow    $(SIGNOFF_DIR)/hpd_part/parasitics/slow_1p08V_125C.spef \
+	  --top-spef  typical $(SIGNOFF_DIR)/hpd_top/parasitics/typ_1p20V_25C.spef \
+	  --part-spef typical $(SIGNOFF_DIR)/hpd_part/parasitics/typ_1p20V_25C.spef \
 	  --build $(OWN_DIR)/power --threads $(OWN_THREADS)
 
 own-gated_share:
@@ -87,3 +93,24 @@ own-gated_share:
 own-floorplan_figures:
 	openroad -python -exit scripts/floorplan_figures.py --part $(PART_DIR)/final.odb \
 	  --top $(TOP_DIR)/final.odb
+
+# ------------------------------------------------------------------
+# Clock report document
+# ------------------------------------------------------------------
+
+# A limit miss goes into the document instead of stopping it. The
+# generator refuses a session log that did not finish, failed any other
+# check or is older than its inputs, so no stale figure gets through.
+CLOCK_DOC_DIR := $(OWN_DIR)/clock_doc
+CLOCK_DOC     := doc/clock_report.rst
+
+.PHONY: clock-report
+
+clock-report:
+	@test -n "$(RUN)" || { echo "clock-report: name the sign-off run, as in make clock-report RUN=35"; exit 1; }
+	@mkdir -p $(CLOCK_DOC_DIR)
+	rm -f $(CLOCK_DOC_DIR)/clock_*.log
+	SIGNOFF_DIR=$(SIGNOFF_DIR) STA_DIR=$(CLOCK_DOC_DIR) python3 scripts/sta_check.py clock \
+	  hpd_part hpd_top --corners slow fast --threads $(OWN_THREADS) \
+	  || echo "clock-report: the clock check failed, the document lists its misses"
+	python3 scripts/clock_doc.py --sta $(CLOCK_DOC_DIR) --run $(RUN) --corners slow fast --out $(CLOCK_DOC)

@@ -2,21 +2,25 @@
 # clock_report.tcl : clock insertion, skew and regional gate latency
 # ------------------------------------------------------------------
 
-# Targets (ns)
+# Targets (ns), judged at the slow corner
 set insertion_limit          5.1
 set gate_latency_limit       1.2
 set level_skew_limit         0.6
 set top_partition_skew_limit 0.8
 set mon_insertion_limit      2.7
 set mon_skew_limit           0.5
+set limit_corner             slow
 
+# One corner a session, because with several corners loaded OpenSTA
+# mixes their latencies.
 set level  [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "hpd_top"}]
-set corner slow
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : $limit_corner}]
 set prefix clock
-set suffix ""
+set suffix $corner
 source [file join [file dirname [info script]] sta_design.tcl]
 
-read_constraints [setting SDC constraints/${level}_func.sdc]
+set constraints_file [setting SDC constraints/${level}_func.sdc]
+read_constraints $constraints_file
 
 proc shown {value} {
   if {$value eq "none"} {
@@ -62,7 +66,7 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 
-set listing $sta_dir/clock_sinks_$level.txt
+set listing $sta_dir/clock_sinks_${level}_$corner.txt
 set handle [open $listing w]
 puts $handle [format "%-10s %-8s %-5s %8s %8s  %s" clock group kind early late pin]
 foreach sink [lsort -index 3 $sinks] {
@@ -75,21 +79,25 @@ close $handle
 # Statistics per clock, group and kind
 # ------------------------------------------------------------------
 
-# {count early late first last last_pin}: the earliest early arrival,
-# the latest late arrival, and the earliest and latest late arrivals,
-# with none for every time when no sink matches
-proc statistics {clock group kinds} {
+# {count early late first last last_pin mean}: the earliest early
+# arrival, the latest late arrival, the earliest and latest late
+# arrivals, and the mean of each sink's midpoint between early and late
+# as the port budgets take it, with none for every time when no sink
+# matches
+proc statistics {clock groups kinds} {
   global sinks
   set count 0
+  set sum 0.0
   foreach sink $sinks {
     lassign $sink sink_clock sink_group kind name early late pin
-    if {$sink_clock ne $clock || $sink_group ne $group || $kind ni $kinds} {
+    if {$sink_clock ne $clock || $sink_group ni $groups || $kind ni $kinds} {
       continue
     }
     if {$count == 0} {
       lassign [list $early $late $late $late $pin] min max first last last_pin
     }
     incr count
+    set sum [expr {$sum + ($early + $late) / 2.0}]
     set min [expr {min($min, $early)}]
     set max [expr {max($max, $late)}]
     set first [expr {min($first, $late)}]
@@ -99,9 +107,9 @@ proc statistics {clock group kinds} {
     }
   }
   if {$count == 0} {
-    return {0 none none none none none}
+    return {0 none none none none none none}
   }
-  return [list $count $min $max $first $last $last_pin]
+  return [list $count $min $max $first $last $last_pin [expr {$sum / $count}]]
 }
 
 proc difference {later earlier} {
@@ -111,9 +119,13 @@ proc difference {later earlier} {
   return [expr {$later - $earlier}]
 }
 
+# Away from the slow corner a figure is only set beside its limit.
 proc within {name value limit} {
+  global corner limit_corner
   if {$value eq "none"} {
     check $name 0 "no sink"
+  } elseif {$corner ne $limit_corner} {
+    puts "[key against_$name] [number $value] against $limit, judged at the $limit_corner corner"
   } else {
     check $name [expr {$value <= $limit}] "[number $value] <= $limit"
   }
@@ -144,26 +156,27 @@ if {$level eq "hpd_top"} {
 }
 foreach row $rows {
   lassign $row clock group
-  lassign [statistics $clock $group flop] count min max first last last_pin
-  lassign [statistics $clock $group sram] sram_count
+  lassign [statistics $clock $group flop] count min max first last last_pin mean
+  lassign [statistics $clock $group sram] sram_count sram_min sram_max - - - sram_mean
   lassign [statistics $clock $group {flop sram}] all_count all_min all_max
   dict set figures $clock $group [dict create sinks $count srams $sram_count early $all_min late $all_max \
-    first $first last $last skew [difference $last $first]]
+    first $first last $last skew [difference $last $first] \
+    flop_early $min flop_late $max flop_mean $mean sram_early $sram_min sram_late $sram_max sram_mean $sram_mean]
 }
 
 puts ""
 puts "Clock arrival at the registers, $corner corner, propagated, ns"
 puts ""
-puts [format "%-10s %-8s %-5s %6s %8s %8s %8s  %s" clock group kind sinks early late skew "latest sink"]
+puts [format "%-10s %-8s %-5s %6s %8s %8s %8s %8s  %s" clock group kind sinks early mean late skew "latest sink"]
 foreach row $rows {
   lassign $row clock group
   foreach kind {flop sram} {
-    lassign [statistics $clock $group $kind] count min max first last last_pin
+    lassign [statistics $clock $group $kind] count min max first last last_pin mean
     if {$count == 0 && $kind eq "sram"} {
       continue
     }
-    puts [format "%-10s %-8s %-5s %6d %8s %8s %8s  %s" $clock $group $kind $count [shown $min] [shown $max] \
-            [shown [difference $last $first]] [expr {$count ? [get_full_name $last_pin] : "-"}]]
+    puts [format "%-10s %-8s %-5s %6d %8s %8s %8s %8s  %s" $clock $group $kind $count [shown $min] [shown $mean] \
+            [shown $max] [shown [difference $last $first]] [expr {$count ? [get_full_name $last_pin] : "-"}]]
   }
 }
 
@@ -214,23 +227,39 @@ if {$level eq "hpd_top"} {
   }
 }
 
-# Partition entry: the earliest clock cell on each partition's clk_core net
+# Partition clk_core pins: the clock cells on each partition's clk_core
+# net, beside the pin, since a hierarchical pin has no arrival of its own
 set entries {}
 foreach partition $partitions {
-  set entry none
+  set entry {none none}
   foreach pin [get_pins -quiet -of_objects [get_nets -quiet $partition/clk_core]] {
     if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"} {
       continue
     }
     set found [latencies $pin rise]
     if {[dict exists $found clk_core]} {
-      set late [lindex [dict get $found clk_core] 1]
-      if {$entry eq "none" || $late < $entry} {
-        set entry $late
+      lassign [dict get $found clk_core] early late
+      lassign $entry min max
+      if {$min eq "none"} {
+        set entry [list $early $late]
+      } else {
+        set entry [list [expr {min($min, $early)}] [expr {max($max, $late)}]]
       }
     }
   }
   dict set entries $partition $entry
+}
+
+# Port boundary: every clk_core register behind the level's clk_core
+# port, and at the top also the top's own registers alone
+set boundaries [list $own_group [list $own_group]]
+if {$level eq "hpd_top"} {
+  lappend boundaries all $groups
+}
+set boundary_figures {}
+foreach {scope members} $boundaries {
+  lassign [statistics clk_core $members {flop sram}] count min max - - - mean
+  dict set boundary_figures $scope [list $count $mean $min $max]
 }
 
 # A partition's skew to the top is the largest late-arrival difference
@@ -254,6 +283,9 @@ foreach partition $partitions {
 puts ""
 puts "clock_level $level"
 puts "clock_corner $corner"
+foreach file [concat $netlists $libraries [lsort -unique [dict values $parasitics]] [list $constraints_file]] {
+  puts "clock_input_file $file"
+}
 puts "clock_sinks_listing $listing"
 puts "clock_registers_without_clock $clockless"
 foreach group $groups {
@@ -262,9 +294,16 @@ foreach group $groups {
   puts "clock_core_srams_$group [dict get $core srams]"
   puts "clock_core_insertion_min_ns_$group [shown [dict get $core early]]"
   puts "clock_core_insertion_max_ns_$group [shown [dict get $core late]]"
+  foreach kind {flop sram} {
+    foreach figure {early mean late} {
+      puts "clock_core_${kind}_${figure}_ns_$group [shown [dict get $core ${kind}_$figure]]"
+    }
+  }
   puts "clock_core_skew_ns_$group [shown [dict get $core skew]]"
   if {$group in $partitions} {
-    puts "clock_core_entry_ns_$group [shown [dict get $entries $group]]"
+    lassign [dict get $entries $group] early late
+    puts "clock_core_pin_early_ns_$group [shown $early]"
+    puts "clock_core_pin_late_ns_$group [shown $late]"
     puts "clock_core_skew_ns_top_$group [shown [dict get $top_to_partition $group]]"
   }
   if {[dict exists $mon_clocks $group]} {
@@ -278,8 +317,17 @@ foreach group $groups {
   }
 }
 dict for {gate times} $gate_times {
+  puts "clock_gate_in_min_ns_$gate [shown [lindex $times 0]]"
   puts "clock_gate_in_ns_$gate [shown [lindex $times 1]]"
+  puts "clock_gate_out_min_ns_$gate [shown [lindex $times 2]]"
   puts "clock_gate_out_ns_$gate [shown [lindex $times 3]]"
+}
+dict for {scope values} $boundary_figures {
+  lassign $values count mean early late
+  puts "clock_boundary_sinks_$scope $count"
+  puts "clock_boundary_mean_ns_$scope [shown $mean]"
+  puts "clock_boundary_early_ns_$scope [shown $early]"
+  puts "clock_boundary_late_ns_$scope [shown $late]"
 }
 
 # ------------------------------------------------------------------
@@ -288,6 +336,10 @@ dict for {gate times} $gate_times {
 
 puts ""
 check registers_clocked [expr {$clockless == 0}] "$clockless register clock pins reached by no propagated clock"
+
+dict for {scope values} $boundary_figures {
+  check boundary_sinks_$scope [expr {[lindex $values 0] > 0}] "[lindex $values 0] clk_core register clock pins"
+}
 
 foreach group $groups {
   set core [dict get $figures clk_core $group]

@@ -22,8 +22,8 @@ THREADS = 4
 def sessions(arguments):
     """(name, script, environment) of every sta session asked for"""
     if arguments.check == "clock":
-        return [(f"clock_{level}", "scripts/clock_report.tcl", {"LEVEL": level})
-                for level in arguments.levels]
+        return [(f"clock_{level}_{corner}", "scripts/clock_report.tcl", {"LEVEL": level, "CORNER": corner})
+                for level in arguments.levels for corner in arguments.corners]
     return [(f"flat_{mode}_{corner}", "scripts/flat_timing.tcl", {"MODE": mode, "CORNER": corner})
             for mode in arguments.modes for corner in arguments.corners]
 
@@ -62,6 +62,8 @@ def main():
     commands = parser.add_subparsers(dest="check", required=True)
     clock = commands.add_parser("clock", help="clock insertion and skew against the targets")
     clock.add_argument("levels", nargs="*", default=["hpd_part", "hpd_top"])
+    clock.add_argument("--corners", nargs="+", default=["slow"], choices=["slow", "typical", "fast"],
+                       help="one session each; the limits are judged at the slow corner")
     flat = commands.add_parser("flat", help="top timing with the partition netlists")
     flat.add_argument("--modes", nargs="+", default=["func", "shift"], choices=["func", "shift"])
     flat.add_argument("--corners", nargs="+", default=["slow", "fast"],
