@@ -9,7 +9,14 @@ source constraints/ocv.sdc
 # corner each. write_timing_model leaves every derate out, so their delay
 # arcs take the same 5% as any cell above. Their setup and hold checks
 # carry no derate of the clock and data paths inside the partition, which
-# the top's hold margin covers (flow/eco.tcl).
+# the top's hold margin covers (flow/eco.tcl). Before the partition is
+# routed, its placed view stands for every corner, and its arcs take 10%.
+foreach library [get_libs -quiet *] {
+    if {[string match *hpd_part_place.lib [get_property $library filename]]} {
+        set_timing_derate -early 0.90 -cell_delay [get_lib_cells [get_name $library]/hpd_part]
+        set_timing_derate -late  1.10 -cell_delay [get_lib_cells [get_name $library]/hpd_part]
+    }
+}
 
 # ------------------------------------------------------------------
 # Scan clock
