@@ -94,8 +94,10 @@ foreach p {0 1 2 3} {
 # With the synchronizers bypassed, rst_core_n also reaches a data input
 # (u_host_bridge/core_in_reset_reg/D, the sampled core-reset status), so
 # the resets get the tester's pin budget like every other input.
-set_input_delay {*}$core_reference -max $shift_max [get_ports rst_core_n]
-set_input_delay {*}$core_reference -min $shift_min [get_ports rst_core_n]
+# They count from the clock edge at the pins, without a reference pin,
+# so that the flow's ECO can take them off again after its shift pass.
+set_input_delay -clock clk_core -max $shift_max [get_ports rst_core_n]
+set_input_delay -clock clk_core -min $shift_min [get_ports rst_core_n]
 foreach p {0 1 2 3} {
     set_input_delay -clock clk_mon$p -max $shift_max [get_ports rst_mon${p}_n]
     set_input_delay -clock clk_mon$p -min $shift_min [get_ports rst_mon${p}_n]
