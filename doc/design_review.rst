@@ -11,8 +11,10 @@ as first written. Cases R8 to R12 were found later, when the loop and the reset
 rules were worked through in detail, and each is settled in the specification. No
 requirement was eased. The last column names the testbench run that covers each
 case (``hpd_tb +test=NAME``), or the flow check that does. Every run named there
-passes on the current RTL except ``+test=offsets``, which fails in its
-equal-lanes step (LANE0 = LANE1); its other steps, which cover R8, pass.
+passes on the current RTL in the bench of the recorded sign-off run 37 (20 of 20 at
+the top, 16 of 16 at the partition), ``+test=offsets`` included, and on both
+netlists in its gate-level runs. Case R13 was found by the mutant work on the top
+bench and is settled in the interface specification without an RTL change.
 
 The cases, their fixes and their coverage are listed below.
 
@@ -111,4 +113,12 @@ The cases, their fixes and their coverage are listed below.
 |     | synchronizer on hclk.                  |          | the AHB slave flops directly, with |                                |
 |     |                                        |          | recovery and removal timed at the  |                                |
 |     |                                        |          | port.                              |                                |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------+
+| R13 | rst_mon<p>_n is released, or           | low      | None in the RTL, which is frozen.  | hpd_tb +test=reset_mon, hpd_tb |
+|     | clk_mon<p> restarts after a timeout,   |          | The behaviour is specified in the  | +test=hazards                  |
+|     | while every regional gate is closed.   |          | interface specification (section   |                                |
+|     | The core side of partition p takes the |          | 4.6): that first loop sets         |                                |
+|     | release only once its gate opens, so a |          | capture_missed and skips both      |                                |
+|     | CTRL write that sets RUN and ADAPT     |          | lanes of p, and the next loop      |                                |
+|     | together arms the loop first.          |          | captures normally.                 |                                |
 +-----+----------------------------------------+----------+------------------------------------+--------------------------------+

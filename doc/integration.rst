@@ -182,34 +182,34 @@ the block.
 ====================
 
 The clocks enter at the pins of section 4. Their insertion from the pin to the
-registers, measured on run 35 with sign-off's parasitics at the slow corner
-(``build/own/clock_report.log``), is listed below. The chip clock generator must
-balance the logic that talks to the block against these figures.
+registers, measured on run 37 with sign-off's parasitics at the slow corner, is
+listed below; ``doc/clock_report.rst`` gives the full figures at the slow and fast
+corners. The chip clock generator must balance the logic that talks to the block
+against these figures.
 
 +-------------------+-----------------+----------------------+-----------------+-----------------+
 | Clock             | Period          | Source               | Insertion (ns)  | Skew (ns)       |
 +===================+=================+======================+=================+=================+
-| clk_core          | 7.5 ns          | chip clock generator | top registers   | 0.481 top,      |
-|                   | (133.33 MHz)    |                      | 3.397 to 4.293, | 0.623 in a      |
+| clk_core          | 7.5 ns          | chip clock generator | top registers   | 0.321 top,      |
+|                   | (133.33 MHz)    |                      | 2.925 to 3.554, | 0.266 in a      |
 |                   |                 |                      | partition       | partition,      |
 |                   |                 |                      | registers up to | top to          |
-|                   |                 |                      | 4.506           | partition up to |
-|                   |                 |                      |                 | 0.694           |
+|                   |                 |                      | 3.647           | partition up to |
+|                   |                 |                      |                 | 0.414           |
 +-------------------+-----------------+----------------------+-----------------+-----------------+
-| clk_mon0 to       | 20 ns (50 MHz)  | monitor ADC p,       | 1.476 to 1.851  | 0.142           |
+| clk_mon0 to       | 20 ns (50 MHz)  | monitor ADC p,       | 1.891 to 2.320  | 0.222           |
 | clk_mon3          |                 | forwarded with its   |                 |                 |
 |                   |                 | data                 |                 |                 |
 +-------------------+-----------------+----------------------+-----------------+-----------------+
-| hclk              | 25 ns (40 MHz)  | AHB-Lite fabric      | 0.486 to 0.576  | 0.013           |
+| hclk              | 25 ns (40 MHz)  | AHB-Lite fabric      | 0.495 to 0.557  | 0.009           |
 +-------------------+-----------------+----------------------+-----------------+-----------------+
 | every clock port  | 40 ns (25 MHz)  | tester               | as above        | as above        |
 | in shift          |                 |                      |                 |                 |
 +-------------------+-----------------+----------------------+-----------------+-----------------+
 
 The ``clk_core`` specification allows 5.1 ns of insertion, 0.6 ns of skew in a
-level and 0.8 ns from top to partition. The partition skew of run 35 misses its
-limit by 0.023 ns, which is an open item of the README. ``clk_mon<p>`` reaches only
-partition p, and the clocks are asynchronous to each other in func.
+level and 0.8 ns from top to partition, and run 37 meets all three. ``clk_mon<p>``
+reaches only partition p, and the clocks are asynchronous to each other in func.
 
 The resets are active low and asserted asynchronously. The requirements are
 listed below. Every reset must be held low for at least 100 ns with ``clk_core``,
@@ -382,7 +382,7 @@ should be repeated.
 12. Status
 ==========
 
-Every figure in this document comes from run 35. The partition signed off
-(SIGNOFF PASS), and the top passes every sign-off check except mutants, so the
-block is not yet signed off. The README lists the open items, the partition's
-``clk_core`` skew among them. The figures will be refreshed with the next run.
+The clock figures of section 6 come from run 37, and every other figure from run
+35, as each names. In run 37 both levels fail sign-off on setup alone, so the block
+is not signed off, and the hand-off views of ``make handoff`` are those of run 37.
+The README lists the open items.

@@ -462,7 +462,11 @@ while 1 {
     set best_round $round
     set best_setup $setup_slack
   }
-  if {($setup_slack >= 0.03 && $hold_slack >= 0 && $electrical == 0) || $round == 3} {
+  # Rounds 4 and 5 run only while no round has met setup with hold and
+  # every electrical limit (the partition's run 37 kept its third round
+  # at -0.097 ns, improving by about 0.1 ns a round).
+  if {($setup_slack >= 0.03 && $hold_slack >= 0 && $electrical == 0) || $round == 5
+      || ($round >= 3 && $best_setup >= 0)} {
     break
   }
   incr round

@@ -2,9 +2,9 @@
 .. antenna_partition_edge.rst : antenna ratios across the partition edge
 .. ------------------------------------------------------------------
 
-=========================================
+==========================================
 Antennas across the partition edge, run 35
-=========================================
+==========================================
 
 The partition's abstract carries no antenna values, so neither the top's router
 nor sign-off's antenna check on the routed top sees a partition's own wire to
@@ -41,4 +41,11 @@ partition pins.
 Result
 ======
 
-ANTENNA37
+The same deck on the top GDS of run 37 (3 threads, 854 s) flagged one gate, in
+two polygons, at (831.02, 760.37) inside ``u_part0``::
+
+    Ant.b_Metal2   2 items, worst cumulative ratio 202.9   m1 3.9  m2 199.0
+
+No gate near a partition pin is flagged any more. The one left is a partition
+gate on Metal2 alone, at a ratio within the 220 that the kit's note lets stand,
+and the partition's own antenna check passes it.

@@ -60,7 +60,12 @@ The figures of both analyses are listed below.
 +-------------------------+------------------+------------------+
 | hpd_part, run 36        | +0.131 ns        | -0.809 ns        |
 +-------------------------+------------------+------------------+
-| hpd_part, run 37        | RUN37_ECO        | RUN37_FINAL      |
+| hpd_part, run 37        | -0.097 ns        | -0.097 ns        |
 +-------------------------+------------------+------------------+
-| hpd_top, run 37         | TOP37_ECO        | TOP37_FINAL      |
+| hpd_top, run 37         | -0.737 ns        | -0.782 ns        |
 +-------------------------+------------------+------------------+
+
+Both run 37 figures include the flow's own paths from the free ``scan_en`` and
+``test_mode`` ports, which sign-off does not time; sign-off read -0.097 ns at the
+partition and -0.534 ns at the top. The top's 0.045 ns between its ECO and its
+final stage was not traced.

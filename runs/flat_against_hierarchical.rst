@@ -69,4 +69,21 @@ Result
 
 The figures of both analyses after the fixes are given below for run 37.
 
-FLAT37_TABLE
++-------------------------------+-----------------+-----------------+-----------------+
+| Figure                        | Flat, run 35    | Flat, run 37    | Sign-off top,   |
+|                               |                 |                 | run 37          |
++===============================+=================+=================+=================+
+| hold, func, fast              | -0.045 ns       | +0.042 ns       | +0.101 ns       |
++-------------------------------+-----------------+-----------------+-----------------+
+| hold, shift, fast             | -0.045 ns       | +0.051 ns       | met             |
++-------------------------------+-----------------+-----------------+-----------------+
+| unconstrained endpoints,      | 1               | 0               | 0               |
+| shift                         |                 |                 |                 |
++-------------------------------+-----------------+-----------------+-----------------+
+| setup, func, slow             | +0.011 ns       | -0.534 ns       | -0.534 ns       |
++-------------------------------+-----------------+-----------------+-----------------+
+
+Flat hold at the fast corner now lies 0.059 ns below sign-off's hierarchical
+figure, inside the top ECO's hold margin of 0.10 ns. Setup agrees to the
+picosecond on the top's worst path. Setup fails in both on the top's host
+read-data paths, which are listed in ``signoff/pending``.

@@ -113,3 +113,19 @@ is placed standard cells plus macros.
 | 35  | hpd_top    | ECO rounds, GDS, | 1            | +0.126   | 0           | +0.004   | 0        | 0   | cells 167,810| top_clock_tree.rst                |
 |     |            | signoff          |              |          |             |          |          |     |              |                                   |
 +-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 36  | hpd_part   | ECO rounds, GDS, | 1            | -0.260   |             | +0.049   | 0        | 0   | cells        | partition_clock_tree.rst,         |
+|     |            | signoff          |              |          |             |          |          |     | 482,160      | eco_modes.rst                     |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 36  | hpd_top    | ECO round 1      | 1            | -12.325  |             |          |          |     |              | eco_modes.rst                     |
+|     |            | (stopped, signal |              |          |             |          |          |     |              |                                   |
+|     |            | 11)              |              |          |             |          |          |     |              |                                   |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 37  | hpd_part   | ECO rounds, GDS, | 1            | -0.097   | -0.097      | +0.047   | 0        | 0   | cells        | partition_clock_tree.rst          |
+|     |            | signoff          |              |          |             |          |          |     | 489,812      |                                   |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 37  | hpd_top    | ECO rounds, GDS, | 1            | -0.534   |             | +0.101   | 0        | 0   | cells        | flat_against_hierarchical.rst,    |
+|     |            | signoff          |              |          |             |          |          |     | 170,372      | eco_modes.rst                     |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 38  | hpd_part   | ECO rounds to 5, | 1            | +0.046   | 0           | +0.051   | 0        | 0   |              | partition_clock_tree.rst          |
+|     |            | GDS, signoff     |              |          |             |          |          |     |              |                                   |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+

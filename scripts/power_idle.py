@@ -230,10 +230,12 @@ def verilog_expression(text, names):
 
 def edge_of(text, names, what):
     """Sensitivity and condition of a single-pin Liberty expression."""
-    match = re.fullmatch(r"\s*(!?)\s*([A-Za-z_]\w*)\s*", text)
-    if not match or match.group(2) not in names:
+    # Inversion is written "!RESET_B" in one Liberty and "RESET_B'" in the other.
+    match = re.fullmatch(r"\s*(!?)\s*([A-Za-z_]\w*)\s*('?)\s*", text)
+    if not match or match.group(2) not in names or (match.group(1) and match.group(3)):
         raise Failure(f"{what} '{text}' is not a single pin")
-    inverted, pin = match.groups()
+    inverted = match.group(1) or match.group(3)
+    pin = match.group(2)
     return ("negedge" if inverted else "posedge") + f" {pin}", f"{'~' if inverted else ''}{pin}"
 
 
