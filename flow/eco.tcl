@@ -200,9 +200,40 @@ proc near_limit_nets {ratio} {
   return [dict values $nets]
 }
 
+# Nets on a path that misses setup, driven at a slew over the given figure:
+# a weak cell or a partition pin on a long wire. Sizing alone can't mend
+# them where the kit has no stronger cell of the same function (a22oi_1
+# drove 133 fF at 1.40 ns and a partition's cfg_rdata pin 387 fF at
+# 2.41 ns on the top's host read-data paths in run 40), and the repairs
+# of this stage insert no buffer on extracted wires (RSZ-0075).
+proc slow_path_nets {slew_limit} {
+  set nets [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                      -slack_max 0.0] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < $slew_limit} {
+        continue
+      }
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]] == 0} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
 proc driver_buffers {} {
   set buffers 0
-  foreach net [near_limit_nets 0.95] {
+  set limit_nets [near_limit_nets 0.95]
+  set slow_nets {}
+  foreach net [slow_path_nets 0.6] {
+    if {$net ni $limit_nets} {
+      lappend slow_nets $net
+    }
+  }
+  foreach net [concat $limit_nets $slow_nets] {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -213,6 +244,30 @@ proc driver_buffers {} {
       continue
     }
     set inst [$driver getInst]
+    # A slow net whose driver is already a strong buffer, or that drives
+    # a single buffer within 20 um of its pin, is left to the repairs. A
+    # partition pin keeps the slew of the partition's own wire behind the
+    # buffer that an earlier round put beside it.
+    if {$net in $slow_nets} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isOutputSignal] && ![string match sg13g2_antenna* [$master getName]]} {
+          lappend loads $iterm
+        }
+      }
+      set buffered 0
+      if {[llength $loads] == 1
+          && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set near [[lindex $loads 0] getBBox]
+        set from [$driver getBBox]
+        set distance [expr {abs([$near xCenter] - [$from xCenter]) + abs([$near yCenter] - [$from yCenter])}]
+        set buffered [expr {$distance <= 20 * $::dbu}]
+      }
+      if {$buffered || [[$inst getMaster] getName] in {sg13g2_buf_8 sg13g2_buf_16}} {
+        continue
+      }
+    }
     if {[[$inst getMaster] isBlock]} {
       # Just outside the partition edge that holds the pin
       set pin [$driver getBBox]
@@ -244,7 +299,7 @@ proc driver_buffers {} {
       -buffer_name driver_buffer -net_name driver_net
     incr buffers
   }
-  puts "eco: $buffers driver buffers or upsized buffers"
+  puts "eco: $buffers driver buffers or upsized buffers ([llength $slow_nets] nets from slow paths)"
 }
 
 # A repair can stop on a net whose global route no longer reaches all

@@ -38,8 +38,18 @@ if {[llength [get_libs -quiet *]] == 0} {
   }
 }
 
-# Layer and wire RC as the kit's flow platform gives them
+# Layer and wire RC as the kit's flow platform gives them, but for Metal5
+# and TopMetal1. The platform gives Metal5 only its LEF plate capacitance
+# (0.086 fF/um) and TopMetal1 nothing. Fitted over the routed signal nets
+# of both levels against this flow's extraction (scripts/rc_fit.py on the
+# partition of run 38 and the top of run 39, runs/rc_correlation.rst),
+# Metal5 carries 0.21 fF/um. With the platform's
+# figure the top's global-route estimate read +0.05 ns of setup where the
+# extraction of the same wires read -1.59 ns, on sequencer read-data nets
+# laid mostly on Metal5. TopMetal1 takes its LEF plate and edge figures.
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 2.1E-04
+set_layer_rc -layer TopMetal1 -resistance 1.28E-05 -capacitance 1.11E-04
 
 # ------------------------------------------------------------------
 # Constraints
