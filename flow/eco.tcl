@@ -489,11 +489,19 @@ eco_round 0 {
 # electrical limit missed on the extracted wires.
 # The flow's constraints leave scan_en and test_mode free, and sign-off's
 # functional mode read the top 0.025 ns worse than they did (run 27).
+# Fanout counts at cell pins only. The top's clk_core port feeds its
+# trunk's 13 branches against the limit of 8, which sign-off does not
+# judge at a port (run 37 passed its electrical checks so), and counted
+# here it kept every top round from being taken as the best: in run 40 the
+# ECO would have gone on past round 1 (setup +0.109 ns, hold +0.097 ns)
+# and kept a later one.
 proc round_figures {} {
   set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
   set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+  tee -quiet -variable fanout_report {report_check_types -max_fanout -violators}
+  set fanout [regexp -all -line {^\S+/\S+\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+\s+)?\(VIOLATED\)} $fanout_report]
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
-                        + [sta::max_fanout_violation_count]}]
+                        + $fanout}]
   return [list $setup $hold $electrical]
 }
 
