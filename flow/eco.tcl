@@ -489,17 +489,32 @@ eco_round 0 {
 # electrical limit missed on the extracted wires.
 # The flow's constraints leave scan_en and test_mode free, and sign-off's
 # functional mode read the top 0.025 ns worse than they did (run 27).
-# Fanout counts at cell pins only. The top's clk_core port feeds its
-# trunk's 13 branches against the limit of 8, which sign-off does not
-# judge at a port (run 37 passed its electrical checks so), and counted
-# here it kept every top round from being taken as the best: in run 40 the
-# ECO would have gone on past round 1 (setup +0.109 ns, hold +0.097 ns)
-# and kept a later one.
+
+# Fanout is counted as sign-off counts it: at cell pins, antenna diodes
+# aside. The top's clk_core port feeds its trunk's 13 branches against the
+# limit of 8, and the router's antenna repair hangs diodes on long nets;
+# counting both kept every top round from being taken as the best, and in
+# run 40 the ECO went on past round 1 (setup +0.109 ns, hold +0.097 ns),
+# whose only fanout misses were the port and a net of five cells and eight
+# diodes, and lost hold in round 2 (-0.030 ns).
 proc round_figures {} {
   set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
   set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
   tee -quiet -variable fanout_report {report_check_types -max_fanout -violators}
-  set fanout [regexp -all -line {^\S+/\S+\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+\s+)?\(VIOLATED\)} $fanout_report]
+  set fanout 0
+  foreach {line pin limit} [regexp -all -inline -line {^(\S+/\S+)\s+([0-9.]+)\s+[0-9.]+\s} $fanout_report] {
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]
+          && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        incr loads
+      }
+    }
+    if {$loads > $limit} {
+      incr fanout
+    }
+  }
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
                         + $fanout}]
   return [list $setup $hold $electrical]

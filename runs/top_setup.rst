@@ -89,15 +89,23 @@ driving one buffer within 20 um, is left to the repairs. Run 40's ECO::
 ==============================================
 
 The ECO keeps the best round that meets hold and every electrical limit. Its
-count of electrical misses included the fanout of the top's ``clk_core`` port,
-which feeds the trunk's 13 branches against the limit of 8 and which sign-off
-does not judge at a port (run 37 passed every electrical check so). No top
-round ever qualified, so the stage ran all its rounds and kept the last: run
-40's round 2 lost hold (-0.030 ns) after round 1 had met setup and hold::
+count of electrical misses took the fanout figures of the timer as they
+stand, where sign-off counts fanout at cell pins with antenna diodes aside
+(``signoff help timing``). Two kinds of miss that sign-off does not judge
+were counted: the top's ``clk_core`` port, which feeds the trunk's 13
+branches against the limit of 8, and nets on which the router's antenna
+repair hung diodes. No top round ever qualified, so the stage ran all its
+rounds and kept the last; run 40's round 2 lost hold after round 1 had met
+setup and hold::
 
     max fanout
     clk_core                                  8     13     -5 (VIOLATED)
     u_sequencer/place4764/X                   8     12     -4 (VIOLATED)
     eco round 1: setup 0.109 ns, hold 0.097 ns, 2 electrical
+    eco round 2: setup 0.108 ns, hold -0.030 ns, 3 electrical
 
-Fix (``flow/eco.tcl``): fanout misses are counted at cell pins only.
+``u_sequencer/place4764/X`` drives five cells and eight diodes.
+
+Fix (``flow/eco.tcl``): fanout misses are counted at cell pins without the
+diodes. On run 40's round databases the new count gives 0 electrical misses
+for rounds 1 and 2, so round 1 would have ended the stage.
