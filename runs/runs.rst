@@ -129,3 +129,9 @@ is placed standard cells plus macros.
 | 38  | hpd_part   | ECO rounds to 5, | 1            | +0.046   | 0           | +0.051   | 0        | 0   |              | partition_clock_tree.rst          |
 |     |            | GDS, signoff     |              |          |             |          |          |     |              |                                   |
 +-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 39  | hpd_top    | ECO round 2      | 1            | -0.446   |             | +0.099   |          |     |              | top_setup.rst                     |
+|     |            | (stopped)        |              |          |             |          |          |     |              |                                   |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 40  | hpd_top    | route and ECO    | 1            | +0.109   |             | +0.097   |          |     |              | top_setup.rst                     |
+|     |            | trial on run 39  |              |          |             |          |          |     |              |                                   |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
