@@ -135,3 +135,11 @@ is placed standard cells plus macros.
 | 40  | hpd_top    | route and ECO    | 1            | +0.109   |             | +0.097   |          |     |              | top_setup.rst                     |
 |     |            | trial on run 39  |              |          |             |          |          |     |              |                                   |
 +-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 41  | hpd_part   | clean make       | 1            | +0.164   | 0           | +0.045   |          | 0   | cells        | release_run41.rst                 |
+|     |            | signoff, PASS    |              |          |             |          |          |     | 489,730      |                                   |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 41  | hpd_top    | clean make       | 1            | +0.066   | 0           | +0.099   |          | 0   | cells        | release_run41.rst,                |
+|     |            | signoff, PASS    |              |          |             |          |          |     | 168,554      | top_setup.rst                     |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 42  | hpd_part   | route (stopped)  | 1            |          |             |          |          |     |              | release_run41.rst                 |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+

@@ -8,19 +8,19 @@ hpd_part,bench_mac_lanes,1
 hpd_part,bench_wave_bits_per_cycle,512
 hpd_part,bench_workload_end_ns,210405
 hpd_part,bench_workload_start_ns,115683
-hpd_part,cell_area_um2,489812
+hpd_part,cell_area_um2,489728
 hpd_part,core_area_um2,1.59791e+06
 hpd_part,die_area_um2,1.62065e+06
-hpd_part,excepted_endpoints,7272
+hpd_part,excepted_endpoints,7262
 hpd_part,exceptions,14
-hpd_part,hold_slack_ns,0.047001
+hpd_part,hold_slack_ns,0.044738
 hpd_part,max_delays_ns,27.5
 hpd_part,period_ns,7.5
-hpd_part,power_mw,16.3462
-hpd_part,setup_slack_ns,-0.097288
+hpd_part,power_mw,16.3672
+hpd_part,setup_slack_ns,0.163591
 hpd_part,synth_cells,25882
-hpd_part,timed_endpoints,22599
-hpd_part,wire_length_um,2.09312e+06
+hpd_part,timed_endpoints,22594
+hpd_part,wire_length_um,2.09323e+06
 hpd_top,bench_cycles,28053
 hpd_top,bench_host_wait_max_cycles,254
 hpd_top,bench_idle_end_ns,195776
@@ -30,17 +30,17 @@ hpd_top,bench_mac_lanes,1
 hpd_top,bench_wave_bits_per_cycle,512
 hpd_top,bench_workload_end_ns,210405
 hpd_top,bench_workload_start_ns,115683
-hpd_top,cell_area_um2,170372
+hpd_top,cell_area_um2,168554
 hpd_top,core_area_um2,8.02738e+06
 hpd_top,die_area_um2,8.06708e+06
 hpd_top,excepted_endpoints,3347
 hpd_top,exceptions,15
-hpd_top,hold_slack_ns,0.100501
+hpd_top,hold_slack_ns,0.09925
 hpd_top,loop_latency_margin_cycles,-243
 hpd_top,max_delays_ns,48.75
 hpd_top,period_ns,7.5
-hpd_top,power_mw,83.806
-hpd_top,setup_slack_ns,-0.533583
+hpd_top,power_mw,83.2763
+hpd_top,setup_slack_ns,0.065914
 hpd_top,synth_cells,4100
 hpd_top,timed_endpoints,12820
-hpd_top,wire_length_um,1.33408e+06
+hpd_top,wire_length_um,1.3337e+06

@@ -109,3 +109,16 @@ setup and hold::
 Fix (``flow/eco.tcl``): fanout misses are counted at cell pins without the
 diodes. On run 40's round databases the new count gives 0 electrical misses
 for rounds 1 and 2, so round 1 would have ended the stage.
+
+Result
+======
+
+Run 41, the clean ``make signoff`` of the three fixes (``runs/release_run41.rst``):
+the top's route stage read -1.136 ns on its global-route estimate before its
+repairs and +0.085 ns after them; the extraction at the start of the ECO read
+-0.681 ns; round 0's driver buffers (55, 11 of them from slow paths) brought
+setup to +0.044 ns, and round 3 was kept at +0.066 ns setup, +0.099 ns hold and
+no electrical miss. Sign-off reads the same +0.066 ns setup and +0.099 ns hold
+(SIGNOFF PASS), and flat timing +0.066 ns setup and +0.008 ns hold at the fast
+corner. The partition's route stage read -1.297 ns on the corrected estimate
+before its repairs; its ECO started at -0.272 ns, against -1.221 ns in run 37.
