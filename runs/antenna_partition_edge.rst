@@ -2,9 +2,9 @@
 .. antenna_partition_edge.rst : antenna ratios across the partition edge
 .. ------------------------------------------------------------------
 
-==========================================
-Antennas across the partition edge, run 35
-==========================================
+=================================================
+Antennas across the partition edge, runs 35 to 41
+=================================================
 
 The partition's abstract carries no antenna values, so neither the top's router
 nor sign-off's antenna check on the routed top sees a partition's own wire to
@@ -49,3 +49,22 @@ two polygons, at (831.02, 760.37) inside ``u_part0``::
 No gate near a partition pin is flagged any more. The one left is a partition
 gate on Metal2 alone, at a ratio within the 220 that the kit's note lets stand,
 and the partition's own antenna check passes it.
+
+Run 41
+======
+
+On the top GDS of run 41, the release run (4 threads, 995 s), the deck flagged
+one location again, now near a partition input pin::
+
+    Ant.b_Metal4   2 items, worst cumulative ratio 248.1 at (902.1, 1578.84)
+                   m1 3.9  m2 1.3  m3 21.7  m4 221.2   (limit 200)
+
+The two gate areas lie inside ``u_part0`` about 5 um below its north edge, at
+the partition's input ``tpl_harm_i[4]`` (pin at x 901.96 um), whose top net runs
+about 440 um on Metal4 from ``u_template/tpl_harm_i_reg[4]``. The diode that
+``flow/antennas_top.tcl`` placed for that pin, ``partition_diode_325``, stands
+20 um north of the pin and the deck does not count it at this gate. Why it does
+not was not established in this session; the ratio is over the 220 that the
+kit's note lets stand, and the item stands open in ``signoff/pending``
+(``antenna_strict``). Sign-off's antenna check and the kit's standard deck pass
+the same GDS.

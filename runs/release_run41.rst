@@ -74,3 +74,32 @@ The kit's antenna deck in its strict form, run once on the top's GDS
 against the limit of 200 (220 tolerated) at one place inside ``u_part0`` near
 its pin ``tpl_harm_i[4]``. Run 37 read 202.9 at its worst. The cause is not
 established, and the item stands open in ``signoff/pending`` (``antenna_strict``).
+
+Hand-off views and clock report
+===============================
+
+In the same clone, ``make handoff handoff-check THREADS=8`` wrote the 22 views
+of both levels into ``build/handoff`` (GDS, LEF, Liberty at three corners one
+session each, netlist, SPEF per corner, SDC for ``func`` and ``shift``) and read
+the top's Liberty back against its netlist: ``handoff_check: PASS``, with the
+derated view within 0.062 ns of the netlist on clock-to-output and output slack
+at the slow corner (runs/excerpts/handoff_check_run41.txt). ``make clock-report
+RUN=41`` wrote ``doc/clock_report.rst``.
+
+Release runs
+============
+
+``signoff run --release`` ran at each level on run 41's build from a clone of
+commit ``ead8994`` (the records of run 41; its design, constraints and flow are
+those of ``71c5e7c``) made in the project's parent folder, so that the lock was
+compared, with ``build/`` linked to run 41's. The release bars compare the
+figures with runs/signoff.csv and accept no open sign-off item
+(runs/excerpts/signoff_hpd_part_run41_release.txt and
+signoff_hpd_top_run41_release.txt)::
+
+    SIGNOFF PASS hpd_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS hpd_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+A first top release run, started beside the partition's, stopped on ``lvs``
+(``nothing shows that this macro is clean``) while the partition's run had
+emptied its report folder; it was run again after the partition's had ended.

@@ -2,9 +2,9 @@
 .. top_setup.rst : the top's host read-data paths, runs 37 to 41
 .. ------------------------------------------------------------------
 
-=============================================
+====================================================
 Top setup on the host read-data paths, runs 37 to 41
-=============================================
+====================================================
 
 Run 37's top signed off with SIGNOFF FAIL on setup::
 
