@@ -59,12 +59,12 @@ one location again, now near a partition input pin::
     Ant.b_Metal4   2 items, worst cumulative ratio 248.1 at (902.1, 1578.84)
                    m1 3.9  m2 1.3  m3 21.7  m4 221.2   (limit 200)
 
-The two gate areas lie inside ``u_part0`` about 5 um below its north edge, at
-the partition's input ``tpl_harm_i[4]`` (pin at x 901.96 um), whose top net runs
-about 440 um on Metal4 from ``u_template/tpl_harm_i_reg[4]``. The diode that
-``flow/antennas_top.tcl`` placed for that pin, ``partition_diode_325``, stands
-20 um north of the pin and the deck does not count it at this gate. Why it does
-not was not established in this session; the ratio is over the 220 that the
-kit's note lets stand, and the item stands open in ``signoff/pending``
-(``antenna_strict``). Sign-off's antenna check and the kit's standard deck pass
-the same GDS.
+The two gate areas lie inside ``u_part0`` about 5 um below its north edge. The
+gate's net was not traced in this session. The nearest partition pin,
+``tpl_harm_i[4]`` (x 901.96 um), is reached from ``u_template/tpl_harm_i_reg[4]``
+by a top route on Metal5, with about 22 um of Metal4 at the pin and the pin's
+diode ``partition_diode_325`` joined there, so the flagged Metal4 may lie inside
+the partition, on a net whose driver the strict deck finds only through a higher
+metal. The ratio is over the 220 that the kit's note lets stand, and the item
+stands open in ``signoff/pending`` (``antenna_strict``). Sign-off's antenna
+check and the kit's standard deck pass the same GDS.

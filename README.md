@@ -95,13 +95,13 @@ section 9.1). The areas below are run 41's sign-off figures.
 
 ## Open items
 
-- Antennas across the partition edge, beyond sign-off: the kit's antenna deck in
-  its strict form, which does not count a driver that only a higher metal joins,
-  reads a cumulative ratio of 248.1 (Metal4 221.2; limit 200, 220 tolerated) at
-  two gate areas inside `u_part0` about 5 um below its north edge, nearest the
-  partition pin `tpl_harm_i[4]`, whose top net runs about 440 um from
-  `u_template/tpl_harm_i_reg[4]`. The diode that `flow/antennas_top.tcl` put
-  20 um from that pin is not counted at that gate, and the cause is not yet
+- Antennas, beyond sign-off: the kit's antenna deck in its strict form, which
+  does not count a driver or diode that only a higher metal joins, reads a
+  cumulative ratio of 248.1 (Metal4 221.2; limit 200, 220 tolerated) at two gate
+  areas inside `u_part0` about 5 um below its north edge (x 902.1 um). The
+  gate's net was not traced. The nearest partition pin, `tpl_harm_i[4]`, is
+  reached by a top route on Metal5 with about 22 um of Metal4 at the pin and a
+  diode beside it, so the Metal4 may lie inside the partition. The cause is not
   established. Sign-off's antenna check and the kit's DRC pass. Run 37 read
   202.9 at its worst (runs/antenna_partition_edge.rst).
 - Four top mutants survive (6, 16, 20 and 25); no test at the ports can reach them
