@@ -59,12 +59,17 @@ one location again, now near a partition input pin::
     Ant.b_Metal4   2 items, worst cumulative ratio 248.1 at (902.1, 1578.84)
                    m1 3.9  m2 1.3  m3 21.7  m4 221.2   (limit 200)
 
-The two gate areas lie inside ``u_part0`` about 5 um below its north edge. The
-gate's net was not traced in this session. The nearest partition pin,
-``tpl_harm_i[4]`` (x 901.96 um), is reached from ``u_template/tpl_harm_i_reg[4]``
-by a top route on Metal5, with about 22 um of Metal4 at the pin and the pin's
-diode ``partition_diode_325`` joined there, so the flagged Metal4 may lie inside
-the partition, on a net whose driver the strict deck finds only through a higher
-metal. The ratio is over the 220 that the kit's note lets stand, and the item
-stands open in ``signoff/pending`` (``antenna_strict``). Sign-off's antenna
-check and the kit's standard deck pass the same GDS.
+The two gate areas are the input of ``u_part0/hold18111`` (x 901.5 to 905.8 um),
+a hold buffer that the partition's repairs put behind its input pin
+``tpl_base[8]``. The top net of that pin carries 213 um of Metal4 and 567 um of
+Metal5 from ``u_template/tpl_base_reg[8]``, about 560 um away; 213 um of a
+0.2 um wide wire over the buffer's gate gives about the Metal4 ratio read. The
+deck counts neither the driver nor the pin's diode ``partition_diode_313`` at
+Metal4, which points to both joining the Metal4 only through Metal5; the routes
+were not drawn out to confirm it. The partition's abstract carries no gate
+area at its pins, so the router's antenna repair at the top cannot see this
+gate; giving the abstract's input pins their gate area, so that the top's
+repair sees it, is the fix to try next. The ratio is over the 220 that the
+kit's note lets stand, and the item stands open in ``signoff/pending``
+(``antenna_strict``). Sign-off's antenna check and the kit's standard deck pass
+the same GDS.

@@ -71,9 +71,9 @@ Beyond the own checks
 
 The kit's antenna deck in its strict form, run once on the top's GDS
 (runs/excerpts/antenna_strict_run41.txt), reads a cumulative ratio of 248.1
-against the limit of 200 (220 tolerated) at one place inside ``u_part0`` near
-its north edge; run 37 read 202.9 at its worst. The gate's net was not traced,
-the cause is not established, and the item stands open in ``signoff/pending``
+against the limit of 200 (220 tolerated) at the input of ``u_part0/hold18111``,
+behind the partition pin ``tpl_base[8]``, whose top net carries 213 um of Metal4;
+run 37 read 202.9 at its worst. The item stands open in ``signoff/pending``
 (``antenna_strict``); runs/antenna_partition_edge.rst holds what was seen.
 
 Hand-off views and clock report

@@ -38,7 +38,8 @@ and documents, and `make` rebuilds the released design from them.
 
 One finding beyond sign-off stands open: the kit's antenna deck in its strict
 form, run once on the top's GDS, reads a ratio of 248.1 against the limit of
-200 at one gate inside `u_part0` (Open items below; `signoff/pending`).
+200 at one partition input gate inside `u_part0` (Open items below;
+`signoff/pending`).
 
 ## Targets and results
 
@@ -95,15 +96,18 @@ section 9.1). The areas below are run 41's sign-off figures.
 
 ## Open items
 
-- Antennas, beyond sign-off: the kit's antenna deck in its strict form, which
-  does not count a driver or diode that only a higher metal joins, reads a
-  cumulative ratio of 248.1 (Metal4 221.2; limit 200, 220 tolerated) at two gate
-  areas inside `u_part0` about 5 um below its north edge (x 902.1 um). The
-  gate's net was not traced. The nearest partition pin, `tpl_harm_i[4]`, is
-  reached by a top route on Metal5 with about 22 um of Metal4 at the pin and a
-  diode beside it, so the Metal4 may lie inside the partition. The cause is not
-  established. Sign-off's antenna check and the kit's DRC pass. Run 37 read
-  202.9 at its worst (runs/antenna_partition_edge.rst).
+- Antennas across the partition edge, beyond sign-off: the kit's antenna deck
+  in its strict form, which does not count a driver or diode that only a higher
+  metal joins, reads a cumulative ratio of 248.1 (Metal4 221.2; limit 200, 220
+  tolerated) at the input of `u_part0/hold18111`, the partition's hold buffer
+  behind its pin `tpl_base[8]`. The top net of that pin carries 213 um of Metal4
+  and 567 um of Metal5 from `u_template/tpl_base_reg[8]`, and neither the
+  driver nor the pin's diode is counted at Metal4, which points to a join only
+  through Metal5. The partition's abstract gives the top's antenna repair no
+  gate area at its pins, so the router's repair cannot see this gate; giving
+  the abstract's input pins their gate area is the fix to try next. Sign-off's
+  antenna check and the kit's DRC pass. Run 37 read 202.9 at its worst
+  (runs/antenna_partition_edge.rst).
 - Four top mutants survive (6, 16, 20 and 25); no test at the ports can reach them
   (runs/top_mutants.rst), and the count meets the bar.
 - Case R13 of the design review: after an `rst_mon<p>_n` release or a `clk_mon<p>`
