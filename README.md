@@ -151,9 +151,13 @@ committed files; a stage reruns when the content of its inputs changes.
 | `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks (scan shift, four-state reset, clock report, flat timing, idle power, gated share, floorplan figures) |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC for `func` and `shift`), and the top's Liberty read back against its netlist |
 | `make clock-report RUN=N` | `doc/clock_report.rst` from the sign-off runs' netlists and parasitics |
+| `signoff run signoff/NAME.toml --release` | the release bars at one level (NAME is hpd_part or hpd_top): every check, the lock, and the figures against runs/signoff.csv; run the partition's first, since the top's reads its report |
+| `openroad -python -exit scripts/rc_fit.py DB SPEF ...` | per-layer wire capacitance and resistance fitted to the flow's extraction, the source of the Metal5 figure in `flow/timing.tcl` |
 | `python3 -m pytest tests/survivors` | twin simulations of the top's surviving mutants, outside CI |
 | `make clean` | removes `build/` contents |
 
 The stages of each level are synth, netlist, floorplan, macros, pins, pdn,
 place_global, place (scan stitching and detailed placement), cts, route, eco and
 final (GDS, DEF, netlist, SPEF), each saving its database under `build/LEVEL/`.
+In run 41, with `THREADS=8` on this machine, the partition's stages took 56
+minutes, the top's 19, the two sign-off runs and the own checks 76.
