@@ -73,3 +73,24 @@ repair sees it, is the fix to try next. The ratio is over the 220 that the
 kit's note lets stand, and the item stands open in ``signoff/pending``
 (``antenna_strict``). Sign-off's antenna check and the kit's standard deck pass
 the same GDS.
+
+Trial, run 43
+=============
+
+A trial outside make, on a copy of run 41's build, gave every input pin of the
+partition's abstract ``ANTENNAGATEAREA`` on Metal4: the summed gate area of the
+pin's loads inside the routed partition (290 pins; ``tpl_base[8]`` 0.1092 um2),
+and rebuilt the top from its floorplan with ``make final-top``. The router's
+antenna repair then put a TopMetal1 jumper into the ``tpl_base[8]`` net (Metal4
+from 213 to 197 um), 92 jumpers in all against 91 in run 41. The strict deck on
+the trial's top GDS (8 threads, 773 s; runs/excerpts/antenna_strict_run43.txt) flagged no gate at all, against 248.1 in
+run 41. A partial sign-off of the trial (slack, antenna, electrical,
+parasitics) passed with setup +0.125 ns and hold +0.097 ns, and its antenna
+check now judged the partition inputs, which it had noted as unchecked for want
+of ``ANTENNAGATEAREA``.
+
+The trial's script is scripts/abstract_gate_area.py. The trial is not part of
+release 1.0. To land it, the flow must write the
+annotated abstract from the routed partition (the abstract of ``flow/abstract.tcl``
+comes from the placed database, before the hold buffers that carry these gates
+exist), and the top must then pass the whole sign-off again.

@@ -143,3 +143,7 @@ is placed standard cells plus macros.
 +-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
 | 42  | hpd_part   | route (stopped)  | 1            |          |             |          |          |     |              | release_run41.rst                 |
 +-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 43  | hpd_top    | trial: abstract  | 1            | +0.125   |             | +0.097   |          |     |              | antenna_partition_edge.rst        |
+|     |            | pin gate areas,  |              |          |             |          |          |     |              |                                   |
+|     |            | partial signoff  |              |          |             |          |          |     |              |                                   |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+

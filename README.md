@@ -104,8 +104,13 @@ section 9.1). The areas below are run 41's sign-off figures.
   and 567 um of Metal5 from `u_template/tpl_base_reg[8]`, and neither the
   driver nor the pin's diode is counted at Metal4, which points to a join only
   through Metal5. The partition's abstract gives the top's antenna repair no
-  gate area at its pins, so the router's repair cannot see this gate; giving
-  the abstract's input pins their gate area is the fix to try next. Sign-off's
+  gate area at its pins, so the router's repair cannot see this gate. A trial
+  outside make (run 43) gave the abstract's input pins the gate area of their
+  loads in the routed partition and rebuilt the top: the strict deck then
+  flagged no gate, and a partial sign-off passed (setup +0.125 ns, hold
+  +0.097 ns). That change is not in release 1.0; the flow must first write the
+  annotated abstract from the routed partition, and the top pass sign-off
+  again (`scripts/abstract_gate_area.py` is the trial's script). Sign-off's
   antenna check and the kit's DRC pass. Run 37 read 202.9 at its worst
   (runs/antenna_partition_edge.rst).
 - Four top mutants survive (6, 16, 20 and 25); no test at the ports can reach them
