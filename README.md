@@ -33,8 +33,9 @@ the lock and the recorded figures of runs/signoff.csv compared
 signoff_hpd_top_run41_release.txt). `make handoff` built the 22 hand-off views
 of both levels from run 41 and `make handoff-check` passed
 (runs/excerpts/handoff_check_run41.txt); `doc/clock_report.rst` and
-`doc/integration.rst` give run 41's figures. Later commits change only records
-and documents, and `make` rebuilds the released design from them.
+`doc/integration.rst` give run 41's figures. Later commits change only records,
+documents and a trial script that `make` does not call, and `make` rebuilds the
+released design from them.
 
 One finding beyond sign-off stands open: the kit's antenna deck in its strict
 form, run once on the top's GDS, reads a ratio of 248.1 against the limit of
