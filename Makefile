@@ -61,7 +61,8 @@ PART_SRAMS  := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
 TOP_SRAMS   := RM_IHPSG13_1P_256x48_c2_bm_bist
 PART_DIR    := $(BUILD)/hpd_part
 TOP_DIR     := $(BUILD)/hpd_top
-ABSTRACT    := $(PART_DIR)/hpd_part.lef $(PART_DIR)/hpd_part_place.lib
+ABSTRACT    := $(PART_DIR)/hpd_part_place.lef $(PART_DIR)/hpd_part_place.lib
+PART_LEF    := $(PART_DIR)/hpd_part.lef
 PART_VIEWS  := $(foreach corner,slow typical fast,$(PART_DIR)/hpd_part_$(corner).lib) \
                $(PART_DIR)/clock_latency.txt
 
@@ -86,11 +87,11 @@ hpd_part_GDS         :=
 hpd_part_TOP_LAYER   := $(MAX_ROUTING_LAYER)
 
 hpd_top_BLACK_BOXES  := hpd_part
-hpd_top_MACRO_LEFS   := $(foreach m,$(TOP_SRAMS),$(call SRAM_LEF,$(m))) $(PART_DIR)/hpd_part.lef
+hpd_top_MACRO_LEFS   := $(foreach m,$(TOP_SRAMS),$(call SRAM_LEF,$(m))) $(PART_LEF)
 hpd_top_MACRO_LIBS   := $(foreach m,$(TOP_SRAMS),$(call SRAM_LIB_SLOW,$(m))) $(PART_DIR)/hpd_part_place.lib
 hpd_top_HALO         := 2
 hpd_top_DENSITY      := 0.60
-hpd_top_ABSTRACT     := $(ABSTRACT)
+hpd_top_ABSTRACT     := $(PART_LEF) $(PART_DIR)/hpd_part_place.lib
 hpd_top_PDN          := pdn_top.tcl
 hpd_top_VIEWS        := $(PART_VIEWS)
 hpd_top_CTS_FILES    := flow/trunks_top.tcl flow/balance_top.tcl flow/clock_inverters.tcl
@@ -131,7 +132,7 @@ macros-part:    $(PART_DIR)/macros.odb
 pins-part:      $(PART_DIR)/pins.odb
 pdn-part:       $(PART_DIR)/pdn.odb
 place-part:     $(PART_DIR)/place.odb
-abstract-part:  $(ABSTRACT)
+abstract-part:  $(ABSTRACT) $(PART_LEF)
 cts-part:       $(PART_DIR)/cts.odb
 route-part:     $(PART_DIR)/route.odb
 eco-part:       $(PART_DIR)/eco.odb
@@ -310,6 +311,17 @@ $(PART_DIR)/abstract.sha: $(PART_DIR)/place.sha FORCE
 $(ABSTRACT) &: $(PART_DIR)/abstract.sha $(PART_DIR)/place.odb
 	$(call run,hpd_part,abstract,env $(call level_env,hpd_part) STAGE_IN=$(PART_DIR)/place.odb \
 	  $(OPENROAD) -threads $(THREADS) flow/abstract.tcl)
+
+# The top reads the abstract with the gate area behind each input pin,
+# taken from the routed partition, so that its antenna repair sees the
+# partition's gates. It therefore starts its floorplan once the partition
+# is routed, and still times against the placed view until its tree.
+$(PART_DIR)/abstract_antenna.sha: $(PART_DIR)/final.sha $(PART_DIR)/abstract.sha FORCE
+	$(call stamp,hpd_part,$< $(PART_DIR)/abstract.sha flow/abstract_antenna.py,$(call level_env,hpd_part))
+
+$(PART_LEF): $(PART_DIR)/abstract_antenna.sha $(PART_DIR)/final.odb $(ABSTRACT)
+	$(call run,hpd_part,abstract_antenna,env STAGE_IN=$(PART_DIR)/final.odb LEF_IN=$(PART_DIR)/hpd_part_place.lef \
+	  LEF_OUT=$@ openroad -python -exit flow/abstract_antenna.py)
 
 # ------------------------------------------------------------------
 # Routed partition's timing views, one session for each corner

@@ -17,7 +17,7 @@ set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0.0 -clock clk_mon  [get_ports rst_mon_n]
 
 write_timing_model -library_name hpd_part -cell_name hpd_part $::env(LEVEL_DIR)/hpd_part_place.lib
-write_abstract_lef -bloat_occupied_layers $::env(LEVEL_DIR)/hpd_part.lef
+write_abstract_lef -bloat_occupied_layers $::env(LEVEL_DIR)/hpd_part_place.lef
 
 # Obstructions over the whole die
 # The bloated obstructions stop 4.8 um short of the west and east edges,
@@ -27,7 +27,7 @@ write_abstract_lef -bloat_occupied_layers $::env(LEVEL_DIR)/hpd_part.lef
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set outline [format "RECT  0 0 %g %g ;" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
-set stream [open $::env(LEVEL_DIR)/hpd_part.lef]
+set stream [open $::env(LEVEL_DIR)/hpd_part_place.lef]
 set text [read $stream]
 close $stream
 set start [string first "\n  OBS" $text]
@@ -35,7 +35,7 @@ if {$start < 0} {
   error "abstract.tcl: no obstructions in the partition's LEF"
 }
 set obstructions [regsub -all {RECT\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s*;} [string range $text $start end] $outline]
-set stream [open $::env(LEVEL_DIR)/hpd_part.lef w]
+set stream [open $::env(LEVEL_DIR)/hpd_part_place.lef w]
 puts -nonewline $stream [string range $text 0 [expr {$start - 1}]]$obstructions
 close $stream
 

@@ -40,9 +40,11 @@ ci-function:
 # ------------------------------------------------------------------
 
 # The top's synthesis reads the partition's timing view, which the flow
-# writes for the slow corner alone, so every corner takes that view.
-PART_VIEW  := $(PART_DIR)/hpd_part_place.lib
-PLACE_VIEWS := $(foreach corner,slow typical fast,-D part_lib_$(corner)=$(PART_VIEW))
+# writes for the slow corner alone, so every corner takes that view. The
+# abstract is the placed partition's, without the routed gate areas.
+PART_VIEW   := $(PART_DIR)/hpd_part_place.lib
+PLACE_VIEWS := $(foreach corner,slow typical fast,-D part_lib_$(corner)=$(PART_VIEW)) \
+               -D part_lef=$(PART_DIR)/hpd_part_place.lef
 
 ci-early: $(PART_PLACED) $(ABSTRACT) $(TOP_SYNTH)
 	$(SIGNOFF_RUN) signoff/hpd_part.toml --early $(PART_PLACED) --out $(CI_DIR)/hpd_part_early

@@ -35,7 +35,7 @@ handoff: $(HANDOFF_VIEWS)
 define handoff_rules
 
 $(HANDOFF_DIR)/$(1)/handoff.sha: FORCE
-	$$(call stamp,$(1),flow/handoff_abstract.tcl flow/handoff_spef.tcl flow/handoff_sdc.tcl \
+	$$(call stamp,$(1),flow/handoff_abstract.tcl flow/abstract_antenna.py flow/handoff_spef.tcl flow/handoff_sdc.tcl \
 	  flow/handoff_view.tcl flow/parasitics.tcl flow/timing.tcl constraints/hpd_top_view.sdc \
 	  constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $$(call sdc_files,$(1)),$$(call late_env,$(1)))
 
@@ -45,9 +45,13 @@ $(HANDOFF_DIR)/$(1)/$(1).gds: $(HANDOFF_DIR)/$(1)/handoff.sha $(BUILD)/$(1)/fina
 $(HANDOFF_DIR)/$(1)/$(1).v: $(HANDOFF_DIR)/$(1)/handoff.sha $(BUILD)/$(1)/final.odb
 	cp $(BUILD)/$(1)/final.v $$@
 
+# The abstract's inputs carry the gate area behind them, for the antenna
+# repair of the level above
 $(HANDOFF_DIR)/$(1)/$(1).lef: $(HANDOFF_DIR)/$(1)/handoff.sha $(BUILD)/$(1)/final.odb
-	$$(call run,$(1),handoff_lef,env STAGE_IN=$(BUILD)/$(1)/final.odb LEF_OUT=$$@ \
+	$$(call run,$(1),handoff_lef,env STAGE_IN=$(BUILD)/$(1)/final.odb LEF_OUT=$$(@D)/$(1)_abstract.lef \
 	  $(OPENROAD) flow/handoff_abstract.tcl)
+	$$(call run,$(1),handoff_lef_antenna,env STAGE_IN=$(BUILD)/$(1)/final.odb LEF_IN=$$(@D)/$(1)_abstract.lef \
+	  LEF_OUT=$$@ openroad -python -exit flow/abstract_antenna.py)
 
 $(foreach corner,$(HANDOFF_CORNERS),
 $(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef: $(HANDOFF_DIR)/$(1)/handoff.sha $(BUILD)/$(1)/final.odb

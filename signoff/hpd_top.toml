@@ -5,8 +5,10 @@
 include = "signoff/hpd_top.limits.toml"
 design  = "designs/hpd_top.json"
 
-# Timing views of the hardened partition, one session per corner
+# Abstract and timing views of the hardened partition, the views one
+# session per corner
 [vars]
+part_lef         = "build/hpd_part/hpd_part.lef"
 part_lib_slow    = "build/hpd_part/hpd_part_slow.lib"
 part_lib_typical = "build/hpd_part/hpd_part_typical.lib"
 part_lib_fast    = "build/hpd_part/hpd_part_fast.lib"
@@ -72,7 +74,7 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[macro]]
 name = "hpd_part"
-lef  = "build/hpd_part/hpd_part.lef"
+lef  = "$part_lef"
 gds  = "build/hpd_part/final.gds"
 lib  = { slow = "$part_lib_slow", typical = "$part_lib_typical", fast = "$part_lib_fast" }
 
