@@ -6,7 +6,7 @@ ITASCA-HPD chip integration
 =========
 
 The HPD is delivered as the hardened block ``hpd_top``, 4,302.72 um by 1,874.88 um
-in IHP SG13G2 (run 41 layout, signed off), with its four partitions ``u_part0`` to ``u_part3``
+in IHP SG13G2 (run 45 layout, signed off), with its four partitions ``u_part0`` to ``u_part3``
 inside. It takes
 ``clk_core`` from the chip clock generator, the 32 fire strobes from the transmit
 beamformer and the forwarded clocks and data of four monitor ADCs. It drives 512
@@ -81,7 +81,8 @@ only to read the GDS and netlist of ``hpd_top`` in full.
 |                              | included                                                   |
 +------------------------------+------------------------------------------------------------+
 | hpd_top.lef                  | abstract with signal and supply pins, every layer from     |
-|                              | Metal1 to TopMetal2 obstructed over the whole die          |
+|                              | Metal1 to TopMetal2 obstructed over the whole die, each    |
+|                              | input pin with the gate area behind it                     |
 +------------------------------+------------------------------------------------------------+
 | hpd_top.v                    | gate-level netlist with the scan chains, partitions as     |
 |                              | instances of hpd_part                                      |
@@ -107,12 +108,12 @@ is not the insertion to the registers. The views carry no derate, so the chip mu
 give the ``hpd_top`` cell the 5% on-chip variation of every other cell.
 
 ``make handoff-check`` times the top's view in a wrapper against the routed netlist
-with the run's parasitics, on the same port budgets. On the run 41 database, with
+with the run's parasitics, on the same port budgets. On the run 45 database, with
 the view derated by 5%, clock-to-output of ``wave_out`` and ``hrdata`` came within
-0.062 ns of the netlist at the slow corner and 0.014 ns at the fast corner, and
-the output slacks within 0.062 ns (runs/excerpts/handoff_check_run41.txt). The
+0.061 ns of the netlist at the slow corner and 0.014 ns at the fast corner, and
+the output slacks within 0.060 ns (runs/excerpts/handoff_check_run45.txt). The
 input checks of the view are slightly optimistic, because a derate does not
-reach a setup or hold check. The worst input setup slack read up to 0.20 ns
+reach a setup or hold check. The worst input setup slack read up to 0.21 ns
 better than the netlist at the slow corner (the AHB inputs), and 2.01 ns better
 on ``hresetn``, whose checks stand for the synchronizers of two clocks. A chip that times the block's inputs close to their
 budgets should use the netlist and parasitics.
@@ -168,8 +169,8 @@ inside the block.
 
 The static IR-drop limit of 3% per rail (36 mV at 1.2 V) is measured from the
 block's pins. It is divided as 2.0% (24 mV) inside a partition and 1.0% (12 mV)
-at the top, because the drops of the two levels add at a partition cell. Run 41
-measured 0.065% in the partition and 0.519% at the top (sign-off). The drop of the
+at the top, because the drops of the two levels add at a partition cell. Run 45
+measured 0.065% in the partition and 0.515% at the top (sign-off). The drop of the
 chip grid up to the TopMetal2 straps must be budgeted by the chip.
 
 The block is routed on Metal1 to TopMetal1 and carries its supply on TopMetal2, so
@@ -178,11 +179,20 @@ No chip signal or supply may cross the block, and chip routing reaches each pin
 on Metal4 from outside the die edge. No keep-out beyond the die edge is needed by
 the block.
 
+OpenROAD writes abstracts without antenna values, so the hand-off abstract of
+each level is given them afterwards (``flow/abstract_antenna.py``). Every input
+pin carries ``ANTENNAGATEAREA``, the summed gate area of its loads in the routed
+database, so that the chip's antenna repair can judge the wire that it lays to
+the pin. ``htrans[0]`` reaches no gate and carries none. Output pins carry no
+diffusion area, so a checker treats the chip's nets from them as unprotected,
+which errs on the safe side. The top is built on the partition's abstract with
+the same values.
+
 6. Clocks and resets
 ====================
 
 The clocks enter at the pins of section 4. Their insertion from the pin to the
-registers, measured on run 41 with sign-off's parasitics at the slow corner
+registers, measured on run 45 with sign-off's parasitics at the slow corner
 (``hclk`` on run 37), is listed below; ``doc/clock_report.rst`` gives the full figures at the slow and fast
 corners. The chip clock generator must balance the logic that talks to the block
 against these figures.
@@ -190,12 +200,12 @@ against these figures.
 +-------------------+-----------------+----------------------+-----------------+-----------------+
 | Clock             | Period          | Source               | Insertion (ns)  | Skew (ns)       |
 +===================+=================+======================+=================+=================+
-| clk_core          | 7.5 ns          | chip clock generator | top registers   | 0.340 top,      |
-|                   | (133.33 MHz)    |                      | 2.798 to 3.433, | 0.251 in a      |
+| clk_core          | 7.5 ns          | chip clock generator | top registers   | 0.336 top,      |
+|                   | (133.33 MHz)    |                      | 2.806 to 3.437, | 0.251 in a      |
 |                   |                 |                      | partition       | partition,      |
 |                   |                 |                      | registers up to | top to          |
-|                   |                 |                      | 3.584           | partition up to |
-|                   |                 |                      |                 | 0.491           |
+|                   |                 |                      | 3.579           | partition up to |
+|                   |                 |                      |                 | 0.478           |
 +-------------------+-----------------+----------------------+-----------------+-----------------+
 | clk_mon0 to       | 20 ns (50 MHz)  | monitor ADC p,       | 1.896 to 2.311  | 0.204           |
 | clk_mon3          |                 | forwarded with its   |                 |                 |
@@ -208,7 +218,7 @@ against these figures.
 +-------------------+-----------------+----------------------+-----------------+-----------------+
 
 The ``clk_core`` specification allows 5.1 ns of insertion, 0.6 ns of skew in a
-level and 0.8 ns from top to partition, and run 41 meets all three. ``clk_mon<p>``
+level and 0.8 ns from top to partition, and run 45 meets all three. ``clk_mon<p>``
 reaches only partition p, and the clocks are asynchronous to each other in func.
 
 The resets are active low and asserted asynchronously. The requirements are
@@ -310,7 +320,7 @@ while the scan clock is held and reach every flop within 20 ns. ``scan_en`` and
 The block has ten scan chains. In shift, every clock port carries the 25 MHz scan
 clock, ``scan_en`` and ``test_mode`` are 1, the clock gates are forced on and the
 reset synchronizers pass their pin through. In func both controls must be 0. The
-chains of run 41 (``scripts/scan_shift.py``) are listed below.
+chains of run 45 (``scripts/scan_shift.py``) are listed below.
 
 +--------+--------------+---------------+------------+-------+--------------------------------+
 | Chain  | scan_in      | scan_out      | Clock port | Flops | Contents                       |
@@ -382,12 +392,11 @@ should be repeated.
 12. Status
 ==========
 
-Run 41 signed off both levels (SIGNOFF PASS at ``hpd_part`` and ``hpd_top``, every
-own check passing), and the hand-off views of ``make handoff`` are those of run 41.
+Run 45 signed off both levels (SIGNOFF PASS at ``hpd_part`` and ``hpd_top``, every
+own check passing), and the hand-off views of ``make handoff`` are those of run 45.
 The clock figures of section 6 but ``hclk``, the check of the views (section 3),
-the IR figures (section 5) and the scan chains (section 9) come from run 41. The
+the IR figures (section 5) and the scan chains (section 9) come from run 45. The
 pin lists, the grid's straps, the view's clock-tree arc and the mean arrival of
 section 8 were measured on run 35, and ``hclk`` on run 37, as each names; they
-were not measured again on run 41, whose pin and grid scripts are those of run
-35. The README lists the open items, among them the strict antenna finding
-inside ``u_part0``.
+were not measured again on run 45, whose pin and grid scripts are those of run
+35. The README lists the open items.

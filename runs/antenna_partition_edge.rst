@@ -2,9 +2,9 @@
 .. antenna_partition_edge.rst : antenna ratios across the partition edge
 .. ------------------------------------------------------------------
 
-=================================================
-Antennas across the partition edge, runs 35 to 41
-=================================================
+==================================================
+Antennas across the partition edge, runs 35 to 45
+==================================================
 
 The partition's abstract carries no antenna values, so neither the top's router
 nor sign-off's antenna check on the routed top sees a partition's own wire to
@@ -89,8 +89,58 @@ parasitics) passed with setup +0.125 ns and hold +0.097 ns, and its antenna
 check now judged the partition inputs, which it had noted as unchecked for want
 of ``ANTENNAGATEAREA``.
 
-The trial's script is scripts/abstract_gate_area.py. The trial is not part of
-release 1.0. To land it, the flow must write the
-annotated abstract from the routed partition (the abstract of ``flow/abstract.tcl``
-comes from the placed database, before the hold buffers that carry these gates
-exist), and the top must then pass the whole sign-off again.
+The trial's script was scripts/abstract_gate_area.py. It was not part of
+release 1.0, because ``flow/abstract.tcl`` writes the abstract from the placed
+database, before the hold buffers that carry these gates exist.
+
+In the flow, runs 44 and 45
+===========================
+
+From commit ``6c9864d`` on, the placed abstract is written as
+``hpd_part_place.lef``, and ``flow/abstract_antenna.py`` (the trial's script
+as a make step) writes ``hpd_part.lef`` from it and the routed partition. The
+top's floorplan and sign-off read that file, so the top starts its floorplan
+once the partition is routed. CI's early sign-off of the top, which runs before
+any routing, reads the placed abstract. The hand-off abstracts of both levels
+get the same values. The step's log for run 44::
+
+    abstract_antenna.py: wrote build/hpd_part/hpd_part.lef, 290 inputs annotated
+
+The file was identical to the trial's. Run 44 rebuilt the top on run 41's
+partition (``make final-top THREADS=6``). Its router put in 92 jumpers and 7
+diodes, as in the trial, and the strict deck on its GDS flagged nothing
+(runs/excerpts/antenna_strict_run44.txt). The full sign-off of the top passed
+(runs/excerpts/signoff_hpd_top_run44.txt)::
+
+    PASS  antenna      1 of 1 items passed, 27 s
+    SIGNOFF PASS hpd_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Run 41's antenna check had noted "not checked, for want of ANTENNAGATEAREA in
+the LEF: the inputs of hpd_part", and run 44's check has no such note. The
+figures before and after are given below.
+
++----------------------------------+-------------------+-------------------+
+| Figure                           | Run 41            | Run 44            |
++==================================+===================+===================+
+| strict deck, worst ratio         | 248.1             | no item           |
++----------------------------------+-------------------+-------------------+
+| router jumpers, diodes           | 91, 7             | 92, 7             |
++----------------------------------+-------------------+-------------------+
+| top setup, slow (sign-off)       | +0.066 ns         | +0.125 ns         |
++----------------------------------+-------------------+-------------------+
+| top hold, fast (sign-off)        | +0.099 ns         | +0.097 ns         |
++----------------------------------+-------------------+-------------------+
+| sign-off antenna check           | partition inputs  | partition inputs  |
+|                                  | not judged        | judged, clean     |
++----------------------------------+-------------------+-------------------+
+
+Run 45, the clean ``make signoff`` of commit ``6c9864d`` from a fresh clone
+(runs/release_run45.rst), built a top whose DEF is identical to run 44's. The
+strict deck on its GDS flagged nothing on any of its 31 rule categories (4
+threads, 966 s; runs/excerpts/antenna_strict_run45.txt), and sign-off passed
+at both levels. The item ``antenna_strict`` was taken out of
+``signoff/pending``.
+
+The strict deck is not part of ``make signoff``. It was run by hand on the GDS
+of runs 35, 37, 41, 43, 44 and 45, and the run 41 finding shows that it flags a
+gate over the limit.

@@ -87,3 +87,34 @@ Flat hold at the fast corner now lies 0.059 ns below sign-off's hierarchical
 figure, inside the top ECO's hold margin of 0.10 ns. Setup agrees to the
 picosecond on the top's worst path. Setup fails in both on the top's host
 read-data paths, which are listed in ``signoff/pending``.
+
+Runs 41 and 45, output hold
+==========================
+
+In run 41 flat timing read hold +0.008 ns at the fast corner in func, while the
+top's sign-off read +0.099 ns. The flat script's worst path
+(``build/own/sta/flat_boundary_func_fast.rpt``) and sign-off's report of the
+same port (``timing/func/fast_1p32V_m40C/hold.rpt``) were compared. The worst
+flat path is an output of the waveform bus, whose -0.3 ns hold budget is
+referenced to the mean clock arrival by ``at_mean_arrival``::
+
+    flat:      u_part3/u_playback/wave_out_reg[118] -> wave_out[502]
+               arrival 1.687   reference u_part2/u_demod/amp_lane1_reg[11]/CLK at 1.329   slack +0.008
+    sign-off:  u_part3 -> wave_out[486]
+               arrival 1.698   reference u_sequencer/cfg_addr_reg[18]/CLK at 1.247      slack +0.101
+    sign-off:  wave_out[502]                                                            slack +0.104
+
+The data arrives within 0.011 ns in both. The difference is the reference pin.
+Sign-off sees only the top's registers, so the mean that ``at_mean_arrival``
+finds is the top's (1.247 ns at the fast corner). The flat run sees every
+register of both levels, whose mean lies 0.082 ns later (1.329 ns), in the
+partitions' deeper trees. The output budget then counts from a later edge, and
+hold at the bus reads about 0.09 ns worse. The flat figure is the stricter
+reading of the specification's output budget, and it passes. No view or derate
+fault was found on this path. The other flat hold paths of run 41 were not
+compared.
+
+Run 45 reads +0.005 ns in the same place, at ``wave_out[102]`` from
+``u_part0/u_playback/wave_out_reg[102]``, with the flat reference at
+``u_part1/u_demod/capture_address_reg[5]/CLK`` (1.328 ns), while sign-off
+reads +0.097 ns at the top.

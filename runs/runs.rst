@@ -147,3 +147,14 @@ is placed standard cells plus macros.
 |     |            | pin gate areas,  |              |          |             |          |          |     |              |                                   |
 |     |            | partial signoff  |              |          |             |          |          |     |              |                                   |
 +-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 44  | hpd_top    | abstract with    | 1            | +0.125   | 0           | +0.097   |          | 0   | cells        | antenna_partition_edge.rst        |
+|     |            | gate areas in    |              |          |             |          |          |     | 168,520      |                                   |
+|     |            | the flow,        |              |          |             |          |          |     |              |                                   |
+|     |            | signoff, PASS    |              |          |             |          |          |     |              |                                   |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 45  | hpd_part   | clean make       | 1            | +0.164   | 0           | +0.045   |          | 0   | cells        | release_run45.rst                 |
+|     |            | signoff, PASS    |              |          |             |          |          |     | 489,728      |                                   |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 45  | hpd_top    | clean make       | 1            | +0.125   | 0           | +0.097   |          | 0   | cells        | release_run45.rst,                |
+|     |            | signoff, PASS    |              |          |             |          |          |     | 168,520      | antenna_partition_edge.rst        |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+

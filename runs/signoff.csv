@@ -30,17 +30,17 @@ hpd_top,bench_mac_lanes,1
 hpd_top,bench_wave_bits_per_cycle,512
 hpd_top,bench_workload_end_ns,210405
 hpd_top,bench_workload_start_ns,115683
-hpd_top,cell_area_um2,168554
+hpd_top,cell_area_um2,168520
 hpd_top,core_area_um2,8.02738e+06
 hpd_top,die_area_um2,8.06708e+06
 hpd_top,excepted_endpoints,3347
 hpd_top,exceptions,15
-hpd_top,hold_slack_ns,0.09925
+hpd_top,hold_slack_ns,0.097444
 hpd_top,loop_latency_margin_cycles,-243
 hpd_top,max_delays_ns,48.75
 hpd_top,period_ns,7.5
-hpd_top,power_mw,83.2763
-hpd_top,setup_slack_ns,0.065914
+hpd_top,power_mw,83.2616
+hpd_top,setup_slack_ns,0.125095
 hpd_top,synth_cells,4100
 hpd_top,timed_endpoints,12820
-hpd_top,wire_length_um,1.3337e+06
+hpd_top,wire_length_um,1.33531e+06
