@@ -88,3 +88,18 @@ the netlist on clock-to-output and output slack at the slow corner
 gate area behind their inputs (290 pins of ``hpd_part``, 207 of ``hpd_top``;
 ``htrans[0]`` reaches no gate). ``make clock-report RUN=45`` wrote
 ``doc/clock_report.rst``.
+
+Release runs
+============
+
+``signoff run --release`` ran at each level on run 45's build from a clone of
+commit ``9fb10e7`` (the records of run 45; its design, constraints and flow are
+those of ``6c9864d``) made in the project's parent folder, so that the lock was
+compared, with ``build/`` linked to run 45's. The partition's run ended before
+the top's began. The release bars compare the figures with runs/signoff.csv and
+accept no open sign-off item (runs/excerpts/signoff_hpd_part_run45_release.txt
+and signoff_hpd_top_run45_release.txt)::
+
+    SIGNOFF PASS hpd_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS hpd_top: 31 passed; not applicable: frozen, rebuilt, faults
+

@@ -23,14 +23,19 @@ SIGNOFF PASS counts as signed off.
 
 ## Release 1.1
 
-Release 1.1 is the design, constraints and flow of `6c9864d` that run 45
-built. It differs from release 1.0 (`ead8994`,
+Release 1.1 is commit `9fb10e7`, the records of run 45, whose design,
+constraints and flow are those of `6c9864d` that run 45 built. On run 45's
+build, `signoff run --release` gave SIGNOFF PASS at `hpd_part` (30 checks
+passed) and at `hpd_top` (31 passed), with the lock and the recorded figures of
+runs/signoff.csv compared (runs/excerpts/signoff_hpd_part_run45_release.txt and
+signoff_hpd_top_run45_release.txt). It differs from release 1.0 (`ead8994`,
 run 41) in the partition abstract that the top is built on: its input pins carry
 the gate area behind them, so that the top's antenna repair sees the partition's
 gates (runs/antenna_partition_edge.rst). `make handoff`
 built the 22 hand-off views of both levels from run 45 and `make handoff-check`
 passed (runs/excerpts/handoff_check_run45.txt). `doc/clock_report.rst` and
-`doc/integration.rst` give run 45's figures.
+`doc/integration.rst` give run 45's figures. Later commits change only records
+and documents, and `make` rebuilds the released design from them.
 
 The kit's antenna deck in its strict form, run by hand on run 45's top GDS,
 flags no gate (runs/excerpts/antenna_strict_run45.txt), where run 41 read 248.1.
