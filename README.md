@@ -107,11 +107,12 @@ remains is listed below.
 - Thin margin, not a miss: flat timing reads hold +0.005 ns at the fast corner
   in func (run 45), where the hierarchical sign-off of the top reads +0.097 ns.
   The worst flat paths end at `wave_out`, whose -0.3 ns hold budget counts from
-  the mean clock arrival. Flat timing takes that mean over the registers of
-  both levels (1.328 ns at the fast corner), and sign-off over the top's alone
-  (1.247 ns), so the flat reading is the stricter one. The data
-  arrives within 0.011 ns in both (run 41, runs/flat_against_hierarchical.rst).
-  The other flat hold paths were not compared.
+  a register at the mean clock arrival. Flat timing finds that register among
+  the registers of both levels (its clock arrives at 1.328 ns at the fast
+  corner), sign-off among the top's alone (1.247 ns), so the flat reading is
+  the stricter one. The data arrives within 0.011 ns in both (run 41,
+  runs/flat_against_hierarchical.rst). The other flat hold paths were not
+  compared.
 - The strict antenna deck is run by hand on the top GDS, outside `make
   signoff` (runs/antenna_partition_edge.rst).
 
