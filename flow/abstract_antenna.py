@@ -71,6 +71,11 @@ if unknown:
 if annotated == 0:
     sys.exit("abstract_antenna.py: no input pin reaches a gate")
 
+# Every input pin of the abstract must have been read
+inputs = text.count("DIRECTION INPUT")
+if annotated + len(without_gate) != inputs:
+    sys.exit(f"abstract_antenna.py: {inputs} input pins in {placed_lef}, {annotated + len(without_gate)} read")
+
 with open(routed_lef, "w") as stream:
     stream.write(text)
 print(f"abstract_antenna.py: wrote {routed_lef}, {annotated} inputs annotated")
