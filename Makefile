@@ -209,7 +209,9 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sha
 $(BUILD)/$(1)/floorplan.sha: $(BUILD)/$(1)/synth.sha $$($(1)_ABSTRACT) FORCE
 	$$(call stamp,$(1),$$< flow/netlist.tcl flow/timing.tcl flow/floorplan.py $$(call sdc_files,$(1)) $$($(1)_ABSTRACT),$$(call level_env,$(1)))
 
-$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sha $(BUILD)/$(1)/synth.v $$($(1)_ABSTRACT)
+# The abstract's content is in the stamp, so its date only orders the
+# steps. Rewritten with equal content, it must not rebuild the top.
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sha $(BUILD)/$(1)/synth.v | $$($(1)_ABSTRACT)
 	$$(call run,$(1),netlist,env $$(call level_env,$(1)) $(OPENROAD) -threads $(THREADS) flow/netlist.tcl)
 	$$(call run,$(1),floorplan,env $$(call level_env,$(1)) STAGE_IN=$$(@D)/synth.odb STAGE_OUT=$$@ \
 	  openroad -python -exit flow/floorplan.py)
