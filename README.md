@@ -35,9 +35,10 @@ gates (runs/antenna_partition_edge.rst). `make handoff`
 built the 22 hand-off views of both levels from run 45 and `make handoff-check`
 passed (runs/excerpts/handoff_check_run45.txt). `doc/clock_report.rst` and
 `doc/integration.rst` give run 45's figures. Later commits change records and
-documents, and add a check to `flow/abstract_antenna.py` that every input pin of
-the abstract was read, which leaves its output unchanged on run 45's databases;
-`make` rebuilds the released design from them.
+documents, add a check to `flow/abstract_antenna.py` that every input pin of the
+abstract was read, which leaves its output unchanged on run 45's databases, and
+let a level's floorplan wait for the abstract without rebuilding on its date
+alone. `make` rebuilds the released design from them.
 
 The kit's antenna deck in its strict form, run by hand on run 45's top GDS,
 flags no gate (runs/excerpts/antenna_strict_run45.txt), where run 41 read 248.1.
