@@ -354,7 +354,7 @@ cycles, and a transfer completes at the end of the cycle in which ``hreadyout`` 
 | 1     | NONSEQ, read, haddr = 0x0000, hsize = 3'b010 | previous transfer                                |
 +-------+----------------------------------------------+--------------------------------------------------+
 | 2     | next transfer                                | hreadyout = 1, hresp = OKAY, hrdata =            |
-|       |                                              | 0x4850_4401                                      |
+|       |                                              | 0x4850_4402                                      |
 +-------+----------------------------------------------+--------------------------------------------------+
 
 A write of ``HSTATUS`` completes in cycle 2 in the same way, and takes effect at the
@@ -435,7 +435,7 @@ SRAM contents are not reset.
 +------------------+---------------+-------------+------+-------------+------------------------------------------------+
 | Address          | Name          | Access      | Side | Reset       | Contents                                       |
 +==================+===============+=============+======+=============+================================================+
-| 0x0000           | ID            | RO          | hclk | 0x4850_4401 | block identifier                               |
+| 0x0000           | ID            | RO          | hclk | 0x4850_4402 | block code and revision, see below             |
 +------------------+---------------+-------------+------+-------------+------------------------------------------------+
 | 0x0004           | HSTATUS       | RO, W1C     | hclk | see 4.2     | core reset and abort status                    |
 +------------------+---------------+-------------+------+-------------+------------------------------------------------+
@@ -473,6 +473,21 @@ SRAM contents are not reset.
 +------------------+---------------+-------------+------+-------------+------------------------------------------------+
 | 0x4000 to 0x4FFF | CAPTURE       | RO          | core | none        | capture SRAMs (cfg 0x100 to 0x1FF)             |
 +------------------+---------------+-------------+------+-------------+------------------------------------------------+
+
+``ID`` holds the block code in bits 31:8, 0x485044 (``HPD`` in ASCII), and the
+revision of the design in bits 7:0. Software tells the releases apart by the
+revision below.
+
++----------+-------------+---------+-----------------------------------------------------------+
+| Revision | ID          | Release | Difference                                                |
++==========+=============+=========+===========================================================+
+| 0x01     | 0x4850_4401 | 1.0,    | the first loop after a wake can skip a partition whose    |
+|          |             | 1.1     | monitor reset or clock came back while its gate was       |
+|          |             |         | closed (section 4.6)                                      |
++----------+-------------+---------+-----------------------------------------------------------+
+| 0x02     | 0x4850_4402 | 1.2     | the arm waits until every partition's core side has taken |
+|          |             |         | such a release (section 4.6)                              |
++----------+-------------+---------+-----------------------------------------------------------+
 
 Every other address is unmapped and gets ERROR (section 3.4). The registers from
 ``CAP_DELAY`` to ``TIMEOUT`` may be written at any time, including while the
@@ -544,7 +559,8 @@ rebuild. A change while a loop or rebuild runs does not affect it.
 +------------+-----------------+------------------------------------------------------------------------+
 | Bits       | Field           | Meaning                                                                |
 +============+=================+========================================================================+
-| 0          | BUSY            | the sequencer is not idle (armed, in a loop, or in a rebuild)          |
+| 0          | BUSY            | the sequencer is not idle (arm wait, armed, in a loop, or in a         |
+|            |                 | rebuild)                                                               |
 +------------+-----------------+------------------------------------------------------------------------+
 | 1          | ARMED           | a loop is armed and waits for its firing                               |
 +------------+-----------------+------------------------------------------------------------------------+
@@ -590,10 +606,33 @@ than 255 cycles after the first.
 The core side of partition p takes the release of ``rst_mon<p>_n``, and the
 acknowledge of an abort, only while the regional gate of partition p is open. One
 that comes while the gates are closed (specification, section 2.8) is taken only
-after the gate opens again. A write of ``CTRL`` that sets RUN and ADAPT together
-opens the gate and arms the loop in the same few cycles, and the arm comes first.
-That arm sets ``capture_missed``, and the first loop skips both lanes of
-partition p.
+after the gate opens again. The sequencer therefore arms a loop only once all four
+partition gates have been open for 15 consecutive ``clk_core`` cycles
+(specification, section 2.8). A write of ``CTRL`` that sets RUN and ADAPT together
+while the gates are closed opens them, and ``seq_arm`` then comes 17 cycles after
+RUN is set, against 2 cycles without the wait.
+
+A release of ``rst_mon<p>_n``, or a ``clk_mon<p>`` restart that completes an abort,
+that comes before that write is taken by the first loop, which captures and
+updates partition p like the others, and ``capture_missed`` is not set. One that
+comes between the write and ``seq_arm`` is taken by this loop or by the next. One
+that comes after ``seq_arm`` is a reset or stop during the loop, with the outcome
+given above.
+
+While the gates stay open (RUN set, a loop or rebuild running) the wait has
+already elapsed, so the arm takes one cycle and the loop latency and firing rate
+are unchanged. During the wait ``SEQ_STATUS.BUSY`` reads 1 and ``ARMED`` reads 0. A
+strobe that comes during the wait starts playback as usual but no capture, and the
+loop takes the first firing after the arm. Clearing RUN during the wait cancels the
+arm, so no loop runs and none is counted. SETUP, SHAPE, LANE0 and LANE1 are latched
+when the sequencer leaves idle for the wait, and a later ``CTRL`` write applies from
+the next arm. A REBUILD requested during the wait is held pending like one during
+a loop.
+
+Release 1.1 (ID revision 0x01) armed without the wait. A write of ``CTRL`` that set
+RUN and ADAPT together while the gates were closed armed the loop before partition
+p had taken such a release, so that first loop set ``capture_missed`` and skipped
+both lanes of partition p. The next loop captured normally.
 
 4.7 AMP
 -------

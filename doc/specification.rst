@@ -150,7 +150,9 @@ so all four partitions rebuild in lockstep.
 | Step     | Sequencer                                    | Partitions                               |
 +==========+==============================================+==========================================+
 | 1 Arm    | Latches CTRL.SETUP, SHAPE, LANE0 and LANE1   | Latch setup, lane elements and the       |
-|          | as the active values and pulses seq_arm.     | static settings.                         |
+|          | as the active values, waits until the        | static settings.                         |
+|          | partition gates have been open for 15 cycles |                                          |
+|          | (section 2.8) and pulses seq_arm.            |                                          |
 |          | SEQ_STATUS.ARMED reads 1.                    |                                          |
 +----------+----------------------------------------------+------------------------------------------+
 | 2 Firing | Waits for the first rising strobe on any of  | Start capture on the first lane strobe   |
@@ -209,6 +211,40 @@ regional gates are closed. This is the receive-interval state, in which the idle
 power target applies. A host access to a partition or to a template SRAM opens the
 gates it needs for its duration. After a reset the regional enables are on, and a
 gate closes only after its partition reports that its own reset is released.
+
+A partition's core side runs on its gated clock, so a release of ``rst_mon<p>_n``
+or an abort acknowledge from a restarted ``clk_mon<p>`` that comes while the gate
+is closed waits in its synchronizer until the gate opens. The sequencer therefore
+pulses ``seq_arm`` only after all four partition gates have been open for
+``WAKE_CYCLES`` = 15 consecutive cycles. A counter in ``clk_core`` clears whenever
+a partition enable is off and counts up to 15 while all four are on. The wait
+covers the slowest case, a ``clk_mon`` restart at the moment the gates open with an
+abort still pending, as derived below for the 20 ns ``clk_mon`` against the 7.5 ns
+``clk_core``.
+
++-------------------------------------------------------------+------------+-----------+
+| Step                                                        | Time       | clk_core  |
+|                                                             |            | cycles    |
++=============================================================+============+===========+
+| abort toggle through the two-flop synchronizer of the       | 4 x 20 ns  | 10.7      |
+| capture side, acknowledge toggle on the next edge, one      |            |           |
+| period for the phase                                        |            |           |
++-------------------------------------------------------------+------------+-----------+
+| acknowledge (or the monitor reset release) through the      | 4 x 7.5 ns | 4         |
+| core side's two-flop synchronizer and its ``abort_wait`` or |            |           |
+| ``monitor_ready`` register, one period for the phase        |            |           |
++-------------------------------------------------------------+------------+-----------+
+| wait, rounded up                                            |            | 15        |
++-------------------------------------------------------------+------------+-----------+
+
+``seq_arm`` leaves the sequencer one cycle after the wait ends and is registered
+again in the partition, which adds two cycles of margin before the arm is decided.
+While RUN is set or a loop or rebuild runs the gates never close, so in steady
+running the wait has elapsed long before each arm and costs nothing. After a wake
+it delays the first arm by 15 cycles, whether or not a release was pending,
+because the sequencer cannot see a partition's core side until its gate is open.
+Release 1.1 had no wait, and its first loop after such a wake skipped partition p
+(interface specification, section 4.6).
 
 2.9 Reference phase programming and convergence
 -----------------------------------------------
@@ -1224,6 +1260,12 @@ The cases below are where the design could fail or where a choice had to be made
 +------------------------------------------+------------------------------------------------------------+
 | RUN cleared while a loop is armed        | the arm is released through the firing timeout,            |
 |                                          | capture_missed is set and two empty passes end the loop    |
++------------------------------------------+------------------------------------------------------------+
+| monitor reset released, or clk_mon       | the arm waits until every partition gate has been open for |
+| restarted after a timeout, while the     | 15 cycles, so the first loop captures that partition       |
+| regional gates are closed                | (section 2.8). Release 1.1 skipped it in that loop.        |
++------------------------------------------+------------------------------------------------------------+
+| RUN cleared during the arm wait          | the arm is cancelled, no loop runs and none is counted     |
 +------------------------------------------+------------------------------------------------------------+
 | REBUILD requested during a rebuild       | held and run once more afterwards. Requests while one is   |
 |                                          | pending merge.                                             |
