@@ -624,7 +624,10 @@ already elapsed, so the arm takes one cycle and the loop latency and firing rate
 are unchanged. During the wait ``SEQ_STATUS.BUSY`` reads 1 and ``ARMED`` reads 0. A
 strobe that comes during the wait starts playback as usual but no capture, and the
 loop takes the first firing after the arm. Clearing RUN during the wait cancels the
-arm, so no loop runs and none is counted. SETUP, SHAPE, LANE0 and LANE1 are latched
+arm, so no loop runs and none is counted. A host write takes longer than the wait,
+so after a wake the next ``CTRL`` write lands after ``seq_arm``. Only a write that
+lands in the one-cycle arm of a re-arm at the end of a loop meets the arm, and
+then clearing RUN cancels it. SETUP, SHAPE, LANE0 and LANE1 are latched
 when the sequencer leaves idle for the wait, and a later ``CTRL`` write applies from
 the next arm. A REBUILD requested during the wait is held pending like one during
 a loop.

@@ -316,12 +316,13 @@ def main():
     parser.add_argument("designs", nargs="+", metavar="NETLIST_OR_ODB",
                         help="netlists (.v) or databases (.odb) of the top and of the partition it holds, "
                              "or of one level alone")
+    parser.add_argument("--work", default=str(BUILD), help="build folder")
     args = parser.parse_args()
 
     try:
         modules = {}
         for number, design in enumerate(args.designs):
-            netlist, _ = netlist_from(design, f"design{number}_{Path(design).stem}", BUILD)
+            netlist, _ = netlist_from(design, f"design{number}_{Path(design).stem}", Path(args.work))
             key("netlist", netlist)
             for name, module in read_netlist(netlist).items():
                 if name in modules:

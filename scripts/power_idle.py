@@ -463,11 +463,19 @@ def sram_models(used):
     return files
 
 
+# The released top and an ECO of it differ in their bench
+DESIGN_FILES = [ROOT / "designs" / "hpd_top.json"]
+
+
+def design_file():
+    return DESIGN_FILES[-1]
+
+
 def build_bench(netlists, cells_file, macros, folder, threads):
-    design = json.loads((ROOT / "designs" / "hpd_top.json").read_text())
+    design = json.loads(design_file().read_text())
     bench = design["bench"]
     if bench["top"] != "hpd_tb":
-        raise Failure(f"designs/hpd_top.json names the bench {bench['top']}, expected hpd_tb")
+        raise Failure(f"{design_file()} names the bench {bench['top']}, expected hpd_tb")
     bench_files = [ROOT / name for name in bench["files"]]
     for path in bench_files:
         if not path.is_file():
@@ -600,7 +608,7 @@ def finish_vcd(raw, vcd, end_ns):
 # ------------------------------------------------------------------
 
 def power_session(netlists, parasitics, macros, corner, vcd, log, threads):
-    design = json.loads((ROOT / "designs" / "hpd_top.json").read_text())
+    design = json.loads(design_file().read_text())
     clocks = []
     for clock in design["clocks"]:
         clocks += [clock["port"], f"{clock['period_ns']:g}"]
@@ -692,7 +700,9 @@ def main():
     parser.add_argument("--no-parasitics", action="store_true", help="pin loads only")
     parser.add_argument("--build", default=str(BUILD), help="build folder")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--design", default=str(design_file()), help="design description with the bench")
     args = parser.parse_args()
+    DESIGN_FILES.append(Path(args.design).resolve())
 
     corners = list(dict.fromkeys(args.corners))
     given_spefs = {"top": spef_by_corner(args.top_spef, "top", corners, parser),
@@ -777,7 +787,7 @@ def main():
         key("activity", "gate-level VCD of these netlists, Liberty cell models, kit SRAM models")
 
         # the bench runs at the first clock's period, as sign-off runs it
-        design = json.loads((ROOT / "designs" / "hpd_top.json").read_text())
+        design = json.loads(design_file().read_text())
         period_ns = float(design["clocks"][0]["period_ns"])
         bench_failed = []
         for run in RUNS:

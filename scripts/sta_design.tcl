@@ -167,9 +167,12 @@ foreach macro $macros {
 set levels [expr {$level eq "hpd_top" ? {hpd_part hpd_top} : {hpd_part}}]
 set netlists {}
 set parasitics {}
+# An ECO of the top has a sign-off folder of its own
+set top_run [setting TOP_SIGNOFF hpd_top]
 foreach name $levels {
-  lappend netlists $signoff_dir/$name/layout/final.v
-  dict set parasitics $name $signoff_dir/$name/parasitics/[dict get $cell_views $corner].spef
+  set folder [expr {$name eq "hpd_top" ? $top_run : $name}]
+  lappend netlists $signoff_dir/$folder/layout/final.v
+  dict set parasitics $name $signoff_dir/$folder/parasitics/[dict get $cell_views $corner].spef
 }
 
 foreach file [concat $libraries $netlists [dict values $parasitics]] {
