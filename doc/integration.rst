@@ -340,6 +340,32 @@ The chains hold 15,887 flops. No chain crosses a clock domain and none needs a
 lockup latch, so the chip test controller may drive each chain from its own clock
 port.
 
+The arrival of ``scan_en`` and ``test_mode`` at the pins they drive was measured
+flat on the sign-off netlists and parasitics of run 45, without the case analysis
+of the modes and with the tester's 10 ns input delay
+(``make own-scan_controls_top``). The latest arrival of each control, counted from the
+scan clock edge, is listed below against the limit of the specification (section
+10).
+
++-----------+--------+--------------+------------------------------------------------+--------+
+| Control   | Corner | Arrival (ns) | Pin                                            | Result |
++===========+========+==============+================================================+========+
+| scan_en   | slow   | 45.934       | u_part3/u_update/part_cd_reg[65]/SCE           | miss   |
++-----------+--------+--------------+------------------------------------------------+--------+
+| scan_en   | fast   | 24.349       | u_part3/u_rebuild/r3_part_i_reg[16]/SCE        | miss   |
++-----------+--------+--------------+------------------------------------------------+--------+
+| test_mode | slow   | 13.712       | u_part3/u_reset_monitor_core/_06_/A            | pass   |
++-----------+--------+--------------+------------------------------------------------+--------+
+| test_mode | fast   | 11.629       | u_part3/u_reset_monitor_core/_06_/A            | pass   |
++-----------+--------+--------------+------------------------------------------------+--------+
+
+Release 1.1 misses the limit for ``scan_en`` at both corners. The top drives it
+through 68 ``sg13g2_buf_1`` cells in series, which also feed 421 of the top's scan
+enables, and ``u_part3`` hangs from the last of them. That chain accounts for
+29.9 ns at the slow corner and the partition's own tree for 5.5 ns. At the slow
+corner a change of ``scan_en`` therefore has not reached every flop by the next
+edge of the 40 ns scan clock. ``test_mode`` reaches the reset bypasses in time.
+
 10. SRAM pins
 =============
 
@@ -356,8 +382,8 @@ The host brings the block up in the steps below. The register map is in the
 interface specification, section 4.
 
 1. Release ``hresetn``, ``rst_core_n`` and ``rst_mon0_n`` to ``rst_mon3_n``.
-2. Read ``ID`` (0x4850_4402, or 0x4850_4401 for release 1.1) and ``CONFIG``, and wait until ``HSTATUS.CORE_RESET``
-   is 0.
+2. Read ``ID`` (0x4850_4402, or 0x4850_4401 for release 1.1) and ``CONFIG``, and
+   wait until ``HSTATUS.CORE_RESET`` is 0.
 3. Write the templates of the shapes in use. Sample n of shape s takes two writes,
    ``{harm_i, base}`` to ``0x1000 + 0x800 s + 8 n`` and ``harm_q`` to the next word.
 4. Write the coefficients of the setups in use, ``{c_q, c_i}`` of element e of
@@ -370,7 +396,11 @@ interface specification, section 4.
 7. Write 1 to ``CMD.REBUILD`` and poll ``SEQ_STATUS`` until ``BUSY`` is 0. The
    rebuild takes about 16.5 us.
 8. Write ``CTRL`` with RUN at 1. The beamformer may then fire.
-9. Write ``CTRL`` with RUN and ADAPT at 1 to start adaptation.
+9. Write ``CTRL`` with RUN and ADAPT at 1 to start adaptation, and poll
+   ``SEQ_STATUS`` until ``ARMED`` is 1 before the first firing that should be
+   captured. After a wake from idle the arm comes 17 ``clk_core`` cycles after RUN
+   is set (interface specification, section 4.6), which can be later than the end
+   of the write, so a firing at once would play but not be captured.
 
 During operation, ``PART_STATUS`` shows convergence per element and the sticky
 flags ``overrun``, ``capture_missed`` and ``capture_aborted``, which are cleared by

@@ -1201,6 +1201,25 @@ Chain lengths follow from synthesis and are recorded in ``runs/``. In shift the
 clock gates are forced on through ``scan_en`` and the reset synchronizers pass
 their port through under ``test_mode``.
 
+The mode constraints hold ``scan_en`` and ``test_mode`` constant, but the change of
+``scan_en`` from shift to capture must settle well inside one scan cycle. The
+tester moves both controls up to 10 ns after a scan clock edge. Counted from that
+edge, each control must reach every pin it drives within 20 ns, half the 40 ns scan
+period, which leaves the second half of the cycle for the setup time of the pin and
+the clock uncertainty before the next edge. The pins are listed below.
+
++-----------+--------------------------------------------------------------------------+
+| Control   | Pins                                                                     |
++===========+==========================================================================+
+| scan_en   | ``SCE`` of every scan flop (``sg13g2_sdfrbpq_1``) and clock gate         |
+|           | (``sg13g2_slgcp_1``), all of which it must reach                         |
++-----------+--------------------------------------------------------------------------+
+| test_mode | first gates of the reset bypass in every ``reset_sync``                  |
++-----------+--------------------------------------------------------------------------+
+
+The arrival is measured flat across both levels, at the slow and fast corners, with
+the extracted parasitics of sign-off.
+
 11. Hazards and decisions
 =========================
 
@@ -1338,9 +1357,13 @@ and LVS.
 The project's own scripts cover the rest: a scan shift simulation through every
 chain, a four-state reset simulation in Icarus in which no control output is
 unknown after reset, flat timing across both levels, the clock report, idle against
-full-load power with the gated-flop share, and utilization and channel widths. In
-CI a script also holds the placed design to the floorplan and scan rules of
-sections 9 and 10.
+full-load power with the gated-flop share, utilization and channel widths, the
+arrival of the scan controls (section 10), and the kit's antenna deck in a strict
+form on the top's GDS. The strict form counts a diode only from the metal layer at
+which it joins the net, and a cumulative metal ratio of up to 220 against the
+rule's 200 is accepted. In CI a script also holds the placed design to the
+floorplan and scan rules of sections 9 and 10, and the strict deck must reject a
+drawn layout with two unprotected gates.
 
 Some mutants of the sign-off draw change registers that no output reads.
 ``tests/survivors`` (run as ``python3 -m pytest -q tests/survivors``) simulates the

@@ -10,9 +10,9 @@ TOP_SYNTH      := $(TOP_DIR)/synth.v
 SIGNOFF_RUN    := signoff run -j $(CI_CORES)
 FLOORPLAN      := openroad -python -exit scripts/check_floorplan.py
 
-.PHONY: ci ci-model ci-function ci-early ci-floorplan
+.PHONY: ci ci-model ci-function ci-early ci-floorplan ci-antenna
 
-ci: ci-model ci-function ci-flow ci-early ci-floorplan
+ci: ci-model ci-function ci-flow ci-early ci-floorplan ci-antenna
 
 # ------------------------------------------------------------------
 # Reference model
@@ -56,9 +56,9 @@ ci-early: $(PART_PLACED) $(ABSTRACT) $(TOP_SYNTH)
 
 # Each bad input must be rejected, and for the reason it was made for
 define reject
-	@if $(1) > $(2) 2>&1; then cat $(2); echo "ci-floorplan: $(3) passed"; exit 1; fi
-	@grep -q -- "$(4)" $(2) || { cat $(2); echo "ci-floorplan: $(3) failed without '$(4)'"; exit 1; }
-	@echo "ci-floorplan: $(3) rejected as expected"
+	@if $(1) > $(2) 2>&1; then cat $(2); echo "$@: $(3) passed"; exit 1; fi
+	@grep -q -- "$(4)" $(2) || { cat $(2); echo "$@: $(3) failed without '$(4)'"; exit 1; }
+	@echo "$@: $(3) rejected as expected"
 endef
 
 BAD_SETTINGS := tests/cases/floorplan_bad_settings.mk
@@ -78,3 +78,18 @@ ci-floorplan: $(PART_PLACED) $(PART_STITCHED)
 	$(call reject,$(FLOORPLAN) $(PART_PLACED) --settings $(BAD_SETTINGS),$(CI_DIR)/bad_settings.log,bad settings,FAIL  top layer)
 	env STAGE_IN=$(PART_PLACED) STAGE_OUT=$(BAD_DB) $(OPENROAD) tests/cases/floorplan_bad_macro.tcl
 	$(call reject,$(FLOORPLAN) $(BAD_DB) --settings $(PART_SETTINGS),$(CI_DIR)/bad_macro.log,flipped macro,FAIL  orientation)
+
+# ------------------------------------------------------------------
+# Strict antenna deck on a drawn bad layout
+# ------------------------------------------------------------------
+
+# The late-diode gate passes the kit's own deck, so only the strict
+# form can reject it.
+ANTENNA_CASE := $(CI_DIR)/antenna_gates.gds
+ANTENNA_RUN  := python3 scripts/antenna_strict.py $(ANTENNA_CASE) --top antenna_case --threads 1
+
+ci-antenna:
+	@mkdir -p $(CI_DIR)
+	$(KLAYOUT) -b -r tests/cases/antenna_gates.py -rd output=$(abspath $(ANTENNA_CASE))
+	$(call reject,$(ANTENNA_RUN) --work $(CI_DIR)/antenna_bare,$(CI_DIR)/antenna_bare.log,gate without diode,Ant.b_Metal2 *antenna_bare)
+	$(call reject,$(ANTENNA_RUN) --work $(CI_DIR)/antenna_late,$(CI_DIR)/antenna_late.log,gate with its diode on Metal2,Ant.b_Metal1 *antenna_late_diode)

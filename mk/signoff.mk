@@ -12,16 +12,21 @@ PART_NETLIST := $(SIGNOFF_DIR)/hpd_part/layout/final.v
 TOP_NETLIST  := $(SIGNOFF_DIR)/hpd_top/layout/final.v
 
 OWN_CHECKS := scan_shift_part scan_shift_top reset_xcheck_part reset_xcheck_top \
-              clock_report flat_timing power_idle gated_share floorplan_figures
+              clock_report flat_timing power_idle gated_share floorplan_figures \
+              antenna_top scan_controls_top
 
 .PHONY: signoff signoff-part signoff-top own-checks $(addprefix own-,$(OWN_CHECKS))
 
 # Every step runs even when an earlier one fails, and the summary at
-# the end fails when any did.
+# the end fails when any did. The partition is signed off before the
+# tops, while the ECO is built, and the released and the ECO top then go
+# side by side, as do their own checks.
+SIGNOFF_STEPS := "signoff-part final-eco1" "signoff-top signoff-eco1" "own-checks own-checks-eco1"
+
 signoff:
 	@status=0; \
-	  for step in signoff-part signoff-top own-checks; do \
-	    $(MAKE) --no-print-directory $$step || status=1; \
+	  for step in $(SIGNOFF_STEPS); do \
+	    $(MAKE) --no-print-directory -k -j 2 $$step || status=1; \
 	  done; \
 	  echo "make signoff: $$( [ $$status -eq 0 ] && echo passed || echo failed )"; \
 	  exit $$status
@@ -93,6 +98,42 @@ own-gated_share:
 own-floorplan_figures:
 	openroad -python -exit scripts/floorplan_figures.py --part $(PART_DIR)/final.odb \
 	  --top $(TOP_DIR)/final.odb
+
+# ------------------------------------------------------------------
+# Checks that each top layout gets
+# ------------------------------------------------------------------
+
+# Instantiated once for each top: the suffix of the target, the top's
+# GDS and cell name, and the name of its sign-off folder.
+define top_checks
+
+.PHONY: own-antenna_$(1) own-scan_controls_$(1)
+
+own-antenna_$(1):
+	python3 scripts/antenna_strict.py $(2) --top $(3) --work $(OWN_DIR)/antenna_$(1) \
+	  --threads $(OWN_THREADS)
+
+own-scan_controls_$(1):
+	TOP_SIGNOFF=$(4) SIGNOFF_DIR=$(SIGNOFF_DIR) STA_DIR=$(OWN_DIR)/controls_$(1) python3 scripts/sta_check.py controls \
+	  --threads $(OWN_THREADS)
+
+endef
+
+$(eval $(call top_checks,top,$(TOP_DIR)/final.gds,hpd_top,hpd_top))
+
+# ------------------------------------------------------------------
+# Own checks on bad inputs
+# ------------------------------------------------------------------
+
+# These read the sign-off netlists and parasitics, which CI does not
+# build, so they run by hand after a sign-off run.
+.PHONY: reject-scan_controls
+
+reject-scan_controls:
+	@mkdir -p $(OWN_DIR)
+	$(call reject,SDC=tests/cases/test_mode_late.sdc SIGNOFF_DIR=$(SIGNOFF_DIR) \
+	  STA_DIR=$(OWN_DIR)/controls_late python3 scripts/sta_check.py controls --corners slow \
+	  --threads $(OWN_THREADS),$(OWN_DIR)/controls_late.log,late test_mode,controls_check_test_mode_arrival_slow FAIL)
 
 # ------------------------------------------------------------------
 # Clock report document

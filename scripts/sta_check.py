@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------
-# sta_check.py : clock report and flat timing sessions in sta
+# sta_check.py : clock, flat timing and scan control sessions
 # ------------------------------------------------------------------
 
 import argparse
@@ -24,6 +24,9 @@ def sessions(arguments):
     if arguments.check == "clock":
         return [(f"clock_{level}_{corner}", "scripts/clock_report.tcl", {"LEVEL": level, "CORNER": corner})
                 for level in arguments.levels for corner in arguments.corners]
+    if arguments.check == "controls":
+        return [(f"controls_{corner}", "scripts/scan_controls.tcl", {"CORNER": corner})
+                for corner in arguments.corners]
     return [(f"flat_{mode}_{corner}", "scripts/flat_timing.tcl", {"MODE": mode, "CORNER": corner})
             for mode in arguments.modes for corner in arguments.corners]
 
@@ -58,7 +61,7 @@ def run(name, script, settings, threads, timeout):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Clock report and flat timing in sta")
+    parser = argparse.ArgumentParser(description="Clock report, flat timing and scan controls in sta")
     commands = parser.add_subparsers(dest="check", required=True)
     clock = commands.add_parser("clock", help="clock insertion and skew against the targets")
     clock.add_argument("levels", nargs="*", default=["hpd_part", "hpd_top"])
@@ -68,7 +71,10 @@ def main():
     flat.add_argument("--modes", nargs="+", default=["func", "shift"], choices=["func", "shift"])
     flat.add_argument("--corners", nargs="+", default=["slow", "fast"],
                       choices=["slow", "typical", "fast"])
-    for command in (clock, flat):
+    controls = commands.add_parser("controls", help="scan_en and test_mode arrival, flat, without case analysis")
+    controls.add_argument("--corners", nargs="+", default=["slow", "fast"],
+                          choices=["slow", "typical", "fast"])
+    for command in (clock, flat, controls):
         command.add_argument("--threads", type=int, default=THREADS)
         command.add_argument("--timeout", type=int, default=TIMEOUT_S)
     arguments = parser.parse_args()
