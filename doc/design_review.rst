@@ -14,7 +14,10 @@ case (``hpd_tb +test=NAME``), or the flow check that does. Every run named there
 passes on the current RTL in the bench of the recorded sign-off run 45 (20 of 20 at
 the top, 16 of 16 at the partition), ``+test=offsets`` included, and on both
 netlists in its gate-level runs. Case R13 was found by the mutant work on the top
-bench and is settled in the interface specification without an RTL change.
+bench. Release 1.1 specified it in the interface specification without an RTL
+change, and release 1.2 fixes it in the sequencer as ECO 1. Cases R14 to R16 were
+found by a review of that change, and each is covered in the bench of the ECO
+(``eco/eco1/tb.patch``).
 
 The cases, their fixes and their coverage are listed below.
 
@@ -114,11 +117,35 @@ The cases, their fixes and their coverage are listed below.
 |     |                                        |          | recovery and removal timed at the  |                                |
 |     |                                        |          | port.                              |                                |
 +-----+----------------------------------------+----------+------------------------------------+--------------------------------+
-| R13 | rst_mon<p>_n is released, or           | low      | None in the RTL, which is frozen.  | hpd_tb +test=reset_mon, hpd_tb |
-|     | clk_mon<p> restarts after a timeout,   |          | The behaviour is specified in the  | +test=hazards                  |
-|     | while every regional gate is closed.   |          | interface specification (section   |                                |
-|     | The core side of partition p takes the |          | 4.6): that first loop sets         |                                |
-|     | release only once its gate opens, so a |          | capture_missed and skips both      |                                |
-|     | CTRL write that sets RUN and ADAPT     |          | lanes of p, and the next loop      |                                |
-|     | together arms the loop first.          |          | captures normally.                 |                                |
+| R13 | rst_mon<p>_n is released, or           | low      | Release 1.2 (ECO 1): the sequencer | ECO bench: hpd_tb              |
+|     | clk_mon<p> restarts after a timeout,   |          | arms only after every partition    | +test=reset_mon, hpd_tb        |
+|     | while every regional gate is closed.   |          | gate has been open for 15 cycles   | +test=hazards                  |
+|     | The core side of partition p takes the |          | (specification, section 2.8).      |                                |
+|     | release only once its gate opens, so a |          | Release 1.1 has no fix, and its    |                                |
+|     | CTRL write that sets RUN and ADAPT     |          | first loop skips p.                |                                |
+|     | together arms the loop first, and that |          |                                    |                                |
+|     | loop skips partition p.                |          |                                    |                                |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------+
+| R14 | The R13 tests released the monitor     | medium   | Tests only: the clk_mon0 restart   | ECO bench: hpd_tb              |
+|     | reset 200 cycles, and restarted        |          | and the rst_mon0_n release are     | +test=hazards, hpd_tb          |
+|     | clk_mon 100 cycles, before the waking  |          | swept from 150 ns before to one    | +test=reset_mon                |
+|     | write, so a wait of one cycle, or a    |          | cycle after the edge that sets     |                                |
+|     | counter that watched one partition     |          | RUN, and one partition wakes while |                                |
+|     | gate, passed them too.                 |          | the other three keep their gates   |                                |
+|     |                                        |          | open.                              |                                |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------+
+| R15 | A host write takes about 17 clk_core   | low      | Stated in the interface            | Not reached at the ports. The  |
+|     | cycles to reach the core, longer than  |          | specification (section 4.6). The   | ECO bench accepts either       |
+|     | the wait, so after a wake no CTRL      |          | cancel branch stays in the RTL for | allowed outcome when RUN is    |
+|     | write can land inside it. Clearing     |          | that cycle.                        | cleared.                       |
+|     | RUN, a setup change or a REBUILD       |          |                                    |                                |
+|     | during the wait can only meet the      |          |                                    |                                |
+|     | one-cycle arm of a re-arm at the end   |          |                                    |                                |
+|     | of a loop.                             |          |                                    |                                |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------+
+| R16 | After a wake a completed CTRL write no | low      | The bring-up steps of the          | ECO bench: hpd_tb              |
+|     | longer means that the loop is armed. A |          | integration notes poll             | +test=reset_mon (read behind   |
+|     | SEQ_STATUS read straight after it      |          | SEQ_STATUS.ARMED before the first  | the write, strobes during the  |
+|     | shows BUSY without ARMED, and a firing |          | firing that must be captured.      | wait)                          |
+|     | at once is played but not captured.    |          |                                    |                                |
 +-----+----------------------------------------+----------+------------------------------------+--------------------------------+

@@ -613,11 +613,11 @@ while the gates are closed opens them, and ``seq_arm`` then comes 17 cycles afte
 RUN is set, against 2 cycles without the wait.
 
 A release of ``rst_mon<p>_n``, or a ``clk_mon<p>`` restart that completes an abort,
-that comes before that write is taken by the first loop, which captures and
-updates partition p like the others, and ``capture_missed`` is not set. One that
-comes between the write and ``seq_arm`` is taken by this loop or by the next. One
-that comes after ``seq_arm`` is a reset or stop during the loop, with the outcome
-given above.
+that comes before the partition gates open, at the first ``clk_core`` edge after
+RUN is set, is taken by the first loop, which captures and updates partition p
+like the others, and ``capture_missed`` is not set. One that comes between that
+edge and ``seq_arm`` is taken by this loop or by the next. One that comes after
+``seq_arm`` is a reset or stop during the loop, with the outcome given above.
 
 While the gates stay open (RUN set, a loop or rebuild running) the wait has
 already elapsed, so the arm takes one cycle and the loop latency and firing rate

@@ -1343,6 +1343,17 @@ partition where it stands. Its runs are listed below.
 
 A run is started as ``hpd_tb +test=NAME``. A check that cannot run fails.
 
+Release 1.2 changes the bench by the patch ``eco/eco1/tb.patch``, and keeps every
+run. Its ``regs`` and the reset runs expect the revision 0x02 in ``ID``. Its
+``reset_mon`` and ``hazards`` expect the first loop after a monitor reset or a
+``clk_mon`` restart behind closed gates to capture every partition, and
+``reset_mon`` also checks the arm wait (section 2.8): a wake with nothing pending,
+strobes during the wait, RUN before ADAPT, a setup change, ``hresetn`` and
+``rst_core_n`` during the wait, and a wake while other partitions keep their gates
+open. ``hazards`` restarts ``clk_mon0`` after a capture timeout, and ``reset_mon``
+releases ``rst_mon0_n``, at points from 150 ns before to one cycle after the edge
+at which RUN is set, and each first loop must capture partition 0.
+
 12.2 Sign-off
 -------------
 

@@ -60,6 +60,20 @@ gate is open, so the first loop armed by a CTRL write that sets RUN and ADAPT
 together skips partition p and sets ``capture_missed``. This is listed as case
 R13 in the design review.
 
+Release 1.2
+===========
+
+Release 1.2 (ECO 1) removes that skip: the sequencer arms only once every
+partition gate has been open for 15 cycles, so a gate held open no longer changes
+the first loop. With the R13 tests changed to expect the capture, mutant 15
+survived a first mutant run of the ECO's bench (25 of 30, under the bar of 26). The
+ECO bench therefore keeps partitions 1 to 3 playing across a wake, so that only
+partition 0's gate closes, and checks that the wait still counts from that wake
+(strobes during the wait, ``+test=reset_mon``). With the gate forced on, the
+arm comes early and the held strobes start a capture, which the test rejects. The
+mutant run of the ECO's bench then caught 26 of 30 of draw "all" and 15 of 20 of
+the control draw, with 6, 16, 20 and 25 surviving as above.
+
 Result
 ======
 

@@ -150,10 +150,6 @@ except = [
   "u_sequencer/_2895_",
   "u_sequencer/_2894_",
   "u_sequencer/_2901_",
-  "u_sequencer/_2899_",
-  "u_sequencer/_2897_",
-  "u_sequencer/_2892_",
-  "u_sequencer/_2891_",
   "u_sequencer/_2900_",
   "u_sequencer/place3981",
   "u_sequencer/place3982",
@@ -168,36 +164,33 @@ except = [
   "u_ahb_regs/_372_",
   "u_ahb_regs/_367_",
   "u_ahb_regs/_371_",
-  "u_ahb_regs/_366_",
   "u_ahb_regs/_381_",
   "u_ahb_regs/_380_",
   "u_ahb_regs/_379_",
   "u_ahb_regs/_378_",
   "u_ahb_regs/_377_",
   "u_ahb_regs/_368_",
-  "u_ahb_regs/_376_",
-  "u_ahb_regs/_375_",
   "u_sequencer/wake_count_q_reg*"
 ]
 reason = "the patch removes the old fan-in logic of the changed registers (hrdata_reg[1:0] of u_ahb_regs, state_q_reg[1:0] and seq_arm_reg[3:0] of u_sequencer) with its repair buffers and antenna diodes, and adds the arm-wait counter wake_count_q_reg[3:0] on the sequencer's clk_core net"
 
-# Goals from the size of the change before its first run: the patch
-# copies 126 logic cells and 4 registers, adds 12 partition-pin diodes
-# and a scan enable trunk of 9 buffers, and removes 31 cells, on 286
-# nets. The goals allow 109 more cells for antenna diodes, repeaters and
-# hold buffers, and as many more nets again for their nets and the
-# neighbours that the detailed router moves.
+# Goals from the size of the change before its first sign-off run: the
+# patch adds 49 logic cells, 4 registers, 53 taps on the released nets
+# that it reads and a scan enable trunk of 9 buffers, and removes 24
+# cells, on 237 nets. The goals allow about 80 more cells for antenna
+# diodes, repeaters and hold buffers, and about as many nets again for
+# their nets and the neighbours that the detailed router moves.
 [[goal]]
 figure = "cells_added"
-max    = 260
+max    = 200
 
 [[goal]]
 figure = "cells_removed"
-max    = 35
+max    = 30
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 500
+max    = 450
 
 # activity for power: the sustained-firing window of the workload run
 [power]
