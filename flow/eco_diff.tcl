@@ -66,15 +66,17 @@ close $handle
 puts "eco_diff: [llength [lsort -unique $changed]] registers with changed next state"
 
 # ------------------------------------------------------------------
-# Patched netlist for the patch step
+# Both netlists, flat, for the patch step
 # ------------------------------------------------------------------
 
-design -reset
-read_liberty -lib $cell_lib
-foreach lib $::env(SRAM_LIBS_SLOW) {
-  read_liberty -lib $lib
+foreach {netlist name} [list $::env(START_NETLIST) start_flat $::env(ECO_NETLIST) eco_flat] {
+  design -reset
+  read_liberty -lib $cell_lib
+  foreach lib $::env(SRAM_LIBS_SLOW) {
+    read_liberty -lib $lib
+  }
+  read_verilog $netlist
+  hierarchy -top hpd_top
+  flatten
+  write_json $out/$name.json
 }
-read_verilog $::env(ECO_NETLIST)
-hierarchy -top hpd_top
-flatten
-write_json $out/eco_flat.json

@@ -4,6 +4,8 @@
 
 import json
 import os
+import random
+import re
 import sys
 
 import odb
@@ -27,6 +29,9 @@ with open(os.path.join(eco_dir, "eco_flat.json")) as stream:
     netlist = json.load(stream)
 top = netlist["modules"]["hpd_top"]
 cells = top["cells"]
+
+with open(os.path.join(eco_dir, "start_flat.json")) as stream:
+    start_top = json.load(stream)["modules"]["hpd_top"]
 
 with open(os.path.join(eco_dir, "changed_registers.txt")) as stream:
     changed = [line.strip() for line in stream if line.strip()]
@@ -78,12 +83,131 @@ for name, port in top["ports"].items():
             port_bits[bit] = name if len(port["bits"]) == 1 else f"{name}[{index}]"
 
 # ------------------------------------------------------------------
+# Logic of the released netlist that the patch can read
+# ------------------------------------------------------------------
+
+# Synthesis maps a changed module anew, so most of a changed register's
+# cone exists in the layout under other names. Both netlists are
+# simulated on the same random register, port and macro values, and a
+# net of the patched netlist whose values equal those of a released net
+# is taken from the layout instead of copied. Each bus is held at zero or
+# at ones in part of the vectors, so that address decodes are seen. Only
+# nets with both values in at least 2% of the vectors are matched, and
+# the sign-off equivalence check proves the result.
+VECTORS = 16384
+MASK = (1 << VECTORS) - 1
+random_bits = random.Random(20261225)
+
+
+def cell_functions(path):
+    functions = {}
+    with open(path) as stream:
+        text = stream.read()
+    for block in re.split(r"\n\s*cell\s*\(", text)[1:]:
+        name = block.split(")", 1)[0].strip().strip('"')
+        for pin, function in re.findall(r'pin\s*\(\s*"?(\w+)"?\s*\)\s*\{[^{}]*?function\s*:\s*"([^"]+)"', block):
+            expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
+            functions[(name, pin)] = compile(expression, name, "eval")
+    return functions
+
+
+functions = cell_functions(os.environ["CELL_LIB_SLOW"])
+group_masks = {}
+leaf_values = {}
+
+
+def leaf_value(key):
+    if key not in leaf_values:
+        group = re.sub(r"\[\d+\]$", "", key)
+        if group not in group_masks:
+            zero = random_bits.getrandbits(VECTORS) & random_bits.getrandbits(VECTORS)
+            one = random_bits.getrandbits(VECTORS) & random_bits.getrandbits(VECTORS) \
+                & random_bits.getrandbits(VECTORS) & ~zero & MASK
+            group_masks[group] = (zero, one)
+        zero, one = group_masks[group]
+        leaf_values[key] = (random_bits.getrandbits(VECTORS) & ~zero & ~one & MASK) | one
+    return leaf_values[key]
+
+
+class Simulation:
+    def __init__(self, module):
+        self.cells = module["cells"]
+        self.drivers = {}
+        for name, cell in self.cells.items():
+            if cell["type"] == "$scopeinfo":
+                continue
+            for pin, direction in directions(cell).items():
+                if direction == "output":
+                    bits = cell["connections"][pin]
+                    for index, bit in enumerate(bits):
+                        self.drivers[bit] = (name, pin if len(bits) == 1 else f"{pin}[{index}]")
+        self.ports = {}
+        for name, port in module["ports"].items():
+            if port["direction"] == "input":
+                for index, bit in enumerate(port["bits"]):
+                    self.ports[bit] = name if len(port["bits"]) == 1 else f"{name}[{index}]"
+        self.values = {}
+
+    def value(self, bit):
+        if bit in ("0", "1", "x", "z"):
+            return MASK if bit == "1" else 0
+        if bit in self.values:
+            return self.values[bit]
+        if bit in self.ports:
+            result = leaf_value(self.ports[bit])
+        elif bit not in self.drivers:
+            result = 0
+        else:
+            name, pin = self.drivers[bit]
+            cell = self.cells[name]
+            kind = cell["type"]
+            if (kind, pin) in functions and kind != FLOP and not kind.startswith(CUT_TYPES):
+                inputs = {input_pin: self.value(cell["connections"][input_pin][0])
+                          for input_pin, direction in directions(cell).items() if direction == "input"}
+                result = eval(functions[(kind, pin)], {}, inputs) & MASK
+            else:
+                result = leaf_value(f"{name}/{pin}")
+        self.values[bit] = result
+        return result
+
+
+def lively(value):
+    ones = bin(value).count("1")
+    return VECTORS // 50 <= ones <= VECTORS - VECTORS // 50
+
+
+sys.setrecursionlimit(100000)
+released = Simulation(start_top)
+patched = Simulation(top)
+
+layout_nets = {}
+for name, entry in start_top["netnames"].items():
+    path = entry.get("attributes", {}).get("hdlname")
+    path = path.replace(" ", "/") if path else name
+    if "/" in path:
+        path = path.replace("[", "\\[").replace("]", "\\]")
+    bit = entry["bits"][0] if len(entry["bits"]) == 1 else None
+    if bit is None or bit in ("0", "1") or bit not in released.drivers:
+        continue
+    kind = start_top["cells"][released.drivers[bit][0]]["type"]
+    if kind == FLOP or kind.startswith(CUT_TYPES) or kind.startswith(("sg13g2_tie", "sg13g2_buf_")):
+        continue
+    net = block.findNet(path)
+    if net is None or not any(iterm.isOutputSignal() for iterm in net.getITerms()):
+        continue
+    value = released.value(bit)
+    if lively(value):
+        layout_nets.setdefault(value, net)
+print(f"eco_patch.py: {len(layout_nets)} released nets can be read by the patch")
+
+# ------------------------------------------------------------------
 # Edit record
 # ------------------------------------------------------------------
 
 added = []
 removed = []
 touched = set()
+reused = set()
 
 
 def connect(iterm, net):
@@ -94,10 +218,14 @@ def connect(iterm, net):
     touched.add(net.getName())
 
 
+created_nets = set()
+
+
 def new_net(name):
     net = odb.dbNet_create(block, name)
     if net is None:
         sys.exit(f"eco_patch.py: net {name} exists already")
+    created_nets.add(name)
     return net
 
 
@@ -117,6 +245,44 @@ def output_net(inst, pin):
     if iterm is None or iterm.getNet() is None:
         sys.exit(f"eco_patch.py: {inst.getName()}/{pin} has no net")
     return iterm.getNet()
+
+
+# ------------------------------------------------------------------
+# Taps on released nets
+# ------------------------------------------------------------------
+
+# The patch reads a released net through a buffer beside its driver, so
+# that its own wires load the released paths with one pin only. Read
+# directly, the nets of idle_all and of the partitions' sts_idle lost
+# 0.8 ns of setup on the released loop counter in the first trial.
+taps = {}
+tap_targets = {}
+
+
+def driver_point(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            box = iterm.getBBox()
+            return box.xCenter(), box.yCenter()
+    for bterm in net.getBTerms():
+        box = bterm.getBBox()
+        return box.xCenter(), box.yCenter()
+    sys.exit(f"eco_patch.py: net {net.getName()} has no driver")
+
+
+def reader_net(net):
+    if net.getName() in created_nets:
+        return net
+    if net.getName() not in taps:
+        number = len(taps)
+        buffer = new_inst("sg13g2_buf_2", f"{prefix}_tap_{number}")
+        out = new_net(f"{prefix}_tap_net_{number}")
+        buffer.findITerm("X").connect(out)
+        touched.add(out.getName())
+        connect(buffer.findITerm("A"), net)
+        tap_targets[buffer.getName()] = driver_point(net)
+        taps[net.getName()] = out
+    return taps[net.getName()]
 
 
 # ------------------------------------------------------------------
@@ -175,6 +341,14 @@ def net_for(bit):
         net_of_bit[bit] = net
         return net
 
+    # The same logic in the layout
+    value = patched.value(bit)
+    if value in layout_nets:
+        net = layout_nets[value]
+        net_of_bit[bit] = net
+        reused.add(net.getName())
+        return net
+
     counter[0] += 1
     inst = new_inst(kind, f"{prefix}_{counter[0]}")
     net = new_net(f"{prefix}_net_{counter[0]}")
@@ -183,7 +357,7 @@ def net_for(bit):
     net_of_bit[bit] = net
     for input_pin, direction in directions(cell).items():
         if direction == "input":
-            connect(inst.findITerm(input_pin), net_for(cell["connections"][input_pin][0]))
+            connect(inst.findITerm(input_pin), reader_net(net_for(cell["connections"][input_pin][0])))
     return net
 
 
@@ -219,6 +393,35 @@ def sibling(name):
     return best[1], best[2]
 
 
+# Clock, reset and scan enable come from the nearest leaf net of the same
+# signal with room under the fanout limit of 8. All four new registers
+# on their neighbour's clock leaf took it to 10.
+def loads(net):
+    return sum(1 for iterm in net.getITerms()
+               if iterm.isInputSignal() and not iterm.getInst().getMaster().getName().startswith("sg13g2_antenna"))
+
+
+def spare_net(name, pin, target):
+    signal = cells[name]["connections"][pin]
+    best = None
+    for other_name, other in cells.items():
+        if other["type"] != FLOP or other["connections"][pin] != signal:
+            continue
+        other_inst = block.findInst(layout_name(other_name))
+        if other_inst is None:
+            continue
+        net = other_inst.findITerm(pin).getNet()
+        if net is None or loads(net) >= 8:
+            continue
+        x, y = other_inst.getLocation()
+        distance = abs(x - target[0]) + abs(y - target[1])
+        if best is None or distance < best[0]:
+            best = (distance, net)
+    if best is None:
+        sys.exit(f"eco_patch.py: no {pin} net with room for {name}")
+    return best[1]
+
+
 new_registers = {}
 
 
@@ -232,12 +435,12 @@ def new_register(name):
 
     neighbour, successor = sibling(name)
     for pin in ("CLK", "RESET_B", "SCE"):
-        connect(inst.findITerm(pin), neighbour.findITerm(pin).getNet())
+        connect(inst.findITerm(pin), spare_net(name, pin, neighbour.getLocation()))
     connect(inst.findITerm("SCD"), output_net(neighbour, "Q"))
     connect(successor, net)
     print(f"eco_patch.py: {inst.getName()} clocked and stitched behind {neighbour.getName()}")
 
-    connect(inst.findITerm("D"), net_for(cell["connections"]["D"][0]))
+    connect(inst.findITerm("D"), reader_net(net_for(cell["connections"]["D"][0])))
     return inst
 
 
@@ -252,7 +455,7 @@ for name in changed:
         sys.exit(f"eco_patch.py: changed register {name} is not in the layout")
     data = inst.findITerm("D")
     old_cones.append(data.getNet())
-    connect(data, net_for(cells[name]["connections"]["D"][0]))
+    connect(data, reader_net(net_for(cells[name]["connections"]["D"][0])))
 
 for name, cell in cells.items():
     if cell["type"] == FLOP and block.findInst(layout_name(name)) is None:
@@ -311,8 +514,10 @@ while pending:
 # ns after the scan clock edge at the slow corner, past the next edge of
 # the 40 ns scan clock. A trunk of new buffers now drives every fourth
 # stage of that network and the partitions' scan_en pins directly, so no
-# sink is more than four of the old stages from the trunk. No released
-# cell moves or goes.
+# sink is more than four of the old stages from the trunk. Above its
+# first level the trunk branches in two, because one buffer driving
+# eight branches across the 4.3 mm die left 3 ns of slew on them. No
+# released cell moves or goes.
 SCAN_STAGES = 4
 FANOUT = 8
 
@@ -348,15 +553,15 @@ def centre(group):
     return (sum(box.xCenter() for box in boxes) // len(boxes), sum(box.yCenter() for box in boxes) // len(boxes))
 
 
-def split(group):
-    if len(group) <= FANOUT:
+def split(group, limit):
+    if len(group) <= limit:
         return [group]
     boxes = [iterm.getBBox() for iterm in group]
     wide = max(box.xCenter() for box in boxes) - min(box.xCenter() for box in boxes)
     high = max(box.yCenter() for box in boxes) - min(box.yCenter() for box in boxes)
     ordered = sorted(group, key=lambda iterm: iterm.getBBox().xCenter() if wide >= high else iterm.getBBox().yCenter())
     half = len(ordered) // 2
-    return split(ordered[:half]) + split(ordered[half:])
+    return split(ordered[:half], limit) + split(ordered[half:], limit)
 
 
 trunk = []
@@ -364,7 +569,7 @@ level = 0
 sinks = cuts
 while True:
     level += 1
-    groups = split(sinks)
+    groups = split(sinks, FANOUT if level == 1 else 2)
     drivers = []
     for group in groups:
         buffer = new_inst("sg13g2_buf_8" if level == 1 else "sg13g2_buf_16", f"{prefix}_scan_enable_{len(trunk)}")
@@ -485,11 +690,14 @@ def place_in_fill(inst, target_x, target_y):
     inst.setPlacementStatus("PLACED")
 
 
+# Taps beside their drivers and the trunk beside its sinks first, then
+# the logic at the centre of what it connects to
+for inst in [inst for inst in added if inst.getName() in tap_targets]:
+    place_in_fill(inst, *tap_targets[inst.getName()])
+for inst in [inst for inst in added if inst.getName() in trunk_targets]:
+    place_in_fill(inst, *trunk_targets[inst.getName()])
 for inst in [inst for inst in added if not inst.isPlaced()]:
-    if inst.getName() in trunk_targets:
-        place_in_fill(inst, *trunk_targets[inst.getName()])
-    else:
-        place_in_fill(inst, *target_point(inst))
+    place_in_fill(inst, *target_point(inst))
 
 # Partition pins
 # As at the top's routing, a new gate that a partition output drives
@@ -545,6 +753,7 @@ with open(os.path.join(eco_dir, "eco_patch.rpt"), "w") as report:
     report.write(f"cells removed     {len(removed)}\n")
     for name in removed:
         report.write(f"  {name}\n")
+    report.write(f"released nets read {len(reused)}\n")
     report.write(f"fillers removed   {len(placed_fill)}\n")
     report.write(f"nets rerouted     {len(rerouted)}\n")
     for name in rerouted:

@@ -22,8 +22,7 @@ check_placement -verbose
 # Released cells
 # ------------------------------------------------------------------
 
-# Every cell of the start database keeps its place and size. Repairs
-# may add buffers and size the ECO's own cells, nothing else.
+# Every cell of the start database keeps its place.
 set start_db [odb::dbDatabase_create]
 odb::read_db $start_db $::env(START_DB)
 set start_names [dict create]
@@ -46,26 +45,47 @@ proc lock_released {status} {
   }
 }
 
-proc hold_released {flag} {
-  foreach inst $::released {
-    $inst setDoNotTouch $flag
+# Repairs run with the released cells free, since repair_design can't
+# buffer a net whose loads are all untouchable (RSZ-3006 on the
+# sequencer's seq_arm net) and repair_timing can't size them. A released
+# cell that a repair resized keeps its new size only where it fits in
+# its place without touching another cell, with the fill taken out, so
+# it is never moved. Otherwise it gets its released cell back.
+proc overlaps {inst} {
+  set box [$inst getBBox]
+  set core [$::block getCoreArea]
+  if {[$box xMax] > [$core xMax]} {
+    return 1
   }
+  foreach other [$::block getInsts] {
+    if {$other eq $inst} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin]
+        && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+      return 1
+    }
+  }
+  return 0
 }
 
-# repair_design can't buffer a net whose loads are all untouchable
-# (RSZ-3006 on the sequencer's seq_arm net), so it runs with the
-# released cells free, and any of them that it resized gets its
-# released cell back.
 proc restore_released {} {
+  set kept 0
   set restored 0
   foreach inst $::released {
     set master [dict get $::start_names [$inst getName]]
-    if {[[$inst getMaster] getName] ne $master} {
+    if {[[$inst getMaster] getName] eq $master} {
+      continue
+    }
+    if {[overlaps $inst]} {
       $inst swapMaster [[ord::get_db] findMaster $master]
       incr restored
+    } else {
+      incr kept
     }
   }
-  puts "eco: $restored released cells given back their size"
+  puts "eco: $kept released cells resized in place, $restored given back their size"
 }
 
 # A repair that stops on an error leaves its misses to the next round
@@ -156,12 +176,15 @@ proc route_round {round} {
   # Antennas of the new routes get a diode beside each gate of the net,
   # and only the diodes are legalized. The router's own repair crashed
   # here (dbInst::getBBox in its diode placement) on the patched top.
+  # A net can still break the rule after its diodes, on the new route,
+  # so up to three passes are made.
   set report $::level_dir/reports/antenna_$round.rpt
-  if {[check_antennas -report_file $report] > 0} {
-    add_diodes $report $round
+  set pass 0
+  while {[check_antennas -report_file $report] > 0 && $pass < 3} {
+    add_diodes $report ${round}_$pass
     detailed_route -output_drc $::level_dir/reports/drc_$round.rpt -droute_end_iter 16 \
       -or_seed 42 -verbose 1
-    check_antennas -report_file $report
+    incr pass
   }
 
   write_db $::level_dir/eco_round$round.odb
@@ -178,19 +201,33 @@ route_round 0
 # Repair rounds
 # ------------------------------------------------------------------
 
-# As in the released top's ECO stage: setup with 0.10 ns and hold with
-# 0.10 ns of margin in func, hold again in scan shift. Released cells
-# are untouchable, so a repair can only buffer their nets.
-proc misses {} {
+# Setup and hold in func, then hold in scan shift, with 0.05 ns of
+# margin. The released top's own ECO stage repaired with 0.10 ns, which
+# here sent the repairs after released paths that sign-off passed with
+# less (hold +0.097 ns at wave_out), and they stopped on the partition
+# pins (RSZ-3009). Released cells are untouchable, so a repair can only
+# buffer their nets.
+# A later round can lose what an earlier one gained (setup went from
+# +0.026 to -0.115 ns from round 1 to 2 in a trial), so the best round
+# with hold and every slew and capacitance limit met is kept.
+set best_round -1
+set best_setup -1e9
+
+proc misses {round} {
   set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
   set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew or capacitance misses" $setup $hold $electrical]
+  puts [format "eco round %d: setup %.3f ns, hold %.3f ns, %d slew or capacitance misses" \
+    $round $setup $hold $electrical]
+  if {$hold >= 0 && $electrical == 0 && $setup > $::best_setup} {
+    set ::best_round $round
+    set ::best_setup $setup
+  }
   return [expr {$setup < 0.05 || $hold < 0.05 || $electrical > 0}]
 }
 
 set round 0
-while {[misses] && $round < 2} {
+while {[misses $round] && $round < 3} {
   incr round
   remove_fillers
   set before [dict create]
@@ -200,11 +237,11 @@ while {[misses] && $round < 2} {
 
   guarded repair_design
   restore_released
-  hold_released 1
-  guarded repair_timing -setup -repair_tns 100 -setup_margin 0.10 -skip_buffer_removal
-  guarded repair_timing -hold -hold_margin 0.10
+  guarded repair_timing -setup -repair_tns 100 -setup_margin 0.05 -skip_buffer_removal
+  restore_released
+  guarded repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
   read_sdc constraints/$::env(DESIGN)_shift.sdc
-  guarded repair_timing -hold -hold_margin 0.10
+  guarded repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
   unset_case_analysis [get_ports {scan_en test_mode}]
   foreach port [get_ports -quiet rst_*_n] {
     foreach clock [all_clocks] {
@@ -212,7 +249,6 @@ while {[misses] && $round < 2} {
     }
   }
   read_sdc $::env(SDC)
-  hold_released 0
   restore_released
 
   lock_released LOCKED
@@ -242,5 +278,8 @@ while {[misses] && $round < 2} {
   route_round $round
 }
 
-puts "eco: round $round kept"
-file copy -force $level_dir/eco_round$round.odb $::env(STAGE_OUT)
+if {$best_round < 0} {
+  set best_round $round
+}
+puts "eco: round $best_round kept"
+file copy -force $level_dir/eco_round$best_round.odb $::env(STAGE_OUT)

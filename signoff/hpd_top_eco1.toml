@@ -176,8 +176,8 @@ reason = "the patch removes the old fan-in logic of the changed registers (hrdat
 
 # Goals from the size of the change before its first sign-off run: the
 # patch adds 49 logic cells, 4 registers, 53 taps on the released nets
-# that it reads and a scan enable trunk of 9 buffers, and removes 24
-# cells, on 237 nets. The goals allow about 80 more cells for antenna
+# that it reads and a scan enable trunk of 15 buffers, and removes 24
+# cells, on 243 nets. The goals allow about 80 more cells for antenna
 # diodes, repeaters and hold buffers, and about as many nets again for
 # their nets and the neighbours that the detailed router moves.
 [[goal]]
