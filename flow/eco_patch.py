@@ -171,6 +171,80 @@ class Simulation:
         return result
 
 
+# A match by random values is proved before it is used: both nets must
+# depend on the same registers, ports and macro pins, at most 20 of
+# them, and agree on every combination. Random values alone once matched
+# a net of the ID read mux that differs only in a read of HSTATUS.
+PROOF_INPUTS = 20
+
+
+def support(simulation, bit, found, seen):
+    if bit in seen or bit in ("0", "1", "x", "z"):
+        return
+    seen.add(bit)
+    if bit in simulation.ports:
+        found.add(simulation.ports[bit])
+        return
+    if bit not in simulation.drivers:
+        return
+    name, pin = simulation.drivers[bit]
+    cell = simulation.cells[name]
+    kind = cell["type"]
+    if (kind, pin) in functions and kind != FLOP and not kind.startswith(CUT_TYPES):
+        for input_pin, direction in directions(cell).items():
+            if direction == "input":
+                support(simulation, cell["connections"][input_pin][0], found, seen)
+    else:
+        found.add(f"{name}/{pin}")
+
+
+def exhaustive(simulation, bit, inputs):
+    size = 1 << len(inputs)
+    full = (1 << size) - 1
+    patterns = {}
+    for index, key in enumerate(inputs):
+        block_bits = 1 << index
+        unit = ((1 << block_bits) - 1) << block_bits
+        pattern = 0
+        for start in range(0, size, 2 * block_bits):
+            pattern |= unit << start
+        patterns[key] = pattern & full
+    values = {}
+
+    def value(bit):
+        if bit in ("0", "1", "x", "z"):
+            return full if bit == "1" else 0
+        if bit in values:
+            return values[bit]
+        if bit in simulation.ports:
+            result = patterns[simulation.ports[bit]]
+        else:
+            name, pin = simulation.drivers[bit]
+            cell = simulation.cells[name]
+            kind = cell["type"]
+            if (kind, pin) in functions and kind != FLOP and not kind.startswith(CUT_TYPES):
+                result = eval(functions[(kind, pin)], {}, {
+                    input_pin: value(cell["connections"][input_pin][0])
+                    for input_pin, direction in directions(cell).items() if direction == "input"}) & full
+            else:
+                result = patterns[f"{name}/{pin}"]
+        values[bit] = result
+        return result
+
+    return value(bit)
+
+
+def proved(new_bit, old_bit):
+    new_inputs = set()
+    old_inputs = set()
+    support(patched, new_bit, new_inputs, set())
+    support(released, old_bit, old_inputs, set())
+    if new_inputs != old_inputs or len(new_inputs) > PROOF_INPUTS:
+        return False
+    inputs = sorted(new_inputs)
+    return exhaustive(patched, new_bit, inputs) == exhaustive(released, old_bit, inputs)
+
+
 def lively(value):
     ones = bin(value).count("1")
     return VECTORS // 50 <= ones <= VECTORS - VECTORS // 50
@@ -192,12 +266,22 @@ for name, entry in start_top["netnames"].items():
     kind = start_top["cells"][released.drivers[bit][0]]["type"]
     if kind == FLOP or kind.startswith(CUT_TYPES) or kind.startswith(("sg13g2_tie", "sg13g2_buf_")):
         continue
+    # The layout net must still be driven by the cell that drives it in the
+    # released netlist. A module port's name can stand for another net of
+    # the flattened layout, and reading one such net cost the ID change in
+    # a trial (HSTATUS read 0 through the patched read mux).
     net = block.findNet(path)
-    if net is None or not any(iterm.isOutputSignal() for iterm in net.getITerms()):
+    if net is None:
+        continue
+    driver_name, driver_pin = released.drivers[bit]
+    driver_path = start_top["cells"][driver_name].get("attributes", {}).get("hdlname", driver_name).replace(" ", "/")
+    driver_path = driver_path.replace("[", "\\[").replace("]", "\\]") if "/" in driver_path else driver_path
+    if not any(iterm.isOutputSignal() and iterm.getInst().getName() == driver_path
+               and iterm.getMTerm().getName() == driver_pin for iterm in net.getITerms()):
         continue
     value = released.value(bit)
     if lively(value):
-        layout_nets.setdefault(value, net)
+        layout_nets.setdefault(value, (net, bit))
 print(f"eco_patch.py: {len(layout_nets)} released nets can be read by the patch")
 
 # ------------------------------------------------------------------
@@ -343,8 +427,8 @@ def net_for(bit):
 
     # The same logic in the layout
     value = patched.value(bit)
-    if value in layout_nets:
-        net = layout_nets[value]
+    if value in layout_nets and proved(bit, layout_nets[value][1]):
+        net = layout_nets[value][0]
         net_of_bit[bit] = net
         reused.add(net.getName())
         return net

@@ -139,7 +139,8 @@ reason = "synthesis maps every flop to its scan twin with the scan input tied lo
 # The released routed top is the start. Its ports, pins, outline, cell
 # places and clock tree stay as they are, except for the cells named
 # here: the old logic of the eight changed registers that the patch
-# sweeps (the list of build/hpd_top_eco1/eco_patch.rpt), and the four
+# sweeps (the list of build/hpd_top_eco1/eco_patch.rpt, antenna diodes
+# aside, which the check does not count), and the four
 # new registers, which are new sinks of an existing clock net. The scan
 # enable trunk only adds buffers.
 [frozen]
@@ -154,32 +155,31 @@ except = [
   "u_sequencer/place3981",
   "u_sequencer/place3982",
   "u_sequencer/driver_buffer5665",
-  "ANTENNA_15",
-  "ANTENNA_14",
-  "ANTENNA_13",
-  "ANTENNA_12",
   "u_sequencer/_1661_",
   "u_ahb_regs/_374_",
   "u_ahb_regs/_373_",
   "u_ahb_regs/_372_",
   "u_ahb_regs/_367_",
   "u_ahb_regs/_371_",
+  "u_ahb_regs/_366_",
   "u_ahb_regs/_381_",
   "u_ahb_regs/_380_",
   "u_ahb_regs/_379_",
   "u_ahb_regs/_378_",
   "u_ahb_regs/_377_",
   "u_ahb_regs/_368_",
+  "u_ahb_regs/_375_",
   "u_sequencer/wake_count_q_reg*"
 ]
-reason = "the patch removes the old fan-in logic of the changed registers (hrdata_reg[1:0] of u_ahb_regs, state_q_reg[1:0] and seq_arm_reg[3:0] of u_sequencer) with its repair buffers and antenna diodes, and adds the arm-wait counter wake_count_q_reg[3:0] on the sequencer's clk_core net"
+reason = "the patch removes the old fan-in logic of the changed registers (hrdata_reg[1:0] of u_ahb_regs, state_q_reg[1:0] and seq_arm_reg[3:0] of u_sequencer) with its repair buffers, and adds the arm-wait counter wake_count_q_reg[3:0] on the sequencer's clk_core net"
 
-# Goals from the size of the change before its first sign-off run: the
-# patch adds 49 logic cells, 4 registers, 53 taps on the released nets
-# that it reads and a scan enable trunk of 15 buffers, and removes 24
-# cells, on 243 nets. The goals allow about 80 more cells for antenna
-# diodes, repeaters and hold buffers, and about as many nets again for
-# their nets and the neighbours that the detailed router moves.
+# Goals from the size of the change before its first full sign-off run:
+# the patch adds 58 logic cells, 4 registers, 53 taps on the released
+# nets that it reads and a scan enable trunk of 15 buffers, and removes
+# 22 logic cells and 4 antenna diodes, on 250 nets. The goals allow
+# about 70 more cells for antenna diodes, repeaters and hold buffers, and
+# about as many nets again for their nets and the neighbours that the
+# detailed router moves.
 [[goal]]
 figure = "cells_added"
 max    = 200
