@@ -320,7 +320,7 @@ while the scan clock is held and reach every flop within 20 ns. ``scan_en`` and
 The block has ten scan chains. In shift, every clock port carries the 25 MHz scan
 clock, ``scan_en`` and ``test_mode`` are 1, the clock gates are forced on and the
 reset synchronizers pass their pin through. In func both controls must be 0. The
-chains of run 45 (``scripts/scan_shift.py``) are listed below.
+chains of release 1.2 (run 47, ``scripts/scan_shift.py``) are listed below.
 
 +--------+--------------+---------------+------------+-------+--------------------------------+
 | Chain  | scan_in      | scan_out      | Clock port | Flops | Contents                       |
@@ -331,40 +331,52 @@ chains of run 45 (``scripts/scan_shift.py``) are listed below.
 | 4 to 7 | scan_in[4+p] | scan_out[4+p] | clk_mon<p> | 147   | clk_mon flops of partition p   |
 |        |              |               |            | each  |                                |
 +--------+--------------+---------------+------------+-------+--------------------------------+
-| 8      | scan_in[8]   | scan_out[8]   | clk_core   | 1,402 | clk_core flops of the top      |
+| 8      | scan_in[8]   | scan_out[8]   | clk_core   | 1,406 | clk_core flops of the top      |
 +--------+--------------+---------------+------------+-------+--------------------------------+
 | 9      | scan_in[9]   | scan_out[9]   | hclk       | 93    | hclk flops of the top          |
 +--------+--------------+---------------+------------+-------+--------------------------------+
 
-The chains hold 15,887 flops. No chain crosses a clock domain and none needs a
-lockup latch, so the chip test controller may drive each chain from its own clock
-port.
+The chains hold 15,891 flops. Release 1.1 has 1,402 flops in chain 8 and 15,887
+in all, and release 1.2 adds its four arm-wait flops to chain 8. No chain crosses
+a clock domain and none needs a lockup latch, so the chip test controller may
+drive each chain from its own clock port.
 
 The arrival of ``scan_en`` and ``test_mode`` at the pins they drive was measured
-flat on the sign-off netlists and parasitics of run 45, without the case analysis
-of the modes and with the tester's 10 ns input delay
-(``make own-scan_controls_top``). The latest arrival of each control, counted from the
-scan clock edge, is listed below against the limit of the specification (section
-10).
+flat on the sign-off netlists and parasitics of run 47, without the case analysis
+of the modes and with the tester's 10 ns input delay (``make
+own-scan_controls_top`` and ``own-scan_controls_eco1``). The latest arrival of each
+control, counted from the scan clock edge, is listed below against the 20 ns of
+the specification (section 10).
 
-+-----------+--------+--------------+------------------------------------------------+--------+
-| Control   | Corner | Arrival (ns) | Pin                                            | Result |
-+===========+========+==============+================================================+========+
-| scan_en   | slow   | 45.934       | u_part3/u_update/part_cd_reg[65]/SCE           | miss   |
-+-----------+--------+--------------+------------------------------------------------+--------+
-| scan_en   | fast   | 24.349       | u_part3/u_rebuild/r3_part_i_reg[16]/SCE        | miss   |
-+-----------+--------+--------------+------------------------------------------------+--------+
-| test_mode | slow   | 13.712       | u_part3/u_reset_monitor_core/_06_/A            | pass   |
-+-----------+--------+--------------+------------------------------------------------+--------+
-| test_mode | fast   | 11.629       | u_part3/u_reset_monitor_core/_06_/A            | pass   |
-+-----------+--------+--------------+------------------------------------------------+--------+
++-----------+---------+--------+--------------+-------------------------------------------+--------+
+| Control   | Release | Corner | Arrival (ns) | Pin                                       | Result |
++===========+=========+========+==============+===========================================+========+
+| scan_en   | 1.2     | slow   | 19.617       | u_part2/u_update/part_cd_reg[65]/SCE      | pass   |
++-----------+---------+--------+--------------+-------------------------------------------+--------+
+| scan_en   | 1.2     | fast   | 13.506       | u_part2/u_rebuild/r3_part_i_reg[16]/SCE   | pass   |
++-----------+---------+--------+--------------+-------------------------------------------+--------+
+| test_mode | 1.2     | slow   | 13.705       | u_part3/u_reset_monitor_core/_06_/A       | pass   |
++-----------+---------+--------+--------------+-------------------------------------------+--------+
+| test_mode | 1.2     | fast   | 11.626       | u_part3/u_reset_monitor_core/_06_/A       | pass   |
++-----------+---------+--------+--------------+-------------------------------------------+--------+
+| scan_en   | 1.1     | slow   | 45.934       | u_part3/u_update/part_cd_reg[65]/SCE      | miss   |
++-----------+---------+--------+--------------+-------------------------------------------+--------+
+| scan_en   | 1.1     | fast   | 24.349       | u_part3/u_rebuild/r3_part_i_reg[16]/SCE   | miss   |
++-----------+---------+--------+--------------+-------------------------------------------+--------+
+| test_mode | 1.1     | slow   | 13.712       | u_part3/u_reset_monitor_core/_06_/A       | pass   |
++-----------+---------+--------+--------------+-------------------------------------------+--------+
+| test_mode | 1.1     | fast   | 11.629       | u_part3/u_reset_monitor_core/_06_/A       | pass   |
++-----------+---------+--------+--------------+-------------------------------------------+--------+
 
-Release 1.1 misses the limit for ``scan_en`` at both corners. The top drives it
-through 68 ``sg13g2_buf_1`` cells in series, which also feed 421 of the top's scan
-enables, and ``u_part3`` hangs from the last of them. That chain accounts for
-29.9 ns at the slow corner and the partition's own tree for 5.5 ns. At the slow
-corner a change of ``scan_en`` therefore has not reached every flop by the next
-edge of the 40 ns scan clock. ``test_mode`` reaches the reset bypasses in time.
+Release 1.1 misses the limit for ``scan_en`` at both corners, so a tester must
+change ``scan_en`` at least two scan cycles ahead of a capture edge for it. Its top drives ``scan_en`` through 232
+``sg13g2_buf_1`` from repair_design, up to 67 deep, and ``u_part3`` hangs from
+the deepest of them. That chain accounts for 29.9 ns at the slow corner and the
+partition's own tree for 5.5 ns. Release 1.2 drives every fourth stage of that
+network and the four partition pins from a trunk of 15 new buffers, and meets the
+limit with 0.38 ns to spare at the slow corner, of which the tester's 10 ns and
+the partition's 5.5 ns are the largest parts. ``test_mode`` reaches the reset
+bypasses in time in both releases.
 
 10. SRAM pins
 =============

@@ -1365,6 +1365,14 @@ the slow and fast corners with extracted parasitics and 5% OCV, port budgets and
 skew, electrical rules, placement and routing, the power grid and IR drop, and DRC
 and LVS.
 
+Release 1.2 is an ECO on release 1.1's routed top, and ``signoff/hpd_top_eco1.toml``
+signs it off with the locked limits of ``hpd_top``. Its ``[frozen]`` table holds
+the released top's ports, pins, outline, placement and clock tree, except for
+the cells that the ECO removes or adds to the clock tree, and its goals bound
+the cells added and removed and the nets rerouted. Equivalence compares the ECO's
+netlist with the patched RTL synthesized again, and the patched testbench runs on
+the patched RTL.
+
 The project's own scripts cover the rest: a scan shift simulation through every
 chain, a four-state reset simulation in Icarus in which no control output is
 unknown after reset, flat timing across both levels, the clock report, idle against

@@ -158,3 +158,18 @@ is placed standard cells plus macros.
 | 45  | hpd_top    | clean make       | 1            | +0.125   | 0           | +0.097   |          | 0   | cells        | release_run45.rst,                |
 |     |            | signoff, PASS    |              |          |             |          |          |     | 168,520      | antenna_partition_edge.rst        |
 +-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 46  | hpd_top    | ECO trials on    | 1            | +0.053   | 0           | +0.099   |          | 0   | cells        | eco1.rst                          |
+|     | ECO 1      | run 45, sign-off |              |          |             |          |          |     | 170,151      |                                   |
+|     |            | FAIL (equiv,     |              |          |             |          |          |     |              |                                   |
+|     |            | rtl, gatesim,    |              |          |             |          |          |     |              |                                   |
+|     |            | frozen)          |              |          |             |          |          |     |              |                                   |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 47  | hpd_part   | clean make       | 1            | +0.164   | 0           | +0.045   |          | 0   | cells        | eco1.rst                          |
+|     |            | signoff, PASS    |              |          |             |          |          |     | 489,728      |                                   |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 47  | hpd_top    | clean make       | 1            | +0.125   | 0           | +0.097   |          | 0   | cells        | eco1.rst                          |
+|     |            | signoff, PASS    |              |          |             |          |          |     | 168,520      |                                   |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 47  | hpd_top    | clean make       | 1            | +0.133   | 0           | +0.099   |          | 0   | cells        | eco1.rst                          |
+|     | ECO 1      | signoff, PASS    |              |          |             |          |          |     | 170,183      |                                   |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+

@@ -44,3 +44,26 @@ hpd_top,setup_slack_ns,0.125095
 hpd_top,synth_cells,4100
 hpd_top,timed_endpoints,12820
 hpd_top,wire_length_um,1.33531e+06
+hpd_top_eco1,bench_cycles,28053
+hpd_top_eco1,bench_host_wait_max_cycles,254
+hpd_top_eco1,bench_idle_end_ns,195776
+hpd_top_eco1,bench_idle_start_ns,150780
+hpd_top_eco1,bench_loop_latency_cycles,869
+hpd_top_eco1,bench_mac_lanes,1
+hpd_top_eco1,bench_wave_bits_per_cycle,512
+hpd_top_eco1,bench_workload_end_ns,210405
+hpd_top_eco1,bench_workload_start_ns,115683
+hpd_top_eco1,cell_area_um2,170183
+hpd_top_eco1,core_area_um2,8.02738e+06
+hpd_top_eco1,die_area_um2,8.06708e+06
+hpd_top_eco1,excepted_endpoints,3355
+hpd_top_eco1,exceptions,15
+hpd_top_eco1,hold_slack_ns,0.09944
+hpd_top_eco1,loop_latency_margin_cycles,-243
+hpd_top_eco1,max_delays_ns,48.75
+hpd_top_eco1,period_ns,7.5
+hpd_top_eco1,power_mw,83.3264
+hpd_top_eco1,setup_slack_ns,0.13283
+hpd_top_eco1,synth_cells,4070
+hpd_top_eco1,timed_endpoints,12844
+hpd_top_eco1,wire_length_um,1.3617e+06
