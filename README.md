@@ -26,7 +26,8 @@ counts as signed off.
 
 ## Release 1.2
 
-Release 1.2 is the commit that adds the records of run 47. The ECO changes the top
+Release 1.2 is commit `c27321d`, the records of run 47, whose design, patches and
+flow are those of `e13a12b` that run 47 built. The ECO changes the top
 only, in three ways.
 
 - After a wake from idle, the sequencer arms the loop only once all four
