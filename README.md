@@ -130,12 +130,15 @@ last change, made for the gate-level runs from random starts). Later RTL changes
 need a reason from a report, a review or a failing test; coverage and mutants run
 in CI. The partition's outline is frozen with it and locked with the limits: a die
 of 1,040.64 um by 1,557.36 um, held in `flow/floorplan.py` (specification,
-section 9.1). The areas below are run 45's sign-off figures.
+section 9.1). `rtl/` holds release 1.1's RTL, and release 1.2's change to it is
+the patch `eco/eco1/rtl.patch`, made as an ECO. The areas below are the sign-off
+figures of runs 45 and 47.
 
 | Level | Standard-cell area | Macro area | Core |
 |---|---|---|---|
 | hpd_part | 489,728 um2 | 333,117 um2 (4 SRAMs) | 1,031.04 x 1,549.80 um |
-| hpd_top | 168,520 um2 | 141,700 um2 (2 SRAMs) and 4 partitions | 4,298.88 x 1,874.88 um |
+| hpd_top, release 1.1 | 168,520 um2 | 141,700 um2 (2 SRAMs) and 4 partitions | 4,298.88 x 1,874.88 um |
+| hpd_top, release 1.2 | 170,183 um2 | as release 1.1 | as release 1.1 |
 
 ## Open items
 
