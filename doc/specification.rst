@@ -227,8 +227,8 @@ abort still pending, as derived below for the 20 ns ``clk_mon`` against the 7.5 
 |                                                             |            | cycles    |
 +=============================================================+============+===========+
 | abort toggle through the two-flop synchronizer of the       | 4 x 20 ns  | 10.7      |
-| capture side, acknowledge toggle on the next edge, one      |            |           |
-| period for the phase                                        |            |           |
+| capture side, the stop of its capture and the acknowledge   |            |           |
+| toggle, counted from the restart, which sets the phase      |            |           |
 +-------------------------------------------------------------+------------+-----------+
 | acknowledge (or the monitor reset release) through the      | 4 x 7.5 ns | 4         |
 | core side's two-flop synchronizer and its ``abort_wait`` or |            |           |
