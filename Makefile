@@ -351,4 +351,3 @@ $(PART_VIEWS) &: $(PART_DIR)/views.sha $(PART_DIR)/final.odb
 -include mk/ci.mk
 -include mk/signoff.mk
 include mk/handoff.mk
-include mk/eco.mk

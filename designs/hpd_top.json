@@ -3,7 +3,6 @@
   "files": [
     "rtl/hpd_pkg.sv",
     "rtl/clock_gate.sv",
-    "rtl/sync_bit.sv",
     "rtl/sync_toggle.sv",
     "rtl/reset_sync.sv",
     "rtl/sram_wave.sv",

@@ -18,10 +18,8 @@ OWN_CHECKS := scan_shift_part scan_shift_top reset_xcheck_part reset_xcheck_top 
 .PHONY: signoff signoff-part signoff-top own-checks $(addprefix own-,$(OWN_CHECKS))
 
 # Every step runs even when an earlier one fails, and the summary at
-# the end fails when any did. The partition is signed off before the
-# tops, while the ECO is built, and the released and the ECO top then go
-# side by side, as do their own checks.
-SIGNOFF_STEPS := "signoff-part final-eco1" "signoff-top signoff-eco1" "own-checks own-checks-eco1"
+# the end fails when any did. Both levels are signed off side by side.
+SIGNOFF_STEPS := "signoff-part signoff-top" "own-checks"
 
 signoff:
 	@status=0; \
