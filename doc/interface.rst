@@ -560,7 +560,9 @@ rebuild. A change while a loop or rebuild runs does not affect it.
 | Bits       | Field           | Meaning                                                                |
 +============+=================+========================================================================+
 | 0          | BUSY            | the sequencer is not idle (arm wait, armed, in a loop, or in a         |
-|            |                 | rebuild)                                                               |
+|            |                 | rebuild). BUSY reads 0 for one cycle between the end of a loop and the |
+|            |                 | next arm or a pending rebuild, so software that waits for a rebuild    |
+|            |                 | polls REBUILDING and REBUILD_PENDING.                                  |
 +------------+-----------------+------------------------------------------------------------------------+
 | 1          | ARMED           | a loop is armed and waits for its firing                               |
 +------------+-----------------+------------------------------------------------------------------------+
@@ -601,7 +603,10 @@ element 8p + e.
 ``capture_missed`` is set when no lane strobe comes within 256 cycles after the
 firing start, when the capture SRAM has not been released, when the capture side
 is in reset or still aborting at the arm, or when the second lane strobe comes more
-than 255 cycles after the first.
+than 255 cycles after the first. A ``clk_mon<p>`` that does not run after
+``rst_mon<p>_n`` is released counts as a stopped clock. The capture times out and
+sets ``capture_aborted``, and later arms set ``capture_missed`` until the clock
+runs.
 
 The core side of partition p takes the release of ``rst_mon<p>_n``, and the
 acknowledge of an abort, only while the regional gate of partition p is open. One
@@ -666,7 +671,8 @@ The coefficient of element e of partition p for setup s is reached at ``0x2000 +
 Capture word w of partition p is read at ``0x4000 + 0x400 p + 4 w``, where p =
 ``haddr[11:10]`` and w = ``haddr[9:2]``. The word holds sample 2m in ``[11:0]`` and
 sample 2m+1 in ``[23:12]``, with ``[31:24]`` = 0. Words 0 to 127 hold lane 0 and
-words 128 to 255 lane 1.
+words 128 to 255 lane 1. A word that no capture has written since power-up is
+undefined.
 
 5. Partition cfg map
 ====================
@@ -770,10 +776,13 @@ below.
 +==============+================================================+==========================================+
 | hresetn      | no transfer is taken. hreadyout = 1, hresp =   | a transfer whose address phase is in the |
 |              | OKAY, hrdata = 0. A core-side access in flight | first hclk cycle after the release is    |
-|              | is dropped by the core half of the bridge. A   | accepted                                 |
-|              | write that had reached the core side may or    |                                          |
-|              | may not be performed, and read data is         |                                          |
-|              | discarded.                                     |                                          |
+|              | is dropped by the core half of the bridge. The | accepted                                 |
+|              | core side completes it without an acknowledge, |                                          |
+|              | and the first core-side transfer after the     |                                          |
+|              | release waits for it, so its wait adds that    |                                          |
+|              | access's contention (section 3.2). A write     |                                          |
+|              | that had reached the core side may or may not  |                                          |
+|              | be performed, and read data is discarded.      |                                          |
 +--------------+------------------------------------------------+------------------------------------------+
 | rst_core_n   | ID, HSTATUS and CONFIG answer normally. Every  | CORE_RESET falls 2 to 3 hclk cycles      |
 |              | core-side transfer gets ERROR at once. A       | after the release. A core-side transfer  |

@@ -96,6 +96,8 @@ falling edges of ``clk_mon``. It packs two consecutive samples of a lane into on
 capture word, lane 0 into words 0 to 127 and lane 1 into words 128 to 255. Lane 0
 word m and lane 1 word 128+m are written in alternate ``clk_mon`` cycles after
 sample 2m+1 has been taken. A done toggle is returned after the last word.
+``clk_mon<p>`` must run until the fourth rising edge after sample 255, which writes
+the last word and sends done. If it stops earlier, the capture times out.
 
 The strobe of the other lane element may come later than the capture-start strobe.
 Its distance d, in ``clk_core`` cycles, is counted and later turned into a phase
@@ -271,14 +273,17 @@ sample: ``CAP_DELAY``, the start crossing, and the path through the driver, the
 transducer and the monitor ADC. The rounding of the steps moves the phase by at
 most 0.7 degrees over 255 samples.
 
-The start toggle reaches the ``clk_mon`` side through a two-flop synchronizer, and
-the first sample is taken on the next falling edge. Because ``clk_mon`` is
-asynchronous to ``clk_core``, the time from the strobe to capture sample 0 varies
-from firing to firing over one ``clk_mon`` period. With ``PHASE_START`` set for the
-middle of that range the timing error is at most ``T_mon/2`` = 10 ns, and the
-reference phase error at the harmonic is at most ``theta = pi f_h T_mon``. The
-offset of the second lane adds no error, because both strobes are sampled on
-``clk_core``.
+The start toggle reaches the ``clk_mon`` side through a two-flop synchronizer. The
+capture starts at the next rising edge of ``clk_mon``, its clock gate opens at the
+one after, and sample 0 is taken on the falling edge that follows, 3.5 to 4.5
+``clk_mon`` periods after the toggle. At the ports sample 0 lies 100 to 120 ns
+after the capture-start strobe plus ``CAP_DELAY`` cycles (interface specification,
+section 1.3). Because ``clk_mon`` is asynchronous to ``clk_core``, the time from
+the strobe to capture sample 0 varies from firing to firing over one ``clk_mon``
+period. With ``PHASE_START`` set for the middle of that range the timing error is
+at most ``T_mon/2`` = 10 ns, and the reference phase error at the harmonic is at
+most ``theta = pi f_h T_mon``. The offset of the second lane adds no error,
+because both strobes are sampled on ``clk_core``.
 
 With the complex gain programmed so that its phase cancels the phase of the path
 from coefficient to measured amplitude, let mu be the magnitude of the loop gain
@@ -363,7 +368,7 @@ The partition contains the instances below.
 
 Every SRAM wrapper holds the kit macro as ``u_macro``, and every clock gate holds
 the kit cell ``sg13g2_slgcp_1`` as ``u_cell``. Synchronizers are built from the
-wrappers ``sync_bit``, ``sync_toggle`` and ``reset_sync``.
+wrappers ``sync_toggle`` and ``reset_sync``.
 
 3.2 Clocks
 ----------
@@ -799,10 +804,10 @@ the time of the last captured sample (strobe, plus ``CAP_DELAY`` cycles, plus 25
 loop. It also contains the buffer reload, the idle report and the poll interval, so
 it is an upper bound of the latency above.
 
-From the strobe, the loop ends after ``CAP_DELAY`` cycles, about 60 ns of start
-crossing, 5,120 ns of capture and 706 cycles (5.3 us), which is 10.5 us at
-``CAP_DELAY`` = 0 and 12.4 us at 255. It fits within the shortest pulse interval
-of 15 us, and the next arm follows at once.
+From the strobe, the loop ends after ``CAP_DELAY`` cycles, about 110 ns of start
+crossing, 5,120 ns of capture and 834 cycles at L = 1 (6.3 us), which is about
+11.5 us at ``CAP_DELAY`` = 0 and 13.4 us at 255. It fits within the shortest pulse
+interval of 15 us, and the next arm follows at once.
 
 The capture timeout counts from the capture start. The capture itself takes 256
 ``clk_mon`` periods (683 cycles), and the start crossing and the done path add
