@@ -105,7 +105,9 @@ module hpd_part (
     .rst_out_n (core_in_monitor_rst_n)
   );
 
-  // Both ends of the capture handshake reset with either domain
+  // The capture unit and the core side's capture toggles reset with either
+  // domain. The core side's other registers see the monitor reset only
+  // through monitor_ready in part_ctrl.
   assign core_xing_rst_n    = core_rst_n & monitor_in_core_rst_n;
   assign monitor_xing_rst_n = monitor_rst_n & core_in_monitor_rst_n;
 
@@ -323,6 +325,7 @@ module hpd_part (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
     .xing_rst_n         (core_xing_rst_n),
+    .monitor_rst_n      (monitor_in_core_rst_n),
     .scan_en            (scan_en),
     .seq_arm            (seq_arm),
     .seq_fire_start     (seq_fire_start),
@@ -358,6 +361,8 @@ module hpd_part (
     .any_active         (any_active),
     .loaded             (loaded),
     .reload_done        (reload_done),
+    .reload_start       (reload_start),
+    .reload_element     (reload_element),
     .pending            (pending),
     .rebuild_all        (rebuild_all),
     .pass_go            (pass_go),

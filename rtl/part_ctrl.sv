@@ -7,6 +7,7 @@ module part_ctrl
   input  logic          clk,
   input  logic          rst_n,
   input  logic          xing_rst_n,
+  input  logic          monitor_rst_n,
   input  logic          scan_en,
 
   // Sequencer
@@ -52,6 +53,8 @@ module part_ctrl
   input  logic          any_active,
   input  logic [7:0]    loaded,
   input  logic [7:0]    reload_done,
+  input  logic          reload_start,
+  input  logic [2:0]    reload_element,
   output logic [7:0]    pending,
   output logic          rebuild_all,
 
@@ -240,7 +243,7 @@ module part_ctrl
 
   sync_toggle u_sync_done (
     .clk       (clk),
-    .rst_n     (xing_rst_n),
+    .rst_n     (rst_n),
     .toggle_in (done_toggle),
     .level     (),
     .pulse     (done_pulse)
@@ -248,18 +251,21 @@ module part_ctrl
 
   sync_toggle u_sync_ack (
     .clk       (clk),
-    .rst_n     (xing_rst_n),
+    .rst_n     (rst_n),
     .toggle_in (ack_toggle),
     .level     (),
     .pulse     (ack_pulse)
   );
 
-  // Low while the monitor side is in reset or its release has not arrived
-  always_ff @(posedge clk or negedge xing_rst_n) begin
-    if (!xing_rst_n) begin
+  // The monitor reset asserts its synchronizer output asynchronously, so
+  // only this register samples it. Every other register reads
+  // monitor_ready, which also masks the done and acknowledge pulses that
+  // the monitor side's reset makes by clearing its toggles.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       monitor_ready <= 1'b0;
     end else begin
-      monitor_ready <= 1'b1;
+      monitor_ready <= monitor_rst_n;
     end
   end
 
@@ -579,6 +585,9 @@ module part_ctrl
   end
 
   // Capture handshake senders
+  // The toggles clear at once with either reset, also while the regional
+  // gate holds this clock. Only their own next state and the clk_mon
+  // synchronizers, which both resets also clear, read them.
   always_ff @(posedge ctrl_clk or negedge xing_rst_n) begin
     if (!xing_rst_n) begin
       start_toggle <= 1'b0;
@@ -604,25 +613,30 @@ module part_ctrl
   logic       reset_done;
   logic [1:0] ready;
   logic       idle;
-  logic [1:0] passes_open [8];
+  logic [1:0] passes_writing [8];
   logic [7:0] coef_newer;
   logic [7:0] pass_hit;
   logic [7:0] update_hit;
+  logic [7:0] reload_hit;
   logic [7:0] reload_last;
 
-  // With LANE0 = LANE1 the element is updated again while pass 1 runs, and the
-  // reload of pass 1 may land before or after pass 2 starts. The element stays
-  // pending until the reload of a pass that read its newest coefficient.
+  // Two passes of one element can overlap (LANE0 = LANE1), and a reload
+  // start restarts a reload that has not landed, so the element may see one
+  // reload_done for both. passes_writing counts the passes that have not yet
+  // written their last word. A reload_done while it is 0 belongs to the
+  // element's last pass, and clears pending unless an update came after
+  // that pass started.
   for (genvar e = 0; e < 8; e++) begin : g_pending
     assign pass_hit[e]    = pass_go & (pass_element == 3'(e));
     assign update_hit[e]  = update_done & (update_element == 3'(e));
-    assign reload_last[e] = reload_done[e] & (passes_open[e] <= 2'd1) & ~coef_newer[e];
+    assign reload_hit[e]  = reload_start & (reload_element == 3'(e));
+    assign reload_last[e] = reload_done[e] & (passes_writing[e] == 2'd0) & ~coef_newer[e];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int e = 0; e < 8; e++) begin
-        passes_open[e] <= '0;
+        passes_writing[e] <= '0;
       end
       coef_newer      <= '0;
       pending         <= '0;
@@ -636,14 +650,14 @@ module part_ctrl
       sts_idle        <= 1'b0;
     end else begin
       for (int e = 0; e < 8; e++) begin
-        if (pass_hit[e] & ~reload_done[e]) begin
-          passes_open[e] <= passes_open[e] + 2'd1;
-        end else if (~pass_hit[e] & reload_done[e] & (passes_open[e] != 2'd0)) begin
-          passes_open[e] <= passes_open[e] - 2'd1;
+        if (pass_hit[e] & ~reload_hit[e]) begin
+          passes_writing[e] <= passes_writing[e] + 2'd1;
+        end else if (~pass_hit[e] & reload_hit[e] & (passes_writing[e] != 2'd0)) begin
+          passes_writing[e] <= passes_writing[e] - 2'd1;
         end
         if (pass_hit[e]) begin
           coef_newer[e] <= 1'b0;
-        end else if (update_hit[e] & (passes_open[e] != 2'd0)) begin
+        end else if (update_hit[e]) begin
           coef_newer[e] <= 1'b1;
         end
         if (pass_hit[e] | update_hit[e]) begin
