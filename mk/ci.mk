@@ -12,7 +12,7 @@ FLOORPLAN      := openroad -python -exit scripts/check_floorplan.py
 
 .PHONY: ci ci-model ci-function ci-early ci-floorplan ci-antenna
 
-ci: ci-model ci-function ci-flow ci-early ci-floorplan ci-antenna
+ci: ci-model ci-function ci-flow ci-early ci-floorplan ci-antenna ci-handoff
 
 # ------------------------------------------------------------------
 # Reference model
@@ -93,3 +93,27 @@ ci-antenna:
 	$(KLAYOUT) -b -r tests/cases/antenna_gates.py -rd output=$(abspath $(ANTENNA_CASE))
 	$(call reject,$(ANTENNA_RUN) --work $(CI_DIR)/antenna_bare,$(CI_DIR)/antenna_bare.log,gate without diode,Ant.b_Metal2 *antenna_bare)
 	$(call reject,$(ANTENNA_RUN) --work $(CI_DIR)/antenna_late,$(CI_DIR)/antenna_late.log,gate with its diode on Metal2,Ant.b_Metal1 *antenna_late_diode)
+
+# ------------------------------------------------------------------
+# Test control arcs of a small top view
+# ------------------------------------------------------------------
+
+# A view written with scan_en and test_mode free must pass, and one
+# written under a setup false path from them must be rejected.
+CONTROLS_CASE := $(CI_DIR)/handoff_controls
+ARCS_CHECK    := python3 scripts/handoff_check.py --arcs-only
+
+.PHONY: ci-handoff
+
+ci-handoff:
+	@rm -rf $(CONTROLS_CASE)
+	@mkdir -p $(CONTROLS_CASE)
+	@for case in free false_path; do \
+	  for corner in slow typical fast; do \
+	    log=$(CONTROLS_CASE)/view_$${case}_$$corner.log; \
+	    env CASE=$$case CORNER=$$corner VIEW_DIR=$(CONTROLS_CASE)/$$case \
+	      sta -no_init -no_splash -exit tests/cases/handoff_controls.tcl > $$log 2>&1 || { cat $$log; exit 1; }; \
+	  done; \
+	done
+	$(ARCS_CHECK) --views $(CONTROLS_CASE)/free --work $(CONTROLS_CASE)/free_check
+	$(call reject,$(ARCS_CHECK) --views $(CONTROLS_CASE)/false_path --work $(CONTROLS_CASE)/false_path_check,$(CONTROLS_CASE)/false_path.log,view under a setup false path,scan_en has no setup arc)

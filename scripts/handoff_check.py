@@ -29,9 +29,82 @@ GROUPS = [
     ("scan_out", "output", r"scan_out\["),
 ]
 
+# The chip times both test controls into the block in its shift mode, so
+# every corner's view must hold their setup and hold arcs to clk_core.
+CONTROLS = ("scan_en", "test_mode")
+CONTROL_CLOCK = "clk_core"
+CONTROL_CHECKS = {"setup": ("setup_rising", "setup_falling"), "hold": ("hold_rising", "hold_falling")}
+VIEW_CORNERS = ("slow", "typical", "fast")
+
 
 class CheckError(Exception):
     pass
+
+
+# ------------------------------------------------------------------
+# Test control arcs of the views
+# ------------------------------------------------------------------
+
+def braced(text, start):
+    """The text inside the brace group that opens at or after start"""
+    opening = text.find("{", start)
+    if opening < 0:
+        raise CheckError("a Liberty group without its braces")
+    depth = 0
+    for position in range(opening, len(text)):
+        if text[position] == "{":
+            depth += 1
+        elif text[position] == "}":
+            depth -= 1
+            if depth == 0:
+                return text[opening + 1:position]
+    raise CheckError("unbalanced braces")
+
+
+def control_arcs(view):
+    """Faults of the test controls' arcs in one Liberty view"""
+    text = re.sub(r"/\*.*?\*/", "", view.read_text(), flags=re.DOTALL)
+    cell = re.search(r'\bcell\s*\(\s*"?hpd_top"?\s*\)', text)
+    if not cell:
+        raise CheckError(f"no cell hpd_top in {view}")
+    body = braced(text, cell.end())
+    faults = []
+    for control in CONTROLS:
+        pin = re.search(rf'\bpin\s*\(\s*"?{control}"?\s*\)', body)
+        if not pin:
+            faults.append(f"{view.name}: no pin {control}")
+            continue
+        group = braced(body, pin.end())
+        if not re.search(r"\bdirection\s*:\s*input\s*;", group):
+            faults.append(f"{view.name}: {control} is not an input")
+        arcs = []
+        for timing in re.finditer(r"\btiming\s*\(\s*\)", group):
+            arc = braced(group, timing.end())
+            related = re.search(r'\brelated_pin\s*:\s*"?([^";]+?)"?\s*;', arc)
+            kind = re.search(r"\btiming_type\s*:\s*\"?(\w+)\"?\s*;", arc)
+            if related is None or kind is None:
+                raise CheckError(f"{view.name}: an arc of {control} has no related_pin or timing_type")
+            tables = all(re.search(rf"\b{table}\s*\(", arc) for table in ("rise_constraint", "fall_constraint"))
+            arcs.append((related.group(1).strip(), kind.group(1), tables))
+        for check, types in CONTROL_CHECKS.items():
+            found = [tables for related, kind, tables in arcs if related == CONTROL_CLOCK and kind in types]
+            if not found:
+                faults.append(f"{view.name}: {control} has no {check} arc ({' or '.join(types)}) "
+                              f"related to {CONTROL_CLOCK}")
+            elif not all(found):
+                faults.append(f"{view.name}: a {check} arc of {control} lacks its rise or fall constraint")
+    return faults
+
+
+def view_faults(views):
+    """Faults of the test controls' arcs over every corner's view"""
+    faults = []
+    for corner in VIEW_CORNERS:
+        view = views / f"hpd_top_{corner}.lib"
+        if not view.exists() or view.stat().st_size == 0:
+            raise CheckError(f"no view {view}")
+        faults += control_arcs(view)
+    return faults
 
 
 # ------------------------------------------------------------------
@@ -253,29 +326,41 @@ def corner_check(corner, arguments, work):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", type=Path, required=True, help="folder of hpd_top_<corner>.lib and hpd_top.v")
-    parser.add_argument("--stage-in", type=Path, required=True, help="routed database of the top")
-    parser.add_argument("--parasitics", type=Path, required=True, help="folder of <corner>_*.spef")
-    parser.add_argument("--signoff-timing", type=Path, required=True, help="sign-off timing folder of mode func")
+    parser.add_argument("--stage-in", type=Path, help="routed database of the top")
+    parser.add_argument("--parasitics", type=Path, help="folder of <corner>_*.spef")
+    parser.add_argument("--signoff-timing", type=Path, help="sign-off timing folder of mode func")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--arcs-only", action="store_true", help="check the test controls' arcs of the views alone")
     arguments = parser.parse_args()
+    if not arguments.arcs_only:
+        for flag in ("stage_in", "parasitics", "signoff_timing"):
+            if getattr(arguments, flag) is None:
+                parser.error(f"--{flag.replace('_', '-')} is required unless --arcs-only is given")
 
     arguments.work.mkdir(parents=True, exist_ok=True)
     report = arguments.work / "handoff_check.rpt"
     report.unlink(missing_ok=True)
+    results = []
     try:
-        wrapper(arguments.views / "hpd_top.v", arguments.work / "hpd_wrap.v")
-        with ThreadPoolExecutor(max_workers=len(arguments.corners)) as pool:
-            results = list(pool.map(lambda corner: corner_check(corner, arguments, arguments.work), arguments.corners))
+        arc_faults = view_faults(arguments.views)
+        if not arguments.arcs_only:
+            wrapper(arguments.views / "hpd_top.v", arguments.work / "hpd_wrap.v")
+            with ThreadPoolExecutor(max_workers=len(arguments.corners)) as pool:
+                results = list(pool.map(lambda corner: corner_check(corner, arguments, arguments.work),
+                                        arguments.corners))
     except CheckError as error:
         print(f"handoff_check: FAIL {error}")
         return 1
 
-    header = [f"{'corner':<5} {'group':<9} {'figure (ns)':<20} {'netlist':>8} {'liberty':>8} {'lib-net':>8} "
-              f"{'derated':>8} {'der-net':>8} {'signoff':>8}"]
-    lines = header + [line for corner_lines, _ in results for line in corner_lines]
-    faults = [fault for _, corner_faults in results for fault in corner_faults]
+    lines = [f"control arcs: {' and '.join(CONTROLS)} against {CONTROL_CLOCK} in the "
+             f"{', '.join(VIEW_CORNERS)} views, {len(arc_faults)} faults"]
+    if results:
+        lines.append(f"{'corner':<5} {'group':<9} {'figure (ns)':<20} {'netlist':>8} {'liberty':>8} {'lib-net':>8} "
+                     f"{'derated':>8} {'der-net':>8} {'signoff':>8}")
+        lines += [line for corner_lines, _ in results for line in corner_lines]
+    faults = arc_faults + [fault for _, corner_faults in results for fault in corner_faults]
     report.write_text("\n".join(lines + faults) + "\n")
     print("\n".join(lines))
     for fault in faults:
