@@ -32,15 +32,15 @@ module host_bridge (
 );
 
   logic        core_reset_hclk_n;
-  logic        hclk_side_rst_n;
   logic        host_reset_core_n;
-  logic        core_side_rst_n;
   logic        core_reset_q;
+  logic        host_reset_q;
 
   logic        request_toggle_q;
   logic [13:0] address_q;
   logic        write_q;
   logic [31:0] write_data_q;
+  logic        ack_pulse;
   logic        request_level;
   logic        ack_toggle_q;
   logic        error_q;
@@ -49,8 +49,11 @@ module host_bridge (
   // ------------------------------------------------------------------
   // Partner resets
   // ------------------------------------------------------------------
-  // Each end is cleared by its own reset and by the partner's, so a reset
-  // of one side alone never leaves the toggles unequal.
+  // Each side takes the other side's reset through a reset synchronizer
+  // and one register in its own clock, and only that register reads the
+  // synchronizer output. The sender toggles are cleared from it, so a reset
+  // of one side alone leaves the toggles equal, and the pulse or level that
+  // such a reset makes at the receiver is masked while it is set.
   reset_sync u_core_reset_sync (
     .clk       (hclk),
     .rst_in_n  (rst_core_n),
@@ -65,16 +68,19 @@ module host_bridge (
     .rst_out_n (host_reset_core_n)
   );
 
-  assign hclk_side_rst_n = hresetn & core_reset_hclk_n;
-  assign core_side_rst_n = rst_core_sync_n & host_reset_core_n;
-
-  // The synchronizer output asserts asynchronously, so it is sampled once
-  // before the slave's state machine uses it as data.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       core_reset_q <= 1'b0;
     end else begin
       core_reset_q <= ~core_reset_hclk_n;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      host_reset_q <= 1'b0;
+    end else begin
+      host_reset_q <= ~host_reset_core_n;
     end
   end
 
@@ -86,32 +92,43 @@ module host_bridge (
   // ------------------------------------------------------------------
   // hclk side
   // ------------------------------------------------------------------
-  always_ff @(posedge hclk or negedge hclk_side_rst_n) begin
-    if (!hclk_side_rst_n) begin
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
       request_toggle_q <= 1'b0;
-      address_q        <= 14'h0;
-      write_q          <= 1'b0;
-      write_data_q     <= 32'h0;
+    end else if (core_reset_q) begin
+      request_toggle_q <= 1'b0;
+    end else if (request) begin
+      request_toggle_q <= ~request_toggle_q;
+    end
+  end
+
+  // The held request is read only by the core side, so it resets with
+  // that side and an AHB reset never changes it under a read.
+  always_ff @(posedge hclk or negedge core_reset_hclk_n) begin
+    if (!core_reset_hclk_n) begin
+      address_q    <= 14'h0;
+      write_q      <= 1'b0;
+      write_data_q <= 32'h0;
     end else begin
       if (load) begin
         address_q <= address;
         write_q   <= write;
       end
       if (request) begin
-        request_toggle_q <= ~request_toggle_q;
-        write_data_q     <= write_data;
+        write_data_q <= write_data;
       end
     end
   end
 
   sync_toggle u_ack_sync (
     .clk       (hclk),
-    .rst_n     (hclk_side_rst_n),
+    .rst_n     (hresetn),
     .toggle_in (ack_toggle_q),
     .level     (),
-    .pulse     (done)
+    .pulse     (ack_pulse)
   );
 
+  assign done      = ack_pulse & ~core_reset_q;
   assign error     = error_q;
   assign read_data = read_data_q;
 
@@ -120,25 +137,35 @@ module host_bridge (
   // ------------------------------------------------------------------
   sync_toggle u_request_sync (
     .clk       (clk_core),
-    .rst_n     (core_side_rst_n),
+    .rst_n     (rst_core_sync_n),
     .toggle_in (request_toggle_q),
     .level     (request_level),
     .pulse     ()
   );
 
-  always_ff @(posedge clk_core or negedge core_side_rst_n) begin
-    if (!core_side_rst_n) begin
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
       ack_toggle_q <= 1'b0;
-      error_q      <= 1'b0;
-      read_data_q  <= 32'h0;
+    end else if (host_reset_q) begin
+      ack_toggle_q <= 1'b0;
     end else if (host_ack) begin
       ack_toggle_q <= ~ack_toggle_q;
-      error_q      <= host_error;
-      read_data_q  <= host_rdata;
     end
   end
 
-  assign host_req     = request_level ^ ack_toggle_q;
+  // The held response is read only by the hclk side, so it resets with
+  // that side and a core reset never changes it under a read.
+  always_ff @(posedge clk_core or negedge host_reset_core_n) begin
+    if (!host_reset_core_n) begin
+      error_q     <= 1'b0;
+      read_data_q <= 32'h0;
+    end else if (host_ack) begin
+      error_q     <= host_error;
+      read_data_q <= host_rdata;
+    end
+  end
+
+  assign host_req     = (request_level ^ ack_toggle_q) & ~host_reset_q;
   assign host_address = address_q;
   assign host_write   = write_q;
   assign host_wdata   = write_data_q;
