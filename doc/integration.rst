@@ -394,7 +394,7 @@ The host brings the block up in the steps below. The register map is in the
 interface specification, section 4.
 
 1. Release ``hresetn``, ``rst_core_n`` and ``rst_mon0_n`` to ``rst_mon3_n``.
-2. Read ``ID`` (0x4850_4402, or 0x4850_4401 for release 1.1) and ``CONFIG``, and
+2. Read ``ID`` (0x4850_4403, interface specification section 4.1) and ``CONFIG``, and
    wait until ``HSTATUS.CORE_RESET`` is 0.
 3. Write the templates of the shapes in use. Sample n of shape s takes two writes,
    ``{harm_i, base}`` to ``0x1000 + 0x800 s + 8 n`` and ``harm_q`` to the next word.
@@ -405,8 +405,8 @@ interface specification, section 4.
    the phase steps and the gain bound.
 6. Write ``CTRL`` with ``SETUP``, ``SHAPE``, ``LANE0`` and ``LANE1``, and RUN and
    ADAPT at 0.
-7. Write 1 to ``CMD.REBUILD`` and poll ``SEQ_STATUS`` until ``BUSY`` is 0. The
-   rebuild takes about 16.5 us.
+7. Write 1 to ``CMD.REBUILD`` and poll ``SEQ_STATUS`` until ``REBUILDING`` and
+   ``REBUILD_PENDING`` are 0. The rebuild takes about 16.5 us.
 8. Write ``CTRL`` with RUN at 1. The beamformer may then fire.
 9. Write ``CTRL`` with RUN and ADAPT at 1 to start adaptation, and poll
    ``SEQ_STATUS`` until ``ARMED`` is 1 before the first firing that should be

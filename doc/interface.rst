@@ -354,7 +354,7 @@ cycles, and a transfer completes at the end of the cycle in which ``hreadyout`` 
 | 1     | NONSEQ, read, haddr = 0x0000, hsize = 3'b010 | previous transfer                                |
 +-------+----------------------------------------------+--------------------------------------------------+
 | 2     | next transfer                                | hreadyout = 1, hresp = OKAY, hrdata =            |
-|       |                                              | 0x4850_4402                                      |
+|       |                                              | 0x4850_4403                                      |
 +-------+----------------------------------------------+--------------------------------------------------+
 
 A write of ``HSTATUS`` completes in cycle 2 in the same way, and takes effect at the
@@ -435,7 +435,7 @@ SRAM contents are not reset.
 +------------------+---------------+-------------+------+-------------+------------------------------------------------+
 | Address          | Name          | Access      | Side | Reset       | Contents                                       |
 +==================+===============+=============+======+=============+================================================+
-| 0x0000           | ID            | RO          | hclk | 0x4850_4402 | block code and revision, see below             |
+| 0x0000           | ID            | RO          | hclk | 0x4850_4403 | block code and revision, see below             |
 +------------------+---------------+-------------+------+-------------+------------------------------------------------+
 | 0x0004           | HSTATUS       | RO, W1C     | hclk | see 4.2     | core reset and abort status                    |
 +------------------+---------------+-------------+------+-------------+------------------------------------------------+
@@ -487,6 +487,11 @@ revision below.
 +----------+-------------+---------+-----------------------------------------------------------+
 | 0x02     | 0x4850_4402 | 1.2     | the arm waits until every partition's core side has taken |
 |          |             |         | such a release (section 4.6)                              |
++----------+-------------+---------+-----------------------------------------------------------+
+| 0x03     | 0x4850_4403 | 1.3     | an element captured by both lanes plays its rebuilt       |
+|          |             |         | waveform after the loop, and a monitor, core or host      |
+|          |             |         | reset asserted alone is taken in one cycle by every       |
+|          |             |         | register of the other domain that reads it                |
 +----------+-------------+---------+-----------------------------------------------------------+
 
 Every other address is unmapped and gets ERROR (section 3.4). The registers from

@@ -487,9 +487,8 @@ eco_round 0 {
 # Each round therefore starts with driver buffers. Further rounds run
 # while the last reroute left setup within 0.03 ns, hold or an
 # electrical limit missed on the extracted wires.
-# The flow's constraints hold neither scan_en nor test_mode by case
-# analysis, and sign-off's functional mode read the top 0.025 ns worse
-# than they did (run 27).
+# The flow's constraints leave scan_en and test_mode free, and sign-off's
+# functional mode read the top 0.025 ns worse than they did (run 27).
 
 # Fanout is counted as sign-off counts it: at cell pins, antenna diodes
 # aside. The top's clk_core port feeds its trunk's 13 branches against the
