@@ -794,7 +794,11 @@ below.
 |              | core-side transfer in flight ends with ERROR   | in those cycles gets ERROR or is served. |
 |              | and sets HSTATUS.ABORT. For a transfer whose   | A later one is served, including a       |
 |              | address phase falls in the hclk cycle of the   | partition or SRAM access, because the    |
-|              | assertion, either outcome is possible.         | gates are open after a reset.            |
+|              | assertion, either outcome is possible. A       | gates are open after a reset.            |
+|              | transfer that the core side has already        |                                          |
+|              | acknowledged can complete with OKAY and its    |                                          |
+|              | read data in the two hclk cycles after the     |                                          |
+|              | assertion.                                     |                                          |
 +--------------+------------------------------------------------+------------------------------------------+
 | rst_mon<p>_n | no effect on the AHB. CAPTURE reads of         | no effect                                |
 |              | partition p return the stored words.           |                                          |

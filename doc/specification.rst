@@ -436,12 +436,20 @@ system, so the AHB slave needs no synchronizer and accepts a transfer in the fir
 ``hclk`` rising edge, the window of the other AHB inputs. Recovery and removal are
 timed against ``hclk`` at the port (input delay 2.0 ns minimum and 13.75 ns maximum).
 
-Both ends of every toggle crossing are cleared by their own reset and by the
-reset of the partner domain. The partner's reset is brought into the receiving
-domain through a ``reset_sync`` (asynchronous assertion, synchronous release). A
-reset of either side alone therefore never looks like a transfer, and a transfer in
-flight when either side resets is reported as aborted, never as done. No port
-accepts a transfer while the logic behind it is in reset.
+The partner's reset is brought into each domain through a ``reset_sync``
+(asynchronous assertion, synchronous release) and then sampled by one register in
+that domain's clock, and only that register reads the synchronizer output. Every
+other register of the domain takes the partner's reset from it, so all of them
+change in the same cycle. From it a domain clears its sending toggles and ignores
+its receiving synchronizers, whose pulses the partner's reset can make by clearing
+its own toggles. The capture start and abort toggles and the whole ``clk_mon`` side
+of a partition are the exception, cleared at once by either reset, because the
+regional gate may stop ``clk_core`` during a monitor reset and nothing but their own
+next state and the ``clk_mon`` synchronizers reads them. The bridge's held request
+resets with ``rst_core_n`` and its held response with ``hresetn``, the reset of the
+side that reads each. A reset of either side alone therefore never looks like a
+transfer, and a transfer in flight when either side resets is reported as aborted,
+never as done. No port accepts a transfer while the logic behind it is in reset.
 
 3.5 Reset of one domain alone
 -----------------------------
@@ -452,7 +460,9 @@ their reset values and the logic of every partition to idle. Playback stops and
 coefficients and templates survive, while waveforms are undefined after power-up
 until the first rebuild. On the ``hclk`` side ``HSTATUS.CORE_RESET`` reads 1, every
 core-side transfer gets the ERROR response at once, and a core-side transfer in
-flight when the reset asserts ends with ERROR and sets ``HSTATUS.ABORT``. On the
+flight when the reset asserts ends with ERROR and sets ``HSTATUS.ABORT``. A
+transfer that the core side has already acknowledged can instead complete with
+OKAY, and its read data, in the two ``hclk`` cycles after the assertion. On the
 ``clk_mon`` side of each partition any capture stops and no done is sent.
 
 ``rst_mon<p>_n`` alone resets the capture logic of partition p. If a capture is in
@@ -461,16 +471,18 @@ two lanes of that partition. While the reset is low, and until its release has
 reached the core side, an arm in that partition sets ``capture_missed``. The other
 partitions and the host interface are not affected.
 
-``hresetn`` alone resets the AHB slave and the ``hclk`` side of the bridge, with
-``hreadyout`` = 1 and ``hresp`` = OKAY. A core-side access in flight is dropped by the
+``hresetn`` alone resets the AHB slave and the ``hclk`` side of the bridge except
+its held request, with ``hreadyout`` = 1 and ``hresp`` = OKAY. A core-side access in flight is dropped by the
 core half of the bridge. A write that has already reached its register or SRAM
 stays performed, and read data is discarded. Core-side registers keep their
-values.
+values, except the bridge's held response.
 
 3.6 Minimum reset length
 ------------------------
 
-Each reset is asserted asynchronously, so the flops it clears are cleared at once.
+Each reset is asserted asynchronously. The flops of its own domain are cleared at
+once, and the registers of a partner domain take it one or two edges later through
+that domain's sampled copy.
 The design does not rely on a short pulse reaching every flop of a large reset
 network, however. A reset counts as applied once each domain that must record it
 has seen two of its clock edges while it is asserted, plus one period of that clock
@@ -506,11 +518,15 @@ stable and qualified by a toggle, or through the capture SRAM.
 +------------------------------+------------------------+------------------------------------+----------------------+
 | Crossing                     | From, to               | Kind                               | Cleared by           |
 +==============================+========================+====================================+======================+
-| bridge request, address and  | hclk to clk_core       | toggle, data held until            | hresetn, rst_core_n  |
-| write data                   |                        | acknowledged                       |                      |
+| bridge request, address and  | hclk to clk_core       | toggle, data held until            | toggle: hresetn,     |
+| write data                   |                        | acknowledged                       | rst_core_n sampled   |
+|                              |                        |                                    | in hclk. Address and |
+|                              |                        |                                    | data: rst_core_n     |
 +------------------------------+------------------------+------------------------------------+----------------------+
-| bridge acknowledge, read     | clk_core to hclk       | toggle, data held until the next   | hresetn, rst_core_n  |
-| data and error               |                        | request                            |                      |
+| bridge acknowledge, read     | clk_core to hclk       | toggle, data held until the next   | toggle: rst_core_n,  |
+| data and error               |                        | request                            | hresetn sampled in   |
+|                              |                        |                                    | clk_core. Read data  |
+|                              |                        |                                    | and error: hresetn   |
 +------------------------------+------------------------+------------------------------------+----------------------+
 | capture start                | clk_core to clk_mon<p> | toggle                             | rst_core_n,          |
 |                              |                        |                                    | rst_mon<p>_n         |
@@ -527,7 +543,8 @@ stable and qualified by a toggle, or through the capture SRAM.
 | core reset state             | clk_core to hclk       | reset_sync, read as                | rst_core_n           |
 |                              |                        | HSTATUS.CORE_RESET                 |                      |
 +------------------------------+------------------------+------------------------------------+----------------------+
-| partner resets               | each pair of domains   | reset_sync in the receiving domain | the partner reset    |
+| partner resets               | each pair of domains   | reset_sync and one register in the | the partner reset    |
+|                              |                        | receiving domain                   |                      |
 +------------------------------+------------------------+------------------------------------+----------------------+
 
 4. Units
@@ -1259,8 +1276,10 @@ The cases below are where the design could fail or where a choice had to be made
 |                                          | until the abort is acknowledged. An arm in between sets    |
 |                                          | capture_missed.                                            |
 +------------------------------------------+------------------------------------------------------------+
-| reset of one side of a toggle crossing   | both ends are cleared by their own and the partner reset,  |
-|                                          | and a transfer in flight is reported as aborted            |
+| reset of one side of a toggle crossing   | each sending toggle is cleared by its own and the partner  |
+|                                          | reset, the receiver ignores its synchronizer while the     |
+|                                          | partner is in reset, and a transfer in flight is reported  |
+|                                          | as aborted                                                 |
 +------------------------------------------+------------------------------------------------------------+
 | setup change while a loop runs           | setup and shape are latched at the arm, and a REBUILD      |
 |                                          | waits until the loop ends                                  |
