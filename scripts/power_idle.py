@@ -31,10 +31,12 @@ CORNERS = {
     "fast": ("fast_1p32V_m40C", "fast_1p32V_m55C"),
 }
 
-# Testbench runs and the FIGURE lines that bound their windows
-RUNS = {
-    "workload": ("workload_start_ns", "workload_end_ns"),
-    "idle": ("idle_start_ns", "idle_end_ns"),
+# Windows of the testbench: its run and the FIGURE lines that bound it. Idle
+# power is taken over a receive interval of a sustained scan with RUN and
+# ADAPT at 1, from the end of one firing's playback to the next strobe.
+WINDOWS = {
+    "workload": ("workload", "workload_start_ns", "workload_end_ns"),
+    "receive": ("idle", "receive_start_ns", "receive_end_ns"),
 }
 
 BUILD_TIMEOUT_S = 3600
@@ -523,33 +525,34 @@ def bench_verdict(log):
     return passed and not failed, failed[:5]
 
 
-def simulate(binary, run, period_ns, folder):
-    """Both passes of one run: the check and its window, then the dump."""
-    start_name, end_name = RUNS[run]
+def simulate(binary, name, period_ns, folder):
+    """Both passes of one window's run: the check and the window, then the dump."""
+    run, start_name, end_name = WINDOWS[name]
     plusargs = [f"+test={run}", f"+period_ns={period_ns:g}"]
 
-    check_log = folder / f"{run}_check.log"
+    check_log = folder / f"{name}_check.log"
     check_seconds = run_logged([str(binary)] + plusargs, check_log, RUN_TIMEOUT_S)
     passed, errors = bench_verdict(check_log)
     figures = figures_of(check_log)
     if start_name not in figures or end_name not in figures:
-        raise Failure(f"run {run} printed no FIGURE {start_name} and {end_name}, see {check_log}")
+        raise Failure(f"run {run} printed no FIGURE {start_name} and {end_name} for the {name} window, "
+                      f"see {check_log}")
     window = (figures[start_name], figures[end_name])
     if window[1] <= window[0]:
-        raise Failure(f"run {run} window {window[0]} .. {window[1]} ns is empty")
+        raise Failure(f"run {run} {name} window {window[0]} .. {window[1]} ns is empty")
 
-    raw = folder / f"{run}_raw.vcd"
-    vcd = folder / f"{run}.vcd"
+    raw = folder / f"{name}_raw.vcd"
+    vcd = folder / f"{name}.vcd"
     raw.unlink(missing_ok=True)
     vcd.unlink(missing_ok=True)
-    dump_log = folder / f"{run}_dump.log"
+    dump_log = folder / f"{name}_dump.log"
     dump_seconds = run_logged([str(binary)] + plusargs + [f"+power_vcd={raw}", f"+power_from_ns={window[0]}",
                                                           f"+power_to_ns={window[1]}"],
                               dump_log, RUN_TIMEOUT_S)
     if f"POWER WINDOW {window[0]} {window[1]}" not in Path(dump_log).read_text(errors="replace"):
-        raise Failure(f"run {run} did not reach the end of its window in the dump pass, see {dump_log}")
+        raise Failure(f"run {run} did not reach the end of its {name} window in the dump pass, see {dump_log}")
     if not raw.is_file() or raw.stat().st_size == 0:
-        raise Failure(f"run {run} wrote no VCD")
+        raise Failure(f"run {run} wrote no VCD of its {name} window")
     finish_vcd(raw, vcd, window[1])
     return {"passed": passed, "errors": errors, "window": window, "vcd": vcd,
             "seconds": check_seconds + dump_seconds}
@@ -686,8 +689,9 @@ def spef_by_corner(pairs, level, corners, parser):
 
 def main():
     parser = argparse.ArgumentParser(prog="power_idle.py",
-                                     description="Idle against full-load standard-cell power on the netlists "
-                                                 "of both levels, from gate-level runs of the testbench.")
+                                     description="Receive-interval (idle) against full-load standard-cell "
+                                                 "power on the netlists of both levels, from gate-level runs "
+                                                 "of the testbench.")
     parser.add_argument("--top", default="build/hpd_top/final.odb", help="top netlist (.v) or database (.odb)")
     parser.add_argument("--part", default="build/hpd_part/final.odb",
                         help="partition netlist (.v) or database (.odb)")
@@ -790,12 +794,13 @@ def main():
         design = json.loads(design_file().read_text())
         period_ns = float(design["clocks"][0]["period_ns"])
         bench_failed = []
-        for run in RUNS:
-            outcome = simulate(binary, run, period_ns, simulation)
-            results[run] = outcome
-            key(f"{run}_window_ns", f"{outcome['window'][0]} {outcome['window'][1]}")
-            key(f"{run}_bench", "PASS" if outcome["passed"] else "FAIL")
-            key(f"{run}_simulation_s", f"{outcome['seconds']:.0f}")
+        for name, (run, _, _) in WINDOWS.items():
+            outcome = simulate(binary, name, period_ns, simulation)
+            results[name] = outcome
+            key(f"{name}_run", f"+test={run}")
+            key(f"{name}_window_ns", f"{outcome['window'][0]} {outcome['window'][1]}")
+            key(f"{name}_bench", "PASS" if outcome["passed"] else "FAIL")
+            key(f"{name}_simulation_s", f"{outcome['seconds']:.0f}")
             if not outcome["passed"]:
                 bench_failed.append(run)
                 for line in outcome["errors"]:
@@ -812,27 +817,27 @@ def main():
             if parasitics[corner].get("part"):
                 spefs += [(f"u_part{index}", parasitics[corner]["part"]) for index in range(4)]
             power[corner] = {}
-            for run in RUNS:
+            for name in WINDOWS:
                 report, seconds = power_session([netlists["part"], netlists["top"]], spefs, macros, corner,
-                                                results[run]["vcd"], build / f"power_{corner}_{run}.log", threads)
-                power[corner][run] = report
+                                                results[name]["vcd"], build / f"power_{corner}_{name}.log", threads)
+                power[corner][name] = report
                 origins = report["origins"]
                 pins = sum(origins.values())
                 annotated = 100.0 * origins["vcd"] / pins
                 rows = report["rows"]
                 report["standard"] = rows["Total"][3] - rows["Macro"][3] - rows["Pad"][3]
                 report["annotated"] = annotated
-                label = f"{corner}_{run}"
+                label = f"{corner}_{name}"
                 key(f"{label}_pins_annotated", f"{origins['vcd']} of {pins} ({annotated:.2f}%)")
                 for group in ("Sequential", "Combinational", "Clock"):
                     key(f"{label}_{group.lower()}_mw", f"{1e3 * rows[group][3]:.4f}")
                 key(f"{label}_stdcell_mw", f"{1e3 * report['standard']:.4f}")
                 key(f"{label}_macro_mw", f"{1e3 * rows['Macro'][3]:.4f}")
                 key(f"{label}_power_s", f"{seconds:.0f}")
-            workload, idle = power[corner]["workload"]["macros"], power[corner]["idle"]["macros"]
+            workload, receive = power[corner]["workload"]["macros"], power[corner]["receive"]["macros"]
             for name in sorted(workload):
                 key(f"{corner}_macro_mw {name}", f"workload {1e3 * workload[name]:.4f}"
-                                                 f"  idle {1e3 * idle.get(name, float('nan')):.4f}")
+                                                 f"  receive {1e3 * receive.get(name, float('nan')):.4f}")
     except Failure as error:
         print(f"FAIL  {error}")
         key("run_time_s", f"{time.time() - started:.0f}")
@@ -843,20 +848,21 @@ def main():
     # ------------------------------------------------------------------
     failed = False
     for corner in corners:
-        workload, idle = power[corner]["workload"]["standard"], power[corner]["idle"]["standard"]
+        workload, receive = power[corner]["workload"]["standard"], power[corner]["receive"]["standard"]
         if workload <= 0:
             print(f"FAIL  the workload window shows no standard-cell power at the {corner} corner")
             failed = True
             continue
-        ratio = 100.0 * idle / workload
-        key(f"idle_ratio_pct_{corner}", f"{ratio:.2f}  ({1e3 * idle:.2f} mW against {1e3 * workload:.2f} mW)")
+        ratio = 100.0 * receive / workload
+        key(f"idle_receive_ratio_pct_{corner}", f"{ratio:.2f}  ({1e3 * receive:.2f} mW in the receive interval "
+                                                f"against {1e3 * workload:.2f} mW at full load)")
         if ratio > IDLE_LIMIT_PCT:
-            print(f"FAIL  idle standard-cell power is {ratio:.2f}% of full load at the {corner} corner, "
-                  f"above {IDLE_LIMIT_PCT:g}%")
+            print(f"FAIL  receive-interval standard-cell power is {ratio:.2f}% of full load at the {corner} "
+                  f"corner, above {IDLE_LIMIT_PCT:g}%")
             failed = True
-        for run in RUNS:
-            if power[corner][run]["annotated"] < ANNOTATED_MIN_PCT:
-                print(f"FAIL  the {run} VCD annotates {power[corner][run]['annotated']:.2f}% of the pins "
+        for name in WINDOWS:
+            if power[corner][name]["annotated"] < ANNOTATED_MIN_PCT:
+                print(f"FAIL  the {name} VCD annotates {power[corner][name]['annotated']:.2f}% of the pins "
                       f"at the {corner} corner, under {ANNOTATED_MIN_PCT:g}%")
                 failed = True
     key("idle_limit_pct", f"{IDLE_LIMIT_PCT:g}")

@@ -771,6 +771,31 @@ module hpd_tb;
                      e, what, first_wave, recorded[e][first_wave], sram_wave[e][first_wave]));
   endfunction
 
+  // A recorded playback that must be the whole waveform of the shadows.
+  function automatic void check_played(int e, string what);
+    int    first_wrong;
+    bit    zeros;
+    string played;
+    if (record_next[e] || recorded_count[e] != 256) begin
+      fail($sformatf("element %0d %s: %0d of 256 samples recorded", e, what, recorded_count[e]));
+      return;
+    end
+    first_wrong = -1;
+    zeros       = 1'b1;
+    for (int n = 255; n >= 0; n--) begin
+      if (recorded[e][n] !== 16'sd0)
+        zeros = 1'b0;
+      if (recorded[e][n] !== sram_wave[e][n])
+        first_wrong = n;
+    end
+    played = "zeros";
+    if (!zeros)
+      played = "other samples than its rebuilt waveform";
+    if (first_wrong >= 0)
+      fail($sformatf("element %0d %s: played %s, sample %0d is %0d, rebuilt %0d", e, what, played, first_wrong,
+                     recorded[e][first_wrong], sram_wave[e][first_wrong]));
+  endfunction
+
   // ------------------------------------------------------------------
   // Monitor ADC driver
   // ------------------------------------------------------------------
@@ -1598,6 +1623,7 @@ module hpd_tb;
   bit test_start = 1'b0;
   bit test_end   = 1'b0;
   bit hazards_half = 1'b0;
+  bit hazards_monitor_done = 1'b0;
 
   function automatic bit known_test();
     if (test_name == "reset_min")
@@ -1700,6 +1726,15 @@ module hpd_tb;
     if (test_name == "hazards") begin
       wait (hazards_half);
       test_hazards_monitor();
+      hazards_monitor_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "hazards") begin
+      wait (hazards_monitor_done);
+      test_hazards_equal_lanes();
       test_end = 1'b1;
     end
   end
@@ -1904,9 +1939,12 @@ module hpd_tb;
   // ------------------------------------------------------------------
   // Test: idle
   // ------------------------------------------------------------------
+  localparam int SCAN_FIRST = 2;
+  localparam int SCAN_QUIET = 2;
+
   task automatic test_idle();
     logic [31:0] status;
-    workload_run(2, 0);
+    workload_run(SCAN_FIRST, 0);
     wr(A_CTRL, ctrl_word(0, 0, params[P_W_SETUP], params[P_W_SHAPE], params[P_W_LANE0], params[P_W_LANE1]));
     read_seq(status);
     if (status[3:0] != 0)
@@ -1933,6 +1971,139 @@ module hpd_tb;
     wr(A_CTRL, ctrl_word(0, 0, params[P_W_SETUP], params[P_W_SHAPE], params[P_W_LANE0], params[P_W_LANE1]));
     for (int p = 0; p < partitions; p++)
       check_part_status(p, "after the firing that ends the idle interval");
+
+    receive_scan();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test: idle, receive intervals of a scan
+  // ------------------------------------------------------------------
+  // The remaining firings of the workload case follow at the shortest pulse
+  // interval with RUN and ADAPT at 1, as a scanning system runs the block.
+  // The interval of scan firing SCAN_QUIET, from the end of its playback to
+  // the next strobe, gives the receive activity for idle power. The bench
+  // makes no host access in it, and reads that loop's results after the
+  // next strobe, before the next loop updates them.
+  task automatic receive_scan();
+    int          shape;
+    int          setup;
+    int          lane [2];
+    int          found;
+    int          firings;
+    int          j0 [4];
+    int          slot [4][8];
+    longint      base;
+    longint      fire_base;
+    longint      t0;
+    longint      seen;
+    longint      latest;
+    longint      earliest;
+    longint      quiet_from;
+    longint      quiet_to;
+    logic [31:0] status;
+
+    shape    = params[P_W_SHAPE];
+    setup    = params[P_W_SETUP];
+    lane[0]  = params[P_W_LANE0];
+    lane[1]  = params[P_W_LANE1];
+    latest   = 0;
+    earliest = 1000;
+    for (int e = 0; e < elements; e++) begin
+      if (params[P_DELAY + e] > latest)
+        latest = params[P_DELAY + e];
+      if (params[P_DELAY + e] < earliest)
+        earliest = params[P_DELAY + e];
+    end
+    firings = params[P_W_FIRINGS] - SCAN_FIRST;
+
+    // RUN, then RUN and ADAPT, then the arm
+    wr(A_CTRL, ctrl_word(1, 0, setup, shape, lane[0], lane[1]));
+    wr(A_CTRL, ctrl_word(1, 1, setup, shape, lane[0], lane[1]));
+    wait_armed("before the scan");
+
+    base = next_base(40);
+    for (int s = 0; s < firings; s++) begin
+      fire_base = base + 2000 * s;
+      fire_all(fire_base, '1, 1);
+      for (int p = 0; p < partitions; p++) begin
+        t0 = fire_base + longint'(params[P_DELAY + 8 * p + lane[0]]);
+        if (fire_base + longint'(params[P_DELAY + 8 * p + lane[1]]) < t0)
+          t0 = fire_base + longint'(params[P_DELAY + 8 * p + lane[1]]);
+        slot[p][s] = adc_add(p, t0, ADC_DRIVER, SCAN_FIRST + s, 8 * p + lane[0], 8 * p + lane[1], 0, 0, 0);
+      end
+    end
+
+    for (int s = 0; s < firings; s++) begin
+      fire_base = base + 2000 * s;
+      if (s == firings - 1) begin
+        wait_edge(fire_base + 60);
+        wr(A_CTRL, ctrl_word(1, 0, setup, shape, lane[0], lane[1]));
+      end
+
+      // quiet interval: the shadows take the loop from the case file, and
+      // its registers are read once the next firing has started
+      if (s == SCAN_QUIET) begin
+        quiet_from = fire_base + latest + 264;
+        quiet_to   = fire_base + 2000 + earliest - 1;
+        wait_edge(quiet_from);
+        $display("FIGURE receive_start_ns %0d", (edge_ps(quiet_from) + 999) / 1000);
+        for (int p = 0; p < partitions; p++)
+          for (int k = 0; k < lanes; k++)
+            if (j0[p] < 0)
+              sram_known[8 * p + lane[k]] = 1'b0;
+            else
+              lane_update(p, k, setup, 8 * p + lane[k], shape, work_word(p, j0[p], SCAN_FIRST + s, k),
+                          work_word(p, j0[p], SCAN_FIRST + s, 2 + k), work_word(p, j0[p], SCAN_FIRST + s, 4) >> k);
+        wait_edge(quiet_to);
+        $display("FIGURE receive_end_ns %0d", edge_ps(quiet_to) / 1000);
+        wait_edge(quiet_to + 2);
+        read_seq(status);
+        if (status[15:8] != 8'(loops_q + 1) || status[1:0] != 2'b01)
+          fail($sformatf("SEQ_STATUS at the strobe after the receive interval is 0x%08h, expected BUSY and %0d loops",
+                         status, loops_q + 1));
+        loops_q++;
+        info($sformatf("scan firing %0d: strobes at edges %0d to %0d, playback ends at edge %0d, loop counted before edge %0d (SEQ_STATUS read by edge %0d), no host access from edge %0d to %0d",
+                       SCAN_FIRST + s, fire_base + earliest, fire_base + latest, quiet_from, quiet_to + 1, cyc,
+                       quiet_from, quiet_to));
+        for (int p = 0; p < partitions; p++)
+          check_lane_registers(p, setup, 8 * p + lane[0], 8 * p + lane[1],
+                               $sformatf("scan firing %0d partition %0d j0 %0d", SCAN_FIRST + s, p, j0[p]));
+        continue;
+      end
+
+      wait_edge(fire_base + 650);
+      wait_loops(loops_q + 1, fire_base + 1990, seen);
+      info($sformatf("scan firing %0d: strobes at edges %0d to %0d, playback ends at edge %0d, loop counted by edge %0d",
+                     SCAN_FIRST + s, fire_base + earliest, fire_base + latest, fire_base + latest + 264, cyc));
+      // the shadows are due before the next strobe, the lane 1 words before the next capture
+      for (int p = 0; p < partitions; p++) begin
+        alignment_lane0(p, slot[p][s], found);
+        if (s == 0)
+          j0[p] = found;
+        else if (found != j0[p]) begin
+          fail($sformatf("capture alignment of partition %0d moved from %0d to %0d", p, j0[p], found));
+          j0[p] = found;
+        end
+        for (int k = 0; k < lanes; k++)
+          if (j0[p] < 0)
+            sram_known[8 * p + lane[k]] = 1'b0;
+          else
+            lane_update(p, k, setup, 8 * p + lane[k], shape, work_word(p, j0[p], SCAN_FIRST + s, k),
+                        work_word(p, j0[p], SCAN_FIRST + s, 2 + k), work_word(p, j0[p], SCAN_FIRST + s, 4) >> k);
+      end
+      for (int p = 0; p < partitions; p++)
+        alignment_lane1(p, slot[p][s], j0[p]);
+      for (int p = 0; p < partitions; p++)
+        check_lane_registers(p, setup, 8 * p + lane[0], 8 * p + lane[1],
+                             $sformatf("scan firing %0d partition %0d j0 %0d", SCAN_FIRST + s, p, j0[p]));
+    end
+
+    read_seq(status);
+    if (status[3:0] != 0)
+      fail($sformatf("SEQ_STATUS after the scan with ADAPT cleared is 0x%08h", status));
+    wr(A_CTRL, ctrl_word(0, 0, setup, shape, lane[0], lane[1]));
+    for (int p = 0; p < partitions; p++)
+      check_part_status(p, "after the scan");
   endtask
 
   // ------------------------------------------------------------------
@@ -3071,6 +3242,8 @@ module hpd_tb;
   localparam int SRC_SWEEP   = 3;
   localparam int EQUAL_LANE  = 2;
 
+  int equal_lane = EQUAL_LANE;
+
   // Late strobes of the second equal-lanes loop, in cycles after its lane
   // strobes. In the present RTL a strobe sampled 1,512 to 1,519 cycles after
   // them reaches the partition between the end of the pass 2 broadcast and the
@@ -3102,7 +3275,7 @@ module hpd_tb;
       return;
     if (source == SRC_EQUAL) begin
       amp_q[p][0] = case_word(source, index, j0, 0);
-      lane_update(p, 1, setup, 8 * p + EQUAL_LANE, shape, case_word(source, index, j0, 1),
+      lane_update(p, 1, setup, 8 * p + equal_lane, shape, case_word(source, index, j0, 1),
                   case_word(source, index, j0, 3), case_word(source, index, j0, 4) >> 1);
       return;
     end
@@ -3191,6 +3364,15 @@ module hpd_tb;
           shadow_write(target, fresh);
         else if (r.rdata !== old)
           fail($sformatf("read of GAIN before the reset returned 0x%08h, expected 0x%08h", r.rdata, old));
+      end
+      // one that the core side had acknowledged may still end with OKAY and
+      // its data in the two hclk cycles after rst_core_n (interface 6.6)
+      else if (!hclk_reset && r.done && !r.error && r.done_ps - 50000 < assert_ps) begin
+        if (write)
+          shadow_write(target, fresh);
+        else if (r.rdata !== old)
+          fail($sformatf("read of GAIN acknowledged before rst_core_n returned 0x%08h, expected 0x%08h",
+                         r.rdata, old));
       end
       else if (!hclk_reset && r.done) begin
         if (k >= 0 && !r.error)
@@ -3968,6 +4150,111 @@ module hpd_tb;
     end
     rebuild_all();
     play_check();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test: hazards, equal lanes
+  // ------------------------------------------------------------------
+  localparam int SAME_LANE = 4;
+
+  // One loop with LANE0 = LANE1 = SAME_LANE in every partition, then a firing
+  // of that element, which must play the waveform of the twice-updated
+  // coefficient with no overrun. A second strobe `second` cycles after the
+  // first (none below 256) that still plays when lane 0 is updated holds
+  // pass 1 until its playback ends, and pass 2 then follows pass 1 directly.
+  task automatic same_lane_loop(int step, longint second);
+    longint      base;
+    longint      seen;
+    longint      deadline;
+    logic [31:0] status;
+    logic [31:0] mask;
+    string       what;
+    what = $sformatf("equal lanes loop %0d", step);
+    if (second >= 256)
+      what = $sformatf("%s, second strobe at +%0d", what, second);
+
+    xq.delete();
+    for (int p = 0; p < partitions; p++)
+      xq.push_back(xfer(1, coef_addr(0, 8 * p + SAME_LANE), params[P_V_COEF0]));
+    run_queue("equal lanes coefficients");
+    wr(A_CTRL, ctrl_word(1, 1, 0, 0, SAME_LANE, SAME_LANE));
+    wait_armed(what);
+
+    base = next_base(16);
+    mask = '0;
+    for (int p = 0; p < partitions; p++) begin
+      mask[8 * p + SAME_LANE] = 1'b1;
+      strobe(8 * p + SAME_LANE, base);
+      if (second >= 256)
+        strobe(8 * p + SAME_LANE, base + second);
+      var_slot[p] = adc_add(p, base, ADC_FILE, 0, 8 * p + SAME_LANE, 8 * p + SAME_LANE, VAR_FILE, 0, ADC_COUNT);
+    end
+    wait_edge(base + 40);
+    wr(A_CTRL, ctrl_word(1, 0, 0, 0, SAME_LANE, SAME_LANE));
+
+    // A second strobe near the start of the pending window may play its
+    // previous waveform or zeros with overrun.
+    if (second >= 256) begin
+      for (int p = 0; p < partitions; p++)
+        record_strobe(8 * p + SAME_LANE);
+      wait_edge(base + second + 270);
+      for (int p = 0; p < partitions; p++)
+        check_recorded(8 * p + SAME_LANE, $sformatf("%s, second strobe", what));
+    end
+
+    wait_loops(loops_q + 1, base + 2600, seen);
+    deadline = cyc + 400;
+    do
+      read_seq(status);
+    while (status[3:0] != 0 && cyc < deadline);
+    if (status[3:0] != 0)
+      fail($sformatf("%s: SEQ_STATUS after the loop is 0x%08h", what, status));
+    for (int p = 0; p < partitions; p++) begin
+      case_update(p, SRC_EQUAL, 0, 0, 0, 2'b11);
+      check_lane_registers(p, 0, 8 * p + SAME_LANE, 8 * p + SAME_LANE, what);
+      wr(A_PART_STATUS + 16'(4 * p), 32'h0001_FF00);
+    end
+
+    for (int p = 0; p < partitions; p++)
+      record_strobe(8 * p + SAME_LANE);
+    play_check(mask);
+    for (int p = 0; p < partitions; p++) begin
+      check_played(8 * p + SAME_LANE, $sformatf("%s, firing after it", what));
+      check_part_status(p, $sformatf("%s, at the firing after it", what));
+    end
+    info($sformatf("%s: counted %0d cycles after the strobe", what, ceil_cycles(seen - edge_ps(base))));
+  endtask
+
+  task automatic test_hazards_equal_lanes();
+    longint first;
+    int     steps [$] = {0, 5, 10, 15, 20, 25, 30, 35, 40, 60, 130, 250};
+    variant_bring_up(0);
+    equal_lane = SAME_LANE;
+
+    // Lane 0 is updated about 286 cycles after the last capture sample at
+    // L = 1 and 158 at L = 2, and that sample comes at most CAP_DELAY + 6
+    // cycles and 259.5 clk_mon periods after the strobe. The second strobes
+    // start 20 cycles before the one whose playback ends at that update, and
+    // steps of 5 cycles meet every slot of the 4-cycle frame.
+    first = params[P_V_CAP_DELAY] + 6 + ceil_cycles(longint'(259.5 * 20000.0)) + (mac_lanes == 2 ? 158 : 286) - 263 - 20;
+    same_lane_loop(0, 0);
+    foreach (steps[i])
+      same_lane_loop(i + 1, first + steps[i]);
+
+    // a loop of other lanes and a rebuild leave the element playing
+    var_lane[0] = 0;
+    var_lane[1] = 1;
+    variant_coefs(0);
+    wr(A_CTRL, ctrl_word(1, 1, 0, 0, var_lane[0], var_lane[1]));
+    loop_to_idle(0, "after the equal lanes loops");
+    wr(A_CTRL, ctrl_word(1, 0, 0, 0, var_lane[0], var_lane[1]));
+    play_check();
+    rebuild_all();
+    play_check();
+    for (int p = 0; p < partitions; p++)
+      check_part_status(p, "after the equal lanes loops and a rebuild");
+    var_lane[0] = params[P_V_LANE0];
+    var_lane[1] = params[P_V_LANE1];
   endtask
 
   // ------------------------------------------------------------------
