@@ -209,8 +209,11 @@ always rebuilt.
 -----------------
 
 When ``RUN`` is 0, no loop or rebuild runs and no host access is pending, all five
-regional gates are closed. This is the receive-interval state, in which the idle
-power target applies. A host access to a partition or to a template SRAM opens the
+regional gates are closed. This is the stopped state. While ``RUN`` is 1 every
+regional gate stays open, so in the receive intervals of a scan, where software
+keeps ``RUN`` at 1 and each interval holds the end of a capture and, with ``ADAPT``
+at 1, a loop, all five gates are open and only the local gates of idle units
+close (section 8.3). A host access to a partition or to a template SRAM opens the
 gates it needs for its duration. After a reset the regional enables are on, and a
 gate closes only after its partition reports that its own reset is released.
 
@@ -944,10 +947,15 @@ are. The registers behind it then see clock edges during reset, so a simulation
 that starts from random register values reaches the reset state too, as the
 hardware does through the asynchronous clear.
 
-The idle target is 15% of the full-load standard-cell power or less. Receive
-intervals take more than 95% of each frame, and in them all five regional gates
-are closed. The idle and workload runs of the testbench give the activity for both
-figures.
+The idle target is 15% of the full-load standard-cell power or less, over the
+receive interval of a scan against sustained firing. The idle run of the testbench
+gives the receive interval: ``RUN`` and ``ADAPT`` at 1, firings at the 15 us pulse
+interval, and the window from the end of one firing's playback to the next strobe.
+The workload run gives full load. In the receive interval all five regional gates
+are open, the capture of the last firing ends and its loop runs, and only the local
+gates of idle units save power. The workload is itself a scan at the 15 us interval,
+with playback in about 15% of it, so the block does not meet the target. The
+regional gates close only in the stopped state (section 2.8).
 
 8.4 Port timing
 ---------------
@@ -1338,7 +1346,9 @@ partition where it stands. Its runs are listed below.
 |            | amplitudes and coefficients, the figures wave_bits_per_cycle,                    |
 |            | loop_latency_cycles and mac_lanes, activity for power                            |
 +------------+----------------------------------------------------------------------------------+
-| idle       | RUN cleared after a workload, gates closed, activity for the idle power figure   |
+| idle       | RUN cleared after a workload and gates closed, then a scan with RUN and ADAPT at |
+|            | 1 and firings every 2,000 cycles, whose receive interval gives the activity for  |
+|            | the idle power figure                                                            |
 +------------+----------------------------------------------------------------------------------+
 | reset_core | rst_core_n alone in mid-traffic, ERROR with the reset held, ABORT, a coefficient |
 |            | access in the first cycle after the release while idle, then the first firing    |
@@ -1355,7 +1365,9 @@ partition where it stands. Its runs are listed below.
 | hazards    | strobes during rebuilds, a setup change and a REBUILD during a loop, a stopped   |
 |            | monitor clock, a late done after an abort, host accesses during passes and the   |
 |            | longest wait, a coefficient write against its update, strobes held high across   |
-|            | RUN being cleared and set, an abort acknowledged while the gates are closed      |
+|            | RUN being cleared and set, an abort acknowledged while the gates are closed,     |
+|            | loops with LANE0 = LANE1 and a second strobe of the lane element swept across    |
+|            | the lane 0 update, each followed by a firing of the twice-updated element        |
 +------------+----------------------------------------------------------------------------------+
 | errors     | every ERROR case of the AHB slave                                                |
 +------------+----------------------------------------------------------------------------------+
@@ -1367,8 +1379,6 @@ partition where it stands. Its runs are listed below.
 
 A run is started as ``hpd_tb +test=NAME``. A check that cannot run fails.
 
-Release 1.2 changes the bench by the patch ``eco/eco1/tb.patch``, and keeps every
-run. Its ``regs`` and the reset runs expect the revision 0x02 in ``ID``. Its
 ``reset_mon`` and ``hazards`` expect the first loop after a monitor reset or a
 ``clk_mon`` restart behind closed gates to capture every partition, and
 ``reset_mon`` also checks the arm wait (section 2.8): a wake with nothing pending,
@@ -1388,14 +1398,6 @@ coverage and mutants, equivalence, clock-domain crossings, timing in both modes 
 the slow and fast corners with extracted parasitics and 5% OCV, port budgets and
 skew, electrical rules, placement and routing, the power grid and IR drop, and DRC
 and LVS.
-
-Release 1.2 is an ECO on release 1.1's routed top, and ``signoff/hpd_top_eco1.toml``
-signs it off with the locked limits of ``hpd_top``. Its ``[frozen]`` table holds
-the released top's ports, pins, outline, placement and clock tree, except for
-the cells that the ECO removes or adds to the clock tree, and its goals bound
-the cells added and removed and the nets rerouted. Equivalence compares the ECO's
-netlist with the patched RTL synthesized again, and the patched testbench runs on
-the patched RTL.
 
 The project's own scripts cover the rest: a scan shift simulation through every
 chain, a four-state reset simulation in Icarus in which no control output is
