@@ -53,6 +53,51 @@ add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 pdngen
 
 # ------------------------------------------------------------------
+# Rows below the band's straps
+# ------------------------------------------------------------------
+
+# The top band's TopMetal1 straps stop short of the partitions, so the
+# Metal1 rails of the rows in between reach the grid only at the die's
+# ends. Run 48 placed clock and sequencer cells in the first of those
+# rows and read 1.01% of drop there against the top's 1.0%, so the rows
+# below the lowest strap of either net hold no cells.
+set block [ord::get_db_block]
+set partition_top ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "hpd_part"} {
+    set edge [[$inst getBBox] yMax]
+    if {$partition_top eq "" || $edge > $partition_top} {
+      set partition_top $edge
+    }
+  }
+}
+set strap_bottom ""
+foreach net_name {VDD VSS} {
+  set lowest ""
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1" || [$box yMin] <= $partition_top} {
+        continue
+      }
+      if {$lowest eq "" || [$box yMin] < $lowest} {
+        set lowest [$box yMin]
+      }
+    }
+  }
+  if {$lowest eq ""} {
+    utl::error FLW 40 "no TopMetal1 strap of $net_name above the partitions"
+  }
+  if {$strap_bottom eq "" || $lowest > $strap_bottom} {
+    set strap_bottom $lowest
+  }
+}
+set core [$block getCoreArea]
+odb::dbBlockage_create $block [$core xMin] $partition_top [$core xMax] $strap_bottom
+set unit [$block getDbUnitsPerMicron]
+utl::info FLW 41 [format "rows from %.2f to %.2f um held free of cells" \
+  [expr {double($partition_top) / $unit}] [expr {double($strap_bottom) / $unit}]]
+
+# ------------------------------------------------------------------
 # Supply checks
 # ------------------------------------------------------------------
 

@@ -18,8 +18,9 @@ OWN_CHECKS := scan_shift_part scan_shift_top reset_xcheck_part reset_xcheck_top 
 .PHONY: signoff signoff-part signoff-top own-checks $(addprefix own-,$(OWN_CHECKS))
 
 # Every step runs even when an earlier one fails, and the summary at
-# the end fails when any did. Both levels are signed off side by side.
-SIGNOFF_STEPS := "signoff-part signoff-top" "own-checks"
+# the end fails when any did. The partition is signed off first, since
+# the top's DRC and LVS read its report.
+SIGNOFF_STEPS := "signoff-part" "signoff-top" "own-checks"
 
 signoff:
 	@status=0; \
