@@ -4155,14 +4155,15 @@ module hpd_tb;
   // ------------------------------------------------------------------
   // Test: hazards, equal lanes
   // ------------------------------------------------------------------
-  localparam int SAME_LANE = 4;
+  localparam int SAME_LANE   = 4;
+  localparam int RELOAD_LANE = 6;
 
   // One loop with LANE0 = LANE1 = SAME_LANE in every partition, then a firing
   // of that element, which must play the waveform of the twice-updated
   // coefficient with no overrun. A second strobe `second` cycles after the
   // first (none below 256) that still plays when lane 0 is updated holds
   // pass 1 until its playback ends, and pass 2 then follows pass 1 directly.
-  task automatic same_lane_loop(int step, longint second);
+  task automatic same_lane_loop(int step, longint second, int lane = SAME_LANE);
     longint      base;
     longint      seen;
     longint      deadline;
@@ -4175,31 +4176,31 @@ module hpd_tb;
 
     xq.delete();
     for (int p = 0; p < partitions; p++)
-      xq.push_back(xfer(1, coef_addr(0, 8 * p + SAME_LANE), params[P_V_COEF0]));
+      xq.push_back(xfer(1, coef_addr(0, 8 * p + lane), params[P_V_COEF0]));
     run_queue("equal lanes coefficients");
-    wr(A_CTRL, ctrl_word(1, 1, 0, 0, SAME_LANE, SAME_LANE));
+    wr(A_CTRL, ctrl_word(1, 1, 0, 0, lane, lane));
     wait_armed(what);
 
     base = next_base(16);
     mask = '0;
     for (int p = 0; p < partitions; p++) begin
-      mask[8 * p + SAME_LANE] = 1'b1;
-      strobe(8 * p + SAME_LANE, base);
+      mask[8 * p + lane] = 1'b1;
+      strobe(8 * p + lane, base);
       if (second >= 256)
-        strobe(8 * p + SAME_LANE, base + second);
-      var_slot[p] = adc_add(p, base, ADC_FILE, 0, 8 * p + SAME_LANE, 8 * p + SAME_LANE, VAR_FILE, 0, ADC_COUNT);
+        strobe(8 * p + lane, base + second);
+      var_slot[p] = adc_add(p, base, ADC_FILE, 0, 8 * p + lane, 8 * p + lane, VAR_FILE, 0, ADC_COUNT);
     end
     wait_edge(base + 40);
-    wr(A_CTRL, ctrl_word(1, 0, 0, 0, SAME_LANE, SAME_LANE));
+    wr(A_CTRL, ctrl_word(1, 0, 0, 0, lane, lane));
 
     // A second strobe near the start of the pending window may play its
     // previous waveform or zeros with overrun.
     if (second >= 256) begin
       for (int p = 0; p < partitions; p++)
-        record_strobe(8 * p + SAME_LANE);
+        record_strobe(8 * p + lane);
       wait_edge(base + second + 270);
       for (int p = 0; p < partitions; p++)
-        check_recorded(8 * p + SAME_LANE, $sformatf("%s, second strobe", what));
+        check_recorded(8 * p + lane, $sformatf("%s, second strobe", what));
     end
 
     wait_loops(loops_q + 1, base + 2600, seen);
@@ -4211,15 +4212,15 @@ module hpd_tb;
       fail($sformatf("%s: SEQ_STATUS after the loop is 0x%08h", what, status));
     for (int p = 0; p < partitions; p++) begin
       case_update(p, SRC_EQUAL, 0, 0, 0, 2'b11);
-      check_lane_registers(p, 0, 8 * p + SAME_LANE, 8 * p + SAME_LANE, what);
+      check_lane_registers(p, 0, 8 * p + lane, 8 * p + lane, what);
       wr(A_PART_STATUS + 16'(4 * p), 32'h0001_FF00);
     end
 
     for (int p = 0; p < partitions; p++)
-      record_strobe(8 * p + SAME_LANE);
+      record_strobe(8 * p + lane);
     play_check(mask);
     for (int p = 0; p < partitions; p++) begin
-      check_played(8 * p + SAME_LANE, $sformatf("%s, firing after it", what));
+      check_played(8 * p + lane, $sformatf("%s, firing after it", what));
       check_part_status(p, $sformatf("%s, at the firing after it", what));
     end
     info($sformatf("%s: counted %0d cycles after the strobe", what, ceil_cycles(seen - edge_ps(base))));
@@ -4240,6 +4241,12 @@ module hpd_tb;
     same_lane_loop(0, 0);
     foreach (steps[i])
       same_lane_loop(i + 1, first + steps[i]);
+
+    // a second strobe of element 6 between the end of the pass 2 broadcast
+    // and the start of its reload, where only the pending flag holds it
+    equal_lane = RELOAD_LANE;
+    same_lane_loop(steps.size() + 1, PASS_TWO_END, RELOAD_LANE);
+    equal_lane = SAME_LANE;
 
     // a loop of other lanes and a rebuild leave the element playing
     var_lane[0] = 0;

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# test_survivors.py : twin simulations of the top's surviving mutants
+# test_survivors.py : twin simulations of surviving mutants
 # ------------------------------------------------------------------
 import os
 import re
@@ -47,11 +47,29 @@ CHANGES = {
         "TWIN DIFFERENT"),
 }
 
+# Partition survivors, as the sign-off mutant table of hpd_part states them
+CHANGES.update({
+    "part_mutant100_fetch_busy_held": (
+        "rtl/playback.sv", "playback", "playback_pass_twin_tb",
+        "        // Buffer words 0 and 1 are valid once a reload has landed\n",
+        "        if (e == 2) begin\n          fetch_busy <= 1'b1;\n        end\n\n"
+        "        // Buffer words 0 and 1 are valid once a reload has landed\n",
+        "TWIN SAME"),
+    "control_fetch_start_word": (
+        "rtl/playback.sv", "playback", "playback_pass_twin_tb",
+        "          reload      <= 1'b0;\n          fetch_index <= '0;\n",
+        "          reload      <= 1'b0;\n          fetch_index <= 6'd1;\n",
+        "TWIN DIFFERENT"),
+})
+
 BENCH_FILES = {
     "demod_twin_tb": ["rtl/hpd_pkg.sv", "tests/netlist/sg13g2_slgcp_1.sv", "rtl/clock_gate.sv", "rtl/demod.sv"],
     "playback_twin_tb": ["tests/netlist/sg13g2_slgcp_1.sv", "rtl/clock_gate.sv", "rtl/playback.sv",
                          "rtl/sram_wave.sv", str(SRAM_MODELS / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
                          str(SRAM_MODELS / "RM_IHPSG13_1P_256x64_c2_bm_bist.v")],
+    "playback_pass_twin_tb": ["tests/netlist/sg13g2_slgcp_1.sv", "rtl/clock_gate.sv", "rtl/playback.sv",
+                              "rtl/sram_wave.sv", str(SRAM_MODELS / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
+                              str(SRAM_MODELS / "RM_IHPSG13_1P_256x64_c2_bm_bist.v")],
 }
 
 
