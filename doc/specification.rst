@@ -1367,7 +1367,8 @@ partition where it stands. Its runs are listed below.
 |            | longest wait, a coefficient write against its update, strobes held high across   |
 |            | RUN being cleared and set, an abort acknowledged while the gates are closed,     |
 |            | loops with LANE0 = LANE1 and a second strobe of the lane element swept across    |
-|            | the lane 0 update, each followed by a firing of the twice-updated element        |
+|            | the lane 0 update, each followed by a firing of the twice-updated element, and   |
+|            | one with a strobe between the end of the second pass's broadcast and its reload  |
 +------------+----------------------------------------------------------------------------------+
 | errors     | every ERROR case of the AHB slave                                                |
 +------------+----------------------------------------------------------------------------------+
@@ -1410,12 +1411,14 @@ rule's 200 is accepted. In CI a script also holds the placed design to the
 floorplan and scan rules of sections 9 and 10, and the strict deck must reject a
 drawn layout with two unprotected gates.
 
-Some mutants of the sign-off draw change registers that no output reads.
+Some mutants of the sign-off draw change registers that no output reads, or
+change outputs only under inputs that the partition's own sequencing never gives.
 ``tests/survivors`` (run as ``python3 -m pytest -q tests/survivors``) simulates the
 demodulator and the playback unit with its waveform SRAMs next to a copy that
-carries one such change, with the same random stimulus, and compares every output
-in every cycle. A control change that does reach the outputs must be reported as
-different.
+carries one such change, with the same random stimulus (for the playback unit
+also rebuild passes as the partition runs them), and compares every output in
+every cycle. A control change that does reach the outputs must be reported as
+different. These are random simulations, not proofs.
 
 What has run is recorded in ``runs/`` and in the results table of the README.
 Figures in this specification are planning figures unless they cite a run, and
