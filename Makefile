@@ -350,4 +350,5 @@ $(PART_VIEWS) &: $(PART_DIR)/views.sha $(PART_DIR)/final.odb
 
 -include mk/ci.mk
 -include mk/signoff.mk
+-include mk/race.mk
 include mk/handoff.mk
