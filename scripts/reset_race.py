@@ -281,7 +281,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each tool run")
     args = parser.parse_args()
     started = time.time()
-    work = args.work or WORK_ROOT / f"race_{args.top}"
+    work = (args.work or WORK_ROOT / f"race_{args.top}").resolve()
     bench = BENCHES[args.top]
     level = "top" if args.top == "hpd_top" else "partition"
 
