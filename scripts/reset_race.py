@@ -180,6 +180,7 @@ def icarus_sdf(source, target):
     counts = defaultdict(int)
     cells = {}
     wires = []
+    srams = set()
     for block in blocks:
         cell_type = re.search(r'\(CELLTYPE "([^"]+)"\)', block).group(1)
         instance = sdf_path(re.search(r"\(INSTANCE\s*((?:\\.|[^)\\])*)\)", block).group(1))
@@ -190,6 +191,7 @@ def icarus_sdf(source, target):
                 wires.append((prefix + sdf_path(match.group(1)), prefix + sdf_path(match.group(2)), values))
         if cell_type.startswith("RM_IHPSG13"):
             counts["sram"] += 1
+            srams.add(instance)
             continue
         arcs = {}
         for match in re.finditer(r"\(IOPATH (\S+) (\S+) ((?:\s*\([-\d.:]*\))+)\)", block):
@@ -199,16 +201,23 @@ def icarus_sdf(source, target):
         if arcs:
             cells[instance] = (cell_type, arcs)
 
-    # Wires across a scope boundary, added to the arcs of one cell
+    # Wires across a scope boundary, or from a port or an SRAM pin, added
+    # to the arcs of one cell. Icarus finds neither the flattened bus
+    # names of the ports nor the SRAM models' vector pins, and the SRAMs
+    # carry no delays here, so wires into SRAM pins are left out.
     kept = []
     added = {}
     for driver, load, values in wires:
         driver_instance, driver_scope = scope_of(driver)
         load_instance, load_scope = scope_of(load)
-        if driver_scope == load_scope or (driver_scope is None and load_scope == ""):
+        if load_instance in srams:
+            counts["sram_wires"] += 1
+            continue
+        ports = "/" not in driver or "/" not in load
+        if driver_scope == load_scope and not ports and driver_instance not in srams:
             kept.append((driver, load, values))
             continue
-        if driver_scope is not None and driver_instance in cells:
+        if "/" in driver and driver_instance in cells:
             key = (driver_instance, None, driver.split("/")[-1])
         else:
             key = (load_instance, load.split("/")[-1], None)
@@ -491,8 +500,9 @@ def main():
     print(f"sdf           {sdf_source}")
     print(f"annotated     {counts['cells']} cells, {counts['interconnect']} interconnect delays, "
           f"{counts['sram']} SRAM macros without delays")
-    print(f"wires         {counts['folded']} across a partition boundary added to a cell arc, "
-          f"{counts['dropped']} without an arc to take them (largest {counts['dropped_ps']} ps)")
+    print(f"wires         {counts['folded']} across a partition boundary or from a port or SRAM added to a cell arc, "
+          f"{counts['dropped']} without an arc to take them (largest {counts['dropped_ps']} ps), "
+          f"{counts['sram_wires']} into SRAM pins left out")
     print(f"step_ps       {args.step_ps}")
 
     by_case = defaultdict(list)
