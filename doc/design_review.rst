@@ -11,13 +11,15 @@ as first written. Cases R8 to R12 were found later, when the loop and the reset
 rules were worked through in detail, and each is settled in the specification. No
 requirement was eased. The last column names the testbench run that covers each
 case (``hpd_tb +test=NAME``), or the flow check that does. Every run named there
-passes on the current RTL in the bench of the recorded sign-off run 45 (20 of 20 at
-the top, 16 of 16 at the partition), ``+test=offsets`` included, and on both
-netlists in its gate-level runs. Case R13 was found by the mutant work on the top
+passes on the current RTL in the bench of the recorded sign-off runs 48 and 49 (20
+of 20 at the top, 16 of 16 at the partition), ``+test=offsets`` included, and on
+both netlists in their gate-level runs. Case R13 was found by the mutant work on the top
 bench. Release 1.1 specified it in the interface specification without an RTL
-change, and release 1.2 fixes it in the sequencer as ECO 1. Cases R14 to R16 were
-found by a review of that change, and each is covered in the bench of the ECO
-(``eco/eco1/tb.patch``).
+change, and release 1.2 fixed it in the sequencer. Cases R14 to R16 were found by
+a review of that change. Cases R17 to R20 were found in release 1.2 and are fixed
+in release 1.3. R18 and R19 are reset-domain crossings that zero-delay simulation
+cannot show, so they are covered by gate-level runs with cell delays in which the
+reset assertion is swept across the receiving clock's period.
 
 The cases, their fixes and their coverage are listed below.
 
@@ -117,7 +119,7 @@ The cases, their fixes and their coverage are listed below.
 |     |                                        |          | recovery and removal timed at the  |                                |
 |     |                                        |          | port.                              |                                |
 +-----+----------------------------------------+----------+------------------------------------+--------------------------------+
-| R13 | rst_mon<p>_n is released, or           | low      | Release 1.2 (ECO 1): the sequencer | ECO bench: hpd_tb              |
+| R13 | rst_mon<p>_n is released, or           | low      | Release 1.2: the sequencer         | hpd_tb                         |
 |     | clk_mon<p> restarts after a timeout,   |          | arms only after every partition    | +test=reset_mon, hpd_tb        |
 |     | while every regional gate is closed.   |          | gate has been open for 15 cycles   | +test=hazards                  |
 |     | The core side of partition p takes the |          | (specification, section 2.8).      |                                |
@@ -126,7 +128,7 @@ The cases, their fixes and their coverage are listed below.
 |     | together arms the loop first, and that |          |                                    |                                |
 |     | loop skips partition p.                |          |                                    |                                |
 +-----+----------------------------------------+----------+------------------------------------+--------------------------------+
-| R14 | The R13 tests released the monitor     | medium   | Tests only: the clk_mon0 restart   | ECO bench: hpd_tb              |
+| R14 | The R13 tests released the monitor     | medium   | Tests only: the clk_mon0 restart   | hpd_tb                         |
 |     | reset 200 cycles, and restarted        |          | and the rst_mon0_n release are     | +test=hazards, hpd_tb          |
 |     | clk_mon 100 cycles, before the waking  |          | swept from 150 ns before to one    | +test=reset_mon                |
 |     | write, so a wait of one cycle, or a    |          | cycle after the edge that sets     |                                |
@@ -135,7 +137,7 @@ The cases, their fixes and their coverage are listed below.
 |     |                                        |          | open.                              |                                |
 +-----+----------------------------------------+----------+------------------------------------+--------------------------------+
 | R15 | A host write takes about 17 clk_core   | low      | Stated in the interface            | Not reached at the ports. The  |
-|     | cycles to reach the core, longer than  |          | specification (section 4.6). The   | ECO bench accepts either       |
+|     | cycles to reach the core, longer than  |          | specification (section 4.6). The   | bench accepts either           |
 |     | the wait, so after a wake no CTRL      |          | cancel branch stays in the RTL for | allowed outcome when RUN is    |
 |     | write can land inside it. Clearing     |          | that cycle.                        | cleared.                       |
 |     | RUN, a setup change or a REBUILD       |          |                                    |                                |
@@ -143,9 +145,41 @@ The cases, their fixes and their coverage are listed below.
 |     | one-cycle arm of a re-arm at the end   |          |                                    |                                |
 |     | of a loop.                             |          |                                    |                                |
 +-----+----------------------------------------+----------+------------------------------------+--------------------------------+
-| R16 | After a wake a completed CTRL write no | low      | The bring-up steps of the          | ECO bench: hpd_tb              |
+| R16 | After a wake a completed CTRL write no | low      | The bring-up steps of the          | hpd_tb                         |
 |     | longer means that the loop is armed. A |          | integration notes poll             | +test=reset_mon (read behind   |
 |     | SEQ_STATUS read straight after it      |          | SEQ_STATUS.ARMED before the first  | the write, strobes during the  |
 |     | shows BUSY without ARMED, and a firing |          | firing that must be captured.      | wait)                          |
 |     | at once is played but not captured.    |          |                                    |                                |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------+
+| R17 | With LANE0 = LANE1 the second pass of  | high     | A pass counts as open until it has | hpd_tb +test=hazards (equal    |
+|     | the element can start before the first |          | written its last word, and a       | lanes, a second strobe swept   |
+|     | pass's reload has issued. The second   |          | reload_done clears pending only    | across the lane 0 update)      |
+|     | reload start restarts it, one          |          | when no pass of the element is     |                                |
+|     | reload_done comes for two passes, and  |          | open and no update came after the  |                                |
+|     | pending never clears, so the element   |          | last one started.                  |                                |
+|     | plays zeros with overrun at every      |          |                                    |                                |
+|     | later firing until rst_core_n.         |          |                                    |                                |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------+
+| R18 | rst_mon<p>_n asserted while the loop   | high     | The core side samples the monitor  | gate-level reset sweep of the  |
+|     | is armed or capturing clears           |          | reset in one register, from which  | partition                      |
+|     | monitor_ready and the done and         |          | every other register takes it, and |                                |
+|     | acknowledge synchronizers at once. The |          | its synchronizers reset with       |                                |
+|     | capture state and lane_finished can    |          | rst_core_n alone.                  |                                |
+|     | take it in different cycles, and the   |          |                                    |                                |
+|     | loop then waits for ever.              |          |                                    |                                |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------+
+| R19 | rst_core_n during a core-side read's   | high     | Each side of the bridge samples    | gate-level reset sweep of the  |
+|     | acknowledge, or hresetn while the      |          | the other's reset in one register, | top, hpd_tb +test=reset_min    |
+|     | sequencer holds a host access open,    |          | its receiving synchronizer resets  | +group=bridge                  |
+|     | reaches registers of the other clock   |          | with its own side, and the held    |                                |
+|     | through cones of different delay. A    |          | request and response reset with    |                                |
+|     | split stalls the AHB until hresetn, or |          | the side that reads them.          |                                |
+|     | every later core-side transfer.        |          |                                    |                                |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------+
+| R20 | The top's hand-off Liberty has no      | medium   | The view constraints take every    | make handoff-check, ci-handoff |
+|     | setup arc for scan_en and test_mode,   |          | setup exception off both ports,    |                                |
+|     | because the flow's setup false path    |          | and the flow bounds them by the    |                                |
+|     | from them reaches write_timing_model,  |          | scan rule (specification,          |                                |
+|     | so the chip cannot time its shift to   |          | section 10) in place of the false  |                                |
+|     | capture change through the block.      |          | path.                              |                                |
 +-----+----------------------------------------+----------+------------------------------------+--------------------------------+

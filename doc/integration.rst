@@ -6,7 +6,7 @@ ITASCA-HPD chip integration
 =========
 
 The HPD is delivered as the hardened block ``hpd_top``, 4,302.72 um by 1,874.88 um
-in IHP SG13G2 (run 45 layout, signed off), with its four partitions ``u_part0`` to ``u_part3``
+in IHP SG13G2 (release 1.3, runs 48 and 49, signed off), with its four partitions ``u_part0`` to ``u_part3``
 inside. It takes
 ``clk_core`` from the chip clock generator, the 32 fire strobes from the transmit
 beamformer and the forwarded clocks and data of four monitor ADCs. It drives 512
@@ -108,13 +108,13 @@ is not the insertion to the registers. The views carry no derate, so the chip mu
 give the ``hpd_top`` cell the 5% on-chip variation of every other cell.
 
 ``make handoff-check`` times the top's view in a wrapper against the routed netlist
-with the run's parasitics, on the same port budgets. On the run 45 database, with
+with the run's parasitics, on the same port budgets. On run 49's database, with
 the view derated by 5%, clock-to-output of ``wave_out`` and ``hrdata`` came within
-0.061 ns of the netlist at the slow corner and 0.014 ns at the fast corner, and
-the output slacks within 0.060 ns (runs/excerpts/handoff_check_run45.txt). The
+0.067 ns of the netlist at the slow corner and 0.015 ns at the fast corner, and
+the output slacks within 0.067 ns (runs/excerpts/handoff_check_run49.txt). The
 input checks of the view are slightly optimistic, because a derate does not
-reach a setup or hold check. The worst input setup slack read up to 0.21 ns
-better than the netlist at the slow corner (the AHB inputs), and 2.01 ns better
+reach a setup or hold check. The worst input setup slack read up to 0.18 ns
+better than the netlist at the slow corner (the AHB inputs), and 1.16 ns better
 on ``hresetn``, whose checks stand for the synchronizers of two clocks. A chip that times the block's inputs close to their
 budgets should use the netlist and parasitics.
 
@@ -169,8 +169,10 @@ inside the block.
 
 The static IR-drop limit of 3% per rail (36 mV at 1.2 V) is measured from the
 block's pins. It is divided as 2.0% (24 mV) inside a partition and 1.0% (12 mV)
-at the top, because the drops of the two levels add at a partition cell. Run 45
-measured 0.065% in the partition and 0.515% at the top (sign-off). The drop of the
+at the top, because the drops of the two levels add at a partition cell. Runs 48
+and 49 measured 0.07% in the partition and 0.06% at the top (sign-off). The rows
+between the partitions and the top band's lowest TopMetal1 strap hold no cells,
+because their rails reach the grid only at the die's ends. The drop of the
 chip grid up to the TopMetal2 straps must be budgeted by the chip.
 
 The block is routed on Metal1 to TopMetal1 and carries its supply on TopMetal2, so
@@ -192,7 +194,7 @@ the same values.
 ====================
 
 The clocks enter at the pins of section 4. Their insertion from the pin to the
-registers, measured on run 45 with sign-off's parasitics at the slow corner
+registers, measured on run 49 with sign-off's parasitics at the slow corner
 (``hclk`` on run 37), is listed below; ``doc/clock_report.rst`` gives the full figures at the slow and fast
 corners. The chip clock generator must balance the logic that talks to the block
 against these figures.
@@ -200,14 +202,14 @@ against these figures.
 +-------------------+-----------------+----------------------+-----------------+-----------------+
 | Clock             | Period          | Source               | Insertion (ns)  | Skew (ns)       |
 +===================+=================+======================+=================+=================+
-| clk_core          | 7.5 ns          | chip clock generator | top registers   | 0.336 top,      |
-|                   | (133.33 MHz)    |                      | 2.806 to 3.437, | 0.251 in a      |
+| clk_core          | 7.5 ns          | chip clock generator | top registers   | 0.308 top,      |
+|                   | (133.33 MHz)    |                      | 2.705 to 3.297, | 0.278 in a      |
 |                   |                 |                      | partition       | partition,      |
 |                   |                 |                      | registers up to | top to          |
-|                   |                 |                      | 3.579           | partition up to |
-|                   |                 |                      |                 | 0.478           |
+|                   |                 |                      | 3.456           | partition up to |
+|                   |                 |                      |                 | 0.467           |
 +-------------------+-----------------+----------------------+-----------------+-----------------+
-| clk_mon0 to       | 20 ns (50 MHz)  | monitor ADC p,       | 1.896 to 2.311  | 0.204           |
+| clk_mon0 to       | 20 ns (50 MHz)  | monitor ADC p,       | up to 2.224     | 0.249           |
 | clk_mon3          |                 | forwarded with its   |                 |                 |
 |                   |                 | data                 |                 |                 |
 +-------------------+-----------------+----------------------+-----------------+-----------------+
@@ -218,7 +220,7 @@ against these figures.
 +-------------------+-----------------+----------------------+-----------------+-----------------+
 
 The ``clk_core`` specification allows 5.1 ns of insertion, 0.6 ns of skew in a
-level and 0.8 ns from top to partition, and run 45 meets all three. ``clk_mon<p>``
+level and 0.8 ns from top to partition, and run 49 meets all three. ``clk_mon<p>``
 reaches only partition p, and the clocks are asynchronous to each other in func.
 
 The resets are active low and asserted asynchronously. The requirements are
@@ -320,7 +322,7 @@ while the scan clock is held and reach every flop within 20 ns. ``scan_en`` and
 The block has ten scan chains. In shift, every clock port carries the 25 MHz scan
 clock, ``scan_en`` and ``test_mode`` are 1, the clock gates are forced on and the
 reset synchronizers pass their pin through. In func both controls must be 0. The
-chains of release 1.2 (run 47, ``scripts/scan_shift.py``) are listed below.
+chains of run 49 (``scripts/scan_shift.py``) are listed below.
 
 +--------+--------------+---------------+------------+-------+--------------------------------+
 | Chain  | scan_in      | scan_out      | Clock port | Flops | Contents                       |
@@ -331,52 +333,40 @@ chains of release 1.2 (run 47, ``scripts/scan_shift.py``) are listed below.
 | 4 to 7 | scan_in[4+p] | scan_out[4+p] | clk_mon<p> | 147   | clk_mon flops of partition p   |
 |        |              |               |            | each  |                                |
 +--------+--------------+---------------+------------+-------+--------------------------------+
-| 8      | scan_in[8]   | scan_out[8]   | clk_core   | 1,406 | clk_core flops of the top      |
+| 8      | scan_in[8]   | scan_out[8]   | clk_core   | 1,407 | clk_core flops of the top      |
 +--------+--------------+---------------+------------+-------+--------------------------------+
 | 9      | scan_in[9]   | scan_out[9]   | hclk       | 93    | hclk flops of the top          |
 +--------+--------------+---------------+------------+-------+--------------------------------+
 
-The chains hold 15,891 flops. Release 1.1 has 1,402 flops in chain 8 and 15,887
-in all, and release 1.2 adds its four arm-wait flops to chain 8. No chain crosses
+The chains hold 15,892 flops. No chain crosses
 a clock domain and none needs a lockup latch, so the chip test controller may
 drive each chain from its own clock port.
 
 The arrival of ``scan_en`` and ``test_mode`` at the pins they drive was measured
-flat on the sign-off netlists and parasitics of run 47, without the case analysis
+flat on the sign-off netlists and parasitics of run 49, without the case analysis
 of the modes and with the tester's 10 ns input delay (``make
-own-scan_controls_top`` and ``own-scan_controls_eco1``). The latest arrival of each
-control, counted from the scan clock edge, is listed below against the 20 ns of
-the specification (section 10).
+own-scan_controls_top``). The latest arrival of each control, counted from the
+scan clock edge, is listed below against the 20 ns of the specification (section
+10).
 
-+-----------+---------+--------+--------------+-------------------------------------------+--------+
-| Control   | Release | Corner | Arrival (ns) | Pin                                       | Result |
-+===========+=========+========+==============+===========================================+========+
-| scan_en   | 1.2     | slow   | 19.617       | u_part2/u_update/part_cd_reg[65]/SCE      | pass   |
-+-----------+---------+--------+--------------+-------------------------------------------+--------+
-| scan_en   | 1.2     | fast   | 13.506       | u_part2/u_rebuild/r3_part_i_reg[16]/SCE   | pass   |
-+-----------+---------+--------+--------------+-------------------------------------------+--------+
-| test_mode | 1.2     | slow   | 13.705       | u_part3/u_reset_monitor_core/_06_/A       | pass   |
-+-----------+---------+--------+--------------+-------------------------------------------+--------+
-| test_mode | 1.2     | fast   | 11.626       | u_part3/u_reset_monitor_core/_06_/A       | pass   |
-+-----------+---------+--------+--------------+-------------------------------------------+--------+
-| scan_en   | 1.1     | slow   | 45.934       | u_part3/u_update/part_cd_reg[65]/SCE      | miss   |
-+-----------+---------+--------+--------------+-------------------------------------------+--------+
-| scan_en   | 1.1     | fast   | 24.349       | u_part3/u_rebuild/r3_part_i_reg[16]/SCE   | miss   |
-+-----------+---------+--------+--------------+-------------------------------------------+--------+
-| test_mode | 1.1     | slow   | 13.712       | u_part3/u_reset_monitor_core/_06_/A       | pass   |
-+-----------+---------+--------+--------------+-------------------------------------------+--------+
-| test_mode | 1.1     | fast   | 11.629       | u_part3/u_reset_monitor_core/_06_/A       | pass   |
-+-----------+---------+--------+--------------+-------------------------------------------+--------+
++-----------+--------+--------------+-------------------------------------------+--------+
+| Control   | Corner | Arrival (ns) | Pin                                       | Result |
++===========+========+==============+===========================================+========+
+| scan_en   | slow   | 17.027       | u_part1/u_playback/wave_out_reg[26]/SCE   | pass   |
++-----------+--------+--------------+-------------------------------------------+--------+
+| scan_en   | fast   | 12.556       | u_part2/u_playback/wave_out_reg[26]/SCE   | pass   |
++-----------+--------+--------------+-------------------------------------------+--------+
+| test_mode | slow   | 12.907       | u_part3/u_reset_monitor_core/_06_/A       | pass   |
++-----------+--------+--------------+-------------------------------------------+--------+
+| test_mode | fast   | 11.224       | u_part3/u_reset_monitor_core/_06_/A       | pass   |
++-----------+--------+--------------+-------------------------------------------+--------+
 
-Release 1.1 misses the limit for ``scan_en`` at both corners, so a tester must
-change ``scan_en`` at least two scan cycles ahead of a capture edge for it. Its top drives ``scan_en`` through 232
-``sg13g2_buf_1`` from repair_design, up to 67 deep, and ``u_part3`` hangs from
-the deepest of them. That chain accounts for 29.9 ns at the slow corner and the
-partition's own tree for 5.5 ns. Release 1.2 drives every fourth stage of that
-network and the four partition pins from a trunk of 15 new buffers, and meets the
-limit with 0.38 ns to spare at the slow corner, of which the tester's 10 ns and
-the partition's 5.5 ns are the largest parts. ``test_mode`` reaches the reset
-bypasses in time in both releases.
+The top's flow bounds both controls at 8.5 ns from the port, so its own
+``scan_en`` network is built for the rule. The hand-off Liberty of the top
+carries setup and hold arcs of both controls to ``clk_core``. The ``test_mode``
+setup arc runs on through each partition's reset tree to its recovery checks, so
+it reads longer than the arrival at the bypass gates above, and the chip should
+treat ``test_mode`` as static.
 
 10. SRAM pins
 =============
@@ -434,11 +424,13 @@ should be repeated.
 12. Status
 ==========
 
-Run 45 signed off both levels (SIGNOFF PASS at ``hpd_part`` and ``hpd_top``, every
-own check passing), and the hand-off views of ``make handoff`` are those of run 45.
-The clock figures of section 6 but ``hclk``, the check of the views (section 3),
-the IR figures (section 5) and the scan chains (section 9) come from run 45. The
-pin lists, the grid's straps, the view's clock-tree arc and the mean arrival of
-section 8 were measured on run 35, and ``hclk`` on run 37, as each names; they
-were not measured again on run 45, whose pin and grid scripts are those of run
-35. The README lists the open items.
+Runs 48 (``hpd_part``) and 49 (``hpd_top``) signed off both levels (SIGNOFF PASS),
+and the hand-off views of ``make handoff`` are theirs. Two own checks fail: idle
+power over the receive interval of a scan, and one net of the top in the strict
+antenna deck (README, open items). The clock figures of section 6 but ``hclk``,
+the check of the views (section 3), the IR figures (section 5) and the scan
+chains and control arrivals (section 9) come from runs 48 and 49. The pin lists,
+the grid's straps, the view's clock-tree arc and the mean arrival of section 8
+were measured on run 35, and ``hclk`` on run 37, as each names; they were not
+measured again, since the pin scripts and the grid's straps are those of run 35.
+The README lists the open items.

@@ -173,3 +173,12 @@ is placed standard cells plus macros.
 | 47  | hpd_top    | clean make       | 1            | +0.133   | 0           | +0.099   |          | 0   | cells        | eco1.rst                          |
 |     | ECO 1      | signoff, PASS    |              |          |             |          |          |     | 170,183      |                                   |
 +-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 48  | hpd_part   | clean build,     | 1            | +0.093   | 0           | +0.021   |          | 0   | cells        | release_run48.rst                 |
+|     |            | signoff, PASS    |              |          |             |          |          |     | 490,436      |                                   |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 48  | hpd_top    | signoff FAIL     | 1            |          |             |          |          |     |              | release_run48.rst                 |
+|     |            | (ir 1.01%)       |              |          |             |          |          |     |              |                                   |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 49  | hpd_top    | grid stage on,   | 1            | +0.107   | 0           | +0.102   |          | 0   | cells        | release_run48.rst                 |
+|     |            | signoff, PASS    |              |          |             |          |          |     | 169,291      |                                   |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
