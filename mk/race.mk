@@ -27,7 +27,7 @@ own-reset_race_part:
 
 own-reset_race_top:
 	python3 scripts/reset_race.py $(TOP_NETLIST) $(PART_NETLIST) --top hpd_top \
-	  --spef $(RACE_TOP_SPEF) --part-spef $(RACE_PART_SPEF) \
+	  --spef $(RACE_TOP_SPEF) --part-spef $(RACE_PART_SPEF) --fold-wires \
 	  --step-ps $(RACE_TOP_STEP_PS) --work $(OWN_DIR)/race_top --threads $(RACE_THREADS)
 
 # ------------------------------------------------------------------

@@ -163,7 +163,7 @@ def scope_of(path):
     return instance, "/".join(parts[:-2]) if len(parts) > 1 else None
 
 
-def icarus_sdf(source, target):
+def icarus_sdf(source, target, fold_wires=False):
     """The OpenSTA SDF in the form that Icarus reads.
 
     Conditional arcs become one arc with the largest delay, because the
@@ -214,13 +214,17 @@ def icarus_sdf(source, target):
             counts["sram_wires"] += 1
             continue
         ports = "/" not in driver or "/" not in load
-        if driver_scope == load_scope and not ports and driver_instance not in srams:
+        if driver_scope == load_scope and not ports and driver_instance not in srams and not fold_wires:
             kept.append((driver, load, values))
             continue
-        if "/" in driver and driver_instance in cells:
+        load_pin = load.split("/")[-1]
+        load_arcs = cells.get(load_instance, (None, {}))[1]
+        if fold_wires and any(arc[0] == load_pin for arc in load_arcs):
+            key = (load_instance, load_pin, None)
+        elif "/" in driver and driver_instance in cells:
             key = (driver_instance, None, driver.split("/")[-1])
         else:
-            key = (load_instance, load.split("/")[-1], None)
+            key = (load_instance, load_pin, None)
         delay = max(max(value) for value in values if value)
         added[key] = max(added.get(key, 0.0), delay)
     for (instance, from_pin, to_pin), delay in added.items():
@@ -284,6 +288,12 @@ def main():
     parser.add_argument("--part-spef", type=Path, help="parasitics of the partition netlist inside the top")
     parser.add_argument("--sdf", type=Path, help="ready SDF, in place of writing one")
     parser.add_argument("--step-ps", type=int, default=75, help="step of the assertion sweep")
+    # Icarus annotates interconnect delays slowly: the routed top's 67 MB
+    # SDF was not half read after 35 minutes. With this option every wire
+    # is added to the arcs of its load pin, or of its driver where the load
+    # pin starts no arc (a register's D), taking the largest of its loads.
+    parser.add_argument("--fold-wires", action="store_true",
+                        help="add every wire delay to a cell arc instead of an interconnect delay")
     parser.add_argument("--cases", default="all", help="comma list of bench cases, or all")
     parser.add_argument("--work", type=Path, help="build folder (default NETSIM_DIR/race_TOP)")
     parser.add_argument("--threads", type=int, default=3)
@@ -393,7 +403,7 @@ def main():
             sdf_source = (f"sta, slow corner, no parasitics, {ideal.group(1) if ideal else '?'} clock gates and "
                           f"drivers of more than {FANOUT_LIMIT} loads taken as ideal")
     sdf = work / "race.sdf"
-    counts = icarus_sdf(raw_sdf, sdf)
+    counts = icarus_sdf(raw_sdf, sdf, args.fold_wires)
     if counts["cells"] == 0:
         raise CheckError(f"no cell delay in {raw_sdf}")
 
@@ -500,7 +510,7 @@ def main():
     print(f"sdf           {sdf_source}")
     print(f"annotated     {counts['cells']} cells, {counts['interconnect']} interconnect delays, "
           f"{counts['sram']} SRAM macros without delays")
-    print(f"wires         {counts['folded']} across a partition boundary or from a port or SRAM added to a cell arc, "
+    print(f"wires         {counts['folded']} added to a cell arc (across a partition boundary, from a port or SRAM, or all with --fold-wires), "
           f"{counts['dropped']} without an arc to take them (largest {counts['dropped_ps']} ps), "
           f"{counts['sram_wires']} into SRAM pins left out")
     print(f"step_ps       {args.step_ps}")
