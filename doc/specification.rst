@@ -1404,8 +1404,12 @@ The project's own scripts cover the rest: a scan shift simulation through every
 chain, a four-state reset simulation in Icarus in which no control output is
 unknown after reset, flat timing across both levels, the clock report, idle against
 full-load power with the gated-flop share, utilization and channel widths, the
-arrival of the scan controls (section 10), and the kit's antenna deck in a strict
-form on the top's GDS. The strict form counts a diode only from the metal layer at
+arrival of the scan controls (section 10), the kit's antenna deck in a strict
+form on the top's GDS, and gate-level runs in Icarus with slow-corner delays from
+the extracted parasitics, in which the assertion of ``rst_mon_n``, ``rst_core_n``
+or ``hresetn`` is swept across the receiving clock's period while a loop is armed
+or capturing or a host transfer crosses, and every loop must end, every abort be
+reported and every AHB transfer complete within its bound (section 3.5). The strict form counts a diode only from the metal layer at
 which it joins the net, and a cumulative metal ratio of up to 220 against the
 rule's 200 is accepted. In CI a script also holds the placed design to the
 floorplan and scan rules of sections 9 and 10, and the strict deck must reject a
