@@ -120,11 +120,12 @@ Each test failed on the RTL before the mend and passes after it.
 |       | across the lane 0 update               |                                        |                                        |
 +-------+----------------------------------------+----------------------------------------+----------------------------------------+
 | R18   | ``scripts/reset_race.py``, partition,  | synthesized netlist, 300 trials at     | synthesized netlist of 4d50693, 200    |
-|       | ``rst_mon_n`` swept over one           | 75 ps: hangs at 6300 and 6375 ps in    | trials at 150 ps: pass. Routed, see    |
-|       | ``clk_core`` period                    | CAPTURE_WAIT                           | own checks                             |
+|       | ``rst_mon_n`` swept over one           | 75 ps: hangs at 6300 and 6375 ps in    | trials at 150 ps: pass. Run 48's       |
+|       | ``clk_core`` period                    | CAPTURE_WAIT                           | routed netlist, 400 trials: pass       |
 +-------+----------------------------------------+----------------------------------------+----------------------------------------+
 | R19   | ``scripts/reset_race.py``, top,        | synthesized netlists: hangs at -1600   | synthesized netlists of e3136ca: pass. |
-|       | ``rst_core_n`` and ``hresetn`` swept   | ps (part_open, template_open) and      | Routed, see own checks                 |
+|       | ``rst_core_n`` and ``hresetn`` swept   | ps (part_open, template_open) and      | Run 49's routed netlists, 800 trials:  |
+|       |                                        |                                        | pass                                   |
 |       | over the receiving clock's period      | -1700 ps (core_ack)                    |                                        |
 +-------+----------------------------------------+----------------------------------------+----------------------------------------+
 | R20   | ``make ci-handoff`` and                | a view written under the false path    | both controls have setup and hold      |
@@ -177,7 +178,8 @@ the partition's of run 48 (runs/excerpts/own_checks_run49.txt). All pass but two
 | strict antenna     | one net at 225.6 (u_part3/cfg_gain_q[7]), 8 items          | fail   |
 | deck               |                                                            |        |
 +--------------------+------------------------------------------------------------+--------+
-| reset sweeps       | RACE_FIGURES                                               | RACE_R |
+| reset sweeps       | partition: 400 trials (4 cases, 75 ps steps), none failed; | pass   |
+|                    | top: 800 trials (3 cases, 50 ps steps), none failed        |        |
 +--------------------+------------------------------------------------------------+--------+
 
 The idle figure is the first measured over the receive interval of a scan. The
@@ -200,7 +202,11 @@ annotated the SDF with 1,742 errors in the partition, and with 3,583 in the top
 before that run was stopped, on wires from the ports and into SRAM pins, whose
 names Icarus does not find. The script now adds those from ports to the arcs of the cell at the other
 end and leaves out those into SRAM pins, which carry no delays in this
-simulation, and the sweeps ran again.
+simulation. Icarus then read the partition's SDF cleanly, but had read under
+half of the top's 67 MB after 35 minutes, so the top's run adds every wire
+delay to the arc of its load pin, or of its driver where that pin starts no arc
+(``--fold-wires``). Both sweeps then passed: the partition in 55 minutes and the
+top in 27, at 3 threads each.
 
 Hand-off
 ========
