@@ -63,11 +63,10 @@ the sign-off netlists with slow-corner delays from the extracted parasitics in
 Icarus, and sweep each reset's assertion across the receiving clock's period.
 At the top each wire delay is added to the arc of its load or driver cell
 (`--fold-wires`), because Icarus annotates the routed top's interconnect delays
-too slowly to finish.
-On synthesized netlists of release 1.2's RTL the sweep hung the loop at two
-offsets and the AHB at one offset of each case. On the routed netlists of runs 48
-and 49 every
-one of the partition's 400 trials and the top's 800 passes.
+too slowly to finish. On synthesized netlists of release 1.2's RTL the sweep hung
+the loop at two offsets and the AHB at one offset of each case. On the routed
+netlists of runs 48 and 49 every one of the partition's 400 trials and the top's
+800 passes.
 
 Release 1.2 (commit `c27321d`) was ECO 1 on release 1.1's routed top, and release
 1.1 (commit `9fb10e7`) the layout of run 45. Release 1.2's RTL change is part of
