@@ -30,7 +30,7 @@ module ahb_regs (
   input  logic [31:0] bridge_rdata
 );
 
-  localparam logic [31:0] ID_VALUE     = 32'h4850_4403;
+  localparam logic [31:0] ID_VALUE     = 32'h4850_4404;
   localparam logic [5:0]  WORD_ID      = 6'd0;
   localparam logic [5:0]  WORD_HSTATUS = 6'd1;
   localparam logic [5:0]  WORD_CONFIG  = 6'd2;

@@ -207,6 +207,7 @@ module playback (
     logic        issue;
     logic        buffer_write;
     logic        abandon;
+    logic        late_zero;
     logic        overrun_q;
     logic        loaded_q;
     logic        reload_done_q;
@@ -217,6 +218,12 @@ module playback (
 
     // A rebuild that starts while the element plays zeroes the rest of that firing
     assign abandon = rebuilding[e] & active & ~zero;
+
+    // A rebuild that starts after a strobe was accepted to play but before
+    // the playback begins turns the firing into zeros, so it must also
+    // raise overrun. The pass can start there because the sequencer's idle
+    // sample was taken before the strobe entered the start pipe.
+    assign late_zero = |start_pipe & ~start_zero & rebuilding[e];
 
     assign refill       = active & ~zero & (count[7:2] >= fetch_index);
     assign issue        = fetch_request[e] & (slot == K) & ~write_valid[G];
@@ -247,7 +254,7 @@ module playback (
       end else begin
         // Strobe acceptance
         start_pipe <= {start_pipe[2:0], accept};
-        overrun_q  <= (strobe[e] & (~accept | pending[e] | rebuild_all | ~loaded_q | rebuilding[e])) | abandon;
+        overrun_q  <= (strobe[e] & (~accept | pending[e] | rebuild_all | ~loaded_q | rebuilding[e])) | abandon | late_zero;
         if (accept) begin
           start_zero <= pending[e] | rebuild_all | ~loaded_q | rebuilding[e];
         end else if (rebuilding[e]) begin

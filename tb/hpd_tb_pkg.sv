@@ -28,7 +28,7 @@ package hpd_tb_pkg;
   localparam logic [15:0] A_COEF        = 16'h2000;
   localparam logic [15:0] A_CAPTURE     = 16'h4000;
 
-  localparam logic [31:0] ID_VALUE      = 32'h4850_4403;
+  localparam logic [31:0] ID_VALUE      = 32'h4850_4404;
   localparam logic [31:0] CTRL_MASK     = 32'h0007_71F3;
   localparam int          TIMEOUT_RESET = 768;
 
