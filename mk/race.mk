@@ -5,7 +5,7 @@
 # The windows in which the readers split were 155 ps wide in the
 # partition and under 100 ps at the top in the synthesized netlists, so
 # each step is half a window or less.
-RACE_THREADS      ?= 3
+RACE_THREADS      ?= 5
 RACE_PART_STEP_PS ?= 75
 RACE_TOP_STEP_PS  ?= 50
 RACE_SPEF         := parasitics/slow_1p08V_125C.spef

@@ -18,9 +18,10 @@ OWN_CHECKS := scan_shift_part scan_shift_top reset_xcheck_part reset_xcheck_top 
 .PHONY: signoff signoff-part signoff-top own-checks $(addprefix own-,$(OWN_CHECKS))
 
 # Every step runs even when an earlier one fails, and the summary at
-# the end fails when any did. The partition is signed off first, since
-# the top's DRC and LVS read its report.
-SIGNOFF_STEPS := "signoff-part" "signoff-top" "own-checks"
+# the end fails when any did. The partition is signed off while the
+# top is laid out, and before the top's sign-off, since the top's DRC
+# and LVS read its report.
+SIGNOFF_STEPS := "signoff-part $(TOP_DIR)/final.odb" "signoff-top" "own-checks"
 
 signoff:
 	@status=0; \
@@ -45,17 +46,34 @@ signoff-top: $(TOP_DIR)/final.odb $(PART_VIEWS)
 # sign-off runs wrote
 # ------------------------------------------------------------------
 
+# The checks run OWN_JOBS at a time, the reset sweeps first because
+# they take longest. A check that leaves no result counts as failed.
+# The own-result targets are not phony, since make skips the pattern
+# rule for a phony target, and no file of their names is ever made.
+OWN_JOBS  ?= 3
+OWN_ORDER  = $(filter reset_race_%,$(OWN_CHECKS)) $(filter-out reset_race_%,$(OWN_CHECKS))
+
 own-checks:
 	@mkdir -p $(OWN_DIR)
+	@rm -f $(addprefix $(OWN_DIR)/,$(addsuffix .result,$(OWN_CHECKS)))
+	@$(MAKE) --no-print-directory -k -j $(OWN_JOBS) $(addprefix own-result-,$(OWN_ORDER)) || true
 	@status=0; \
 	  for check in $(OWN_CHECKS); do \
-	    if $(MAKE) --no-print-directory own-$$check > $(OWN_DIR)/$$check.log 2>&1; then \
-	      echo "PASS  $$check"; \
+	    if [ -s $(OWN_DIR)/$$check.result ]; then \
+	      cat $(OWN_DIR)/$$check.result; \
+	      grep -q '^PASS' $(OWN_DIR)/$$check.result || status=1; \
 	    else \
-	      echo "FAIL  $$check (see $(OWN_DIR)/$$check.log)"; status=1; \
+	      echo "FAIL  $$check (no result)"; status=1; \
 	    fi; \
 	  done; \
 	  exit $$status
+
+own-result-%:
+	@if $(MAKE) --no-print-directory own-$* > $(OWN_DIR)/$*.log 2>&1; then \
+	  echo "PASS  $*" > $(OWN_DIR)/$*.result; \
+	else \
+	  echo "FAIL  $* (see $(OWN_DIR)/$*.log)" > $(OWN_DIR)/$*.result; \
+	fi
 
 own-scan_shift_part:
 	python3 scripts/scan_shift.py $(PART_NETLIST) --top hpd_part \
