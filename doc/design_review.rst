@@ -41,9 +41,9 @@ The cases, their fixes and their coverage are listed below.
 |     | bridge toggles are 1. hresetn alone    |          | are cleared by their own reset and | hpd_tb +test=reset_mon,        |
 |     | clears the hclk side, whose            |          | by the partner reset, synchronized | hpd_tb +test=reset_ahb,        |
 |     | synchronizer then sees the acknowledge |          | into their domain. A transfer in   | hpd_tb +test=reset_min         |
-|     | at 1 and ends the next read at once    |          | flight is reported as aborted.     |                                |
-|     | with stale data. rst_core_n alone does |          |                                    |                                |
-|     | the same to the capture done toggle    |          |                                    |                                |
+|     | at 1 and ends the next read at once    |          | flight that the other side has not |                                |
+|     | with stale data. rst_core_n alone does |          | acknowledged is reported as        |                                |
+|     | the same to the capture done toggle    |          | aborted.                           |                                |
 |     | (an old capture applied twice), and    |          |                                    |                                |
 |     | rst_mon_n alone to the start toggle    |          |                                    |                                |
 |     | (port A writing while port B reads).   |          |                                    |                                |

@@ -6,9 +6,9 @@ ITASCA-HPD chip integration
 =========
 
 The HPD is delivered as the hardened block ``hpd_top``, 4,302.72 um by 1,874.88 um
-in IHP SG13G2 (release 1.3, runs 48 and 49, signed off), with its four partitions ``u_part0`` to ``u_part3``
-inside. It takes
-``clk_core`` from the chip clock generator, the 32 fire strobes from the transmit
+in IHP SG13G2 (release 1.3, runs 48 and 49), with its four partitions ``u_part0`` to
+``u_part3`` inside. Release 1.3 is not signed off, because two of the project's own
+checks fail (section 12). It takes ``clk_core`` from the chip clock generator, the 32 fire strobes from the transmit
 beamformer and the forwarded clocks and data of four monitor ADCs. It drives 512
 bits of waveform samples per cycle to the driver bank and is programmed over an
 AHB-Lite slave at 40 MHz. The block has one supply domain (``VDD`` and ``VSS``,
@@ -424,10 +424,13 @@ should be repeated.
 12. Status
 ==========
 
-Runs 48 (``hpd_part``) and 49 (``hpd_top``) signed off both levels (SIGNOFF PASS),
-and the hand-off views of ``make handoff`` are theirs. Two own checks fail: idle
-power over the receive interval of a scan, and one net of the top in the strict
-antenna deck (README, open items). The clock figures of section 6 but ``hclk``,
+Release 1.3 is not signed off. The sign-off command gave SIGNOFF PASS at each
+level, on run 48 (``hpd_part``) and run 49 (``hpd_top``), and the hand-off views of
+``make handoff`` are theirs. Two of the project's own checks fail: idle power over
+the receive interval of a scan (98.18% of full load against 15%), and one net of
+the top in the strict antenna deck (225.6 against 220). The two runs were also not
+one ``make signoff`` from a clean checkout at one commit, because the top was built
+again from its grid stage at a later commit (README, open items). The clock figures of section 6 but ``hclk``,
 the check of the views (section 3), the IR figures (section 5) and the scan
 chains and control arrivals (section 9) come from runs 48 and 49. The pin lists,
 the grid's straps, the view's clock-tree arc and the mean arrival of section 8

@@ -410,8 +410,9 @@ performed and that ``HSTATUS.ABORT`` is set then.
 | any core-side address (0x0100 and up) while        | hclk side | at once                            |
 | HSTATUS.CORE_RESET is 1                            |           |                                    |
 +----------------------------------------------------+-----------+------------------------------------+
-| core-side transfer in flight when rst_core_n       | hclk side | within 2 hclk cycles of the        |
-| asserts                                            |           | assertion, HSTATUS.ABORT set       |
+| core-side transfer in flight and not yet           | hclk side | within 2 hclk cycles of the        |
+| acknowledged by the core side when rst_core_n      |           | assertion, HSTATUS.ABORT set       |
+| asserts                                            |           |                                    |
 +----------------------------------------------------+-----------+------------------------------------+
 | unmapped core-side address (not listed in section  | core side | after the wait cycles              |
 | 4.1)                                               |           |                                    |
@@ -565,9 +566,9 @@ rebuild. A change while a loop or rebuild runs does not affect it.
 | Bits       | Field           | Meaning                                                                |
 +============+=================+========================================================================+
 | 0          | BUSY            | the sequencer is not idle (arm wait, armed, in a loop, or in a         |
-|            |                 | rebuild). BUSY reads 0 for one cycle between the end of a loop and the |
-|            |                 | next arm or a pending rebuild, so software that waits for a rebuild    |
-|            |                 | polls REBUILDING and REBUILD_PENDING.                                  |
+|            |                 | rebuild). BUSY reads 0 for one cycle between the end of a loop or a    |
+|            |                 | rebuild and the next arm or a pending rebuild, so software that waits  |
+|            |                 | for a rebuild polls REBUILDING and REBUILD_PENDING.                    |
 +------------+-----------------+------------------------------------------------------------------------+
 | 1          | ARMED           | a loop is armed and waits for its firing                               |
 +------------+-----------------+------------------------------------------------------------------------+

@@ -451,8 +451,9 @@ regional gate may stop ``clk_core`` during a monitor reset and nothing but their
 next state and the ``clk_mon`` synchronizers reads them. The bridge's held request
 resets with ``rst_core_n`` and its held response with ``hresetn``, the reset of the
 side that reads each. A reset of either side alone therefore never looks like a
-transfer, and a transfer in flight when either side resets is reported as aborted,
-never as done. No port accepts a transfer while the logic behind it is in reset.
+transfer, and a transfer that the other side has not yet acknowledged when either
+side resets is reported as aborted, never as done. No port accepts a transfer while
+the logic behind it is in reset.
 
 3.5 Reset of one domain alone
 -----------------------------
@@ -475,8 +476,8 @@ reached the core side, an arm in that partition sets ``capture_missed``. The oth
 partitions and the host interface are not affected.
 
 ``hresetn`` alone resets the AHB slave and the ``hclk`` side of the bridge except
-its held request, with ``hreadyout`` = 1 and ``hresp`` = OKAY. A core-side access in flight is dropped by the
-core half of the bridge. A write that has already reached its register or SRAM
+its held request, with ``hreadyout`` = 1 and ``hresp`` = OKAY. A core-side access
+in flight is dropped by the core half of the bridge. A write that has already reached its register or SRAM
 stays performed, and read data is discarded. Core-side registers keep their
 values, except the bridge's held response.
 
@@ -1286,8 +1287,8 @@ The cases below are where the design could fail or where a choice had to be made
 +------------------------------------------+------------------------------------------------------------+
 | reset of one side of a toggle crossing   | each sending toggle is cleared by its own and the partner  |
 |                                          | reset, the receiver ignores its synchronizer while the     |
-|                                          | partner is in reset, and a transfer in flight is reported  |
-|                                          | as aborted                                                 |
+|                                          | partner is in reset, and a transfer that the other side    |
+|                                          | has not yet acknowledged is reported as aborted            |
 +------------------------------------------+------------------------------------------------------------+
 | setup change while a loop runs           | setup and shape are latched at the arm, and a REBUILD      |
 |                                          | waits until the loop ends                                  |

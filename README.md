@@ -14,13 +14,15 @@ gates and two template SRAMs.
 
 ![hpd_top routed, run 49](runs/img/hpd_top_final.png)
 
-Release 1.3 is a new layout of both levels (runs 48 and 49). The sign-off command
-gave SIGNOFF PASS at `hpd_part` and at `hpd_top`, and the own checks passed but
-two, which stand in `signoff/pending`: idle power over the receive interval of a
-scan reads 98.18% of full load against 15%, and the kit's antenna deck in its
-strict form flags one net of the top at a ratio of 225.6 against the 220 that the
-project accepts (Open items). Only SIGNOFF PASS counts as signed off, and the
-block does not meet the idle-power target.
+Release 1.3 is a new layout of both levels (runs 48 and 49). It is not signed
+off. The sign-off command gave SIGNOFF PASS at `hpd_part` and at `hpd_top`, but two
+of the project's own checks fail and stand in `signoff/pending`: idle power over
+the receive interval of a scan reads 98.18% of full load against 15%, and the
+kit's antenna deck in its strict form flags one net of the top at a ratio of 225.6
+against the 220 that the project accepts. The two runs were also not one `make
+signoff` from a clean checkout at one commit (Open items). The block is signed
+off only when one such run gives SIGNOFF PASS at both levels and every own check
+passes.
 
 ## Release 1.3
 
@@ -114,7 +116,7 @@ runs (runs/excerpts/own_checks_run49.txt).
 | Power at the workload | none | partition 16.09 mW, top 82.92 mW | signoff |
 | Scan shift | every chain | partition 2 chains (3,451 and 147 flops), top 10 chains (15,892 flops) | `scripts/scan_shift.py` |
 | Four-state reset | no unknown control output | passes at both levels | `scripts/reset_xcheck.py` |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS at both levels | signoff |
+| Full sign-off | SIGNOFF PASS at every level and every own check passing, in one `make signoff` | SIGNOFF PASS at both levels, two own checks fail, two runs at two commits (not signed off) | signoff, own checks |
 
 ## RTL freeze
 
