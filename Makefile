@@ -288,6 +288,10 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sha $(BUILD)/$(1)/route.odb
 $(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/eco.sha FORCE
 	$$(call stamp,$(1),$$< flow/final.tcl flow/parasitics.tcl flow/gds.py $$($(1)_GDS),$$(call late_env,$(1)))
 
+# The GDS is written by the final stage's recipe, so a level that reads
+# another's GDS waits for that final stage.
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb ;
+
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sha $(BUILD)/$(1)/eco.odb $$($(1)_GDS)
 	$$(call run,$(1),final,env $$(call late_env,$(1)) STAGE_IN=$$(@D)/eco.odb STAGE_OUT=$$@ \
 	  $(OPENROAD) -threads $(THREADS) flow/final.tcl)
