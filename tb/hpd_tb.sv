@@ -1624,6 +1624,7 @@ module hpd_tb;
   bit test_end   = 1'b0;
   bit hazards_half = 1'b0;
   bit hazards_monitor_done = 1'b0;
+  bit hazards_equal_done = 1'b0;
 
   function automatic bit known_test();
     if (test_name == "reset_min")
@@ -1735,6 +1736,15 @@ module hpd_tb;
     if (test_name == "hazards") begin
       wait (hazards_monitor_done);
       test_hazards_equal_lanes();
+      hazards_equal_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "hazards") begin
+      wait (hazards_equal_done);
+      test_hazards_rebuild_start();
       test_end = 1'b1;
     end
   end
@@ -4262,6 +4272,114 @@ module hpd_tb;
       check_part_status(p, "after the equal lanes loops and a rebuild");
     var_lane[0] = params[P_V_LANE0];
     var_lane[1] = params[P_V_LANE1];
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test: hazards, strobes at a rebuild start
+  // ------------------------------------------------------------------
+  localparam int REBUILD_LEAD = 4;
+  localparam int REBUILD_TAIL = 4;
+
+  // Element 0 of every partition is strobed once per rebuild, one cycle
+  // later each time, from REBUILD_LEAD cycles before the address phase of
+  // the CMD write to REBUILD_TAIL cycles after its completion. Element 0
+  // has the first pass, so a strobe accepted in the last cycles before that
+  // pass begins starts its playback inside it. It must then play zeros with
+  // overrun, never zeros alone.
+  task automatic test_hazards_rebuild_start();
+    longint      address_ps;
+    longint      address_edge;
+    longint      strobe_edge;
+    longint      last;
+    logic [31:0] status;
+    logic [31:0] expected;
+    int          nonzero;
+    int          played [2];
+    longint      first_zeros;
+    bit          zeros;
+    bit          any_zeros;
+    bit          seen_rebuilding;
+    string       what;
+    xfer_t       r;
+    variant_bring_up(0);
+    for (int p = 0; p < partitions; p++) begin
+      wr(A_PART_STATUS + 16'(4 * p), 32'h0000_FF00);
+      nonzero = 0;
+      for (int n = 0; n < 256; n++)
+        if (sram_wave[8 * p][n] != 0)
+          nonzero++;
+      if (!sram_known[8 * p] || nonzero == 0)
+        fail($sformatf("testbench has no waveform to compare for element %0d", 8 * p));
+    end
+
+    last        = REBUILD_LEAD + REBUILD_TAIL;
+    played      = '{0, 0};
+    first_zeros = NONE;
+    for (longint offset = -REBUILD_LEAD; offset <= last; offset++) begin
+      what = $sformatf("strobe %0d cycles from the CMD address phase", offset);
+
+      // The write starts on an hclk edge that is a multiple of three, where
+      // hclk and clk_core repeat their 75 ns pattern, so every step moves
+      // the strobe by exactly one cycle against the write and the rebuild.
+      ahb_sync();
+      while ((now_ps() - HCLK_RISE_PS - 3000) / 25000 % 3 != 0)
+        ahb_sync();
+      address_ps   = now_ps() + 75000;
+      address_edge = edge_after(address_ps);
+      strobe_edge  = address_edge + offset;
+      for (int p = 0; p < partitions; p++) begin
+        record_strobe(8 * p);
+        strobe(8 * p, strobe_edge);
+      end
+      ahb_sync();
+      ahb_sync();
+      wr(A_CMD, 32'h1);
+      r = op_result;
+      if (r.accept_ps != address_ps + 22000)
+        fail($sformatf("%s: testbench CMD write accepted at %0d ps, not %0d ps", what, r.accept_ps,
+                       address_ps + 22000));
+      if (offset == -REBUILD_LEAD) begin
+        last = edge_after(r.done_ps) - address_edge + REBUILD_TAIL;
+        info($sformatf("rebuild start strobes: CMD write from edge %0d to edge %0d, offsets %0d to %0d",
+                       address_edge, edge_after(r.done_ps), offset, last));
+      end
+
+      wait_rebuild_end(4000, seen_rebuilding);
+      if (!seen_rebuilding)
+        fail($sformatf("%s: SEQ_STATUS.REBUILDING never read as 1", what));
+      wait_edge(strobe_edge + 270);
+
+      // whole waveform, or zeros with overrun
+      any_zeros = 1'b0;
+      for (int p = 0; p < partitions; p++) begin
+        zeros = recorded_count[8 * p] == 256;
+        for (int n = 0; n < 256; n++)
+          if (recorded[8 * p][n] !== 16'sd0)
+            zeros = 1'b0;
+        check_recorded(8 * p, what);
+        rd(A_PART_STATUS + 16'(4 * p), status);
+        expected = part_status_q(p);
+        if (zeros && status[8] !== 1'b1)
+          fail($sformatf("element %0d %s: zeros without overrun, PART_STATUS %0d reads 0x%08h", 8 * p, what, p,
+                         status));
+        else if (status !== expected)
+          fail($sformatf("element %0d %s: PART_STATUS %0d reads 0x%08h, expected 0x%08h", 8 * p, what, p, status,
+                         expected));
+        any_zeros |= zeros;
+      end
+      played[any_zeros]++;
+      if (any_zeros && first_zeros == NONE)
+        first_zeros = offset;
+      apply_rebuild(ctrl_q[7:4], ctrl_q[8]);
+      for (int p = 0; p < partitions; p++)
+        wr(A_PART_STATUS + 16'(4 * p), 32'h0000_FF00);
+    end
+    info($sformatf("rebuild start strobes: waveforms at %0d offsets, zeros at %0d from offset %0d", played[0],
+                   played[1], first_zeros));
+
+    play_check();
+    for (int p = 0; p < partitions; p++)
+      check_part_status(p, "after the rebuild start strobes");
   endtask
 
   // ------------------------------------------------------------------
