@@ -183,3 +183,11 @@ The cases, their fixes and their coverage are listed below.
 |     | so the chip cannot time its shift to   |          | section 10) in place of the false  |                                |
 |     | capture change through the block.      |          | path.                              |                                |
 +-----+----------------------------------------+----------+------------------------------------+--------------------------------+
+| R21 | A strobe accepted to play in the three | high     | A rebuild that reaches an element  | hpd_tb +test=hazards (strobes  |
+|     | cycles before a rebuild's first pass   |          | whose strobe is still in its start | swept across the CMD.REBUILD   |
+|     | begins. The sequencer had sampled      |          | pipe turns the firing into zeros   | write)                         |
+|     | every partition idle before the strobe |          | and raises overrun.                |                                |
+|     | entered the start pipe, so the pass    |          |                                    |                                |
+|     | starts, and the element plays 256      |          |                                    |                                |
+|     | zeros with overrun left at 0.          |          |                                    |                                |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------+

@@ -384,7 +384,7 @@ The host brings the block up in the steps below. The register map is in the
 interface specification, section 4.
 
 1. Release ``hresetn``, ``rst_core_n`` and ``rst_mon0_n`` to ``rst_mon3_n``.
-2. Read ``ID`` (0x4850_4403, interface specification section 4.1) and ``CONFIG``, and
+2. Read ``ID`` (0x4850_4404, interface specification section 4.1) and ``CONFIG``, and
    wait until ``HSTATUS.CORE_RESET`` is 0.
 3. Write the templates of the shapes in use. Sample n of shape s takes two writes,
    ``{harm_i, base}`` to ``0x1000 + 0x800 s + 8 n`` and ``harm_q`` to the next word.

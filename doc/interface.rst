@@ -354,7 +354,7 @@ cycles, and a transfer completes at the end of the cycle in which ``hreadyout`` 
 | 1     | NONSEQ, read, haddr = 0x0000, hsize = 3'b010 | previous transfer                                |
 +-------+----------------------------------------------+--------------------------------------------------+
 | 2     | next transfer                                | hreadyout = 1, hresp = OKAY, hrdata =            |
-|       |                                              | 0x4850_4403                                      |
+|       |                                              | 0x4850_4404                                      |
 +-------+----------------------------------------------+--------------------------------------------------+
 
 A write of ``HSTATUS`` completes in cycle 2 in the same way, and takes effect at the
@@ -436,7 +436,7 @@ SRAM contents are not reset.
 +------------------+---------------+-------------+------+-------------+------------------------------------------------+
 | Address          | Name          | Access      | Side | Reset       | Contents                                       |
 +==================+===============+=============+======+=============+================================================+
-| 0x0000           | ID            | RO          | hclk | 0x4850_4403 | block code and revision, see below             |
+| 0x0000           | ID            | RO          | hclk | 0x4850_4404 | block code and revision, see below             |
 +------------------+---------------+-------------+------+-------------+------------------------------------------------+
 | 0x0004           | HSTATUS       | RO, W1C     | hclk | see 4.2     | core reset and abort status                    |
 +------------------+---------------+-------------+------+-------------+------------------------------------------------+
@@ -493,6 +493,10 @@ revision below.
 |          |             |         | waveform after the loop, and a monitor, core or host      |
 |          |             |         | reset asserted alone is taken in one cycle by every       |
 |          |             |         | register of the other domain that reads it                |
++----------+-------------+---------+-----------------------------------------------------------+
+| 0x04     | 0x4850_4404 | 1.4     | a strobe accepted just before a rebuild's first pass      |
+|          |             |         | plays zeros with overrun set, not zeros alone (section    |
+|          |             |         | 6.7)                                                      |
 +----------+-------------+---------+-----------------------------------------------------------+
 
 Every other address is unmapped and gets ERROR (section 3.4). The registers from
@@ -818,7 +822,10 @@ cases:
 The second window is internal. It begins within 10 cycles after the demodulation
 of that lane ends and ends within 12 cycles after the broadcast of its pass ends.
 For a strobe within 16 cycles of either end the outcome is free (the full waveform,
-or zeros with ``overrun``). A strobe outside both cases plays normally, so a lane
+or zeros with ``overrun``). The outcome is also free for a strobe that arrives
+during the ``CMD.REBUILD`` write that starts a rebuild. A rebuild pass can start on
+an element whose strobe was accepted in the last few cycles, and that firing then
+plays zeros with ``overrun``. A strobe outside both cases plays normally, so a lane
 element plays its previous waveform before the window and its rebuilt waveform
 after it. An element is never rebuilt while it plays, so its output is never a mix
 of old and new samples.

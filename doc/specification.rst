@@ -1261,9 +1261,10 @@ The cases below are where the design could fail or where a choice had to be made
 +==========================================+============================================================+
 | fire strobe for an element whose rebuild | the element outputs zero for the whole firing and overrun  |
 | is pending or running (from the write of | is set. Other elements play normally. A pass starts only   |
-| its updated coefficient in a loop until  | when its element is not playing. An output is never a mix  |
-| its pass is written and its buffer       | of old and new samples.                                    |
-| reloaded, or while seq_rebuild is high)  |                                                            |
+| its updated coefficient in a loop until  | when its element is not playing, or has a strobe accepted  |
+| its pass is written and its buffer       | in the cycles since the sequencer's idle sample, which the |
+| reloaded, or while seq_rebuild is high)  | pass then turns into zeros with overrun. An output is      |
+|                                          | never a mix of old and new samples.                        |
 +------------------------------------------+------------------------------------------------------------+
 | fire strobe while the element plays      | ignored if fewer than 256 cycles after the accepted one,   |
 |                                          | overrun set                                                |
@@ -1368,8 +1369,9 @@ partition where it stands. Its runs are listed below.
 |            | longest wait, a coefficient write against its update, strobes held high across   |
 |            | RUN being cleared and set, an abort acknowledged while the gates are closed,     |
 |            | loops with LANE0 = LANE1 and a second strobe of the lane element swept across    |
-|            | the lane 0 update, each followed by a firing of the twice-updated element, and   |
-|            | one with a strobe between the end of the second pass's broadcast and its reload  |
+|            | the lane 0 update, each followed by a firing of the twice-updated element, one   |
+|            | with a strobe between the end of the second pass's broadcast and its reload, and |
+|            | a strobe swept one cycle per rebuild across the CMD.REBUILD write                |
 +------------+----------------------------------------------------------------------------------+
 | errors     | every ERROR case of the AHB slave                                                |
 +------------+----------------------------------------------------------------------------------+
