@@ -40,18 +40,19 @@ report_worst_slack -min -digits 3
 # ------------------------------------------------------------------
 
 # Each repair moves or adds cells, so the moved nets are routed again
-# incrementally before the next step reads their parasitics.
+# incrementally before the next step reads their parasitics. Like the
+# first global route, these leave any overflow to the detailed router.
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(LEVEL_DIR)/reports/congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(LEVEL_DIR)/reports/congestion_repair.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(LEVEL_DIR)/reports/congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(LEVEL_DIR)/reports/congestion_repair.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
