@@ -440,7 +440,9 @@ proc eco_round {round edits} {
         lappend routed $inst
       }
     }
-    repair_antennas -diode_only -iterations 1 -ratio_margin 20
+    # Its incremental global route must allow overflow as the round's
+    # route does, or the detailed router refuses the guides (DRT-0352).
+    repair_antennas -diode_only -iterations 1 -ratio_margin 20 -allow_congestion
     # Only the diodes move: legalizing routed cells too left 11,000
     # violations that the second route did not clear (run 24).
     detailed_placement
