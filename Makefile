@@ -84,6 +84,7 @@ hpd_part_PLACE_FILES := flow/channel_buffers.tcl
 hpd_part_ROUTE_FILES :=
 hpd_part_VIEWS_STAMP :=
 hpd_part_GDS         :=
+hpd_part_FINAL_IN    := eco
 hpd_part_TOP_LAYER   := $(MAX_ROUTING_LAYER)
 
 hpd_top_BLACK_BOXES  := hpd_part
@@ -98,6 +99,7 @@ hpd_top_CTS_FILES    := flow/trunks_top.tcl flow/balance_top.tcl flow/clock_inve
 hpd_top_ROUTE_FILES  := flow/antennas_top.tcl
 hpd_top_VIEWS_STAMP  := $(PART_DIR)/views.sha
 hpd_top_GDS          := $(PART_DIR)/final.gds
+hpd_top_FINAL_IN     := antenna
 hpd_top_TOP_LAYER    := TopMetal1
 
 # Settings that every stage of a level sees
@@ -285,15 +287,15 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sha $(BUILD)/$(1)/route.odb
 	$$(call run,$(1),eco,env $$(call late_env,$(1)) STAGE_IN=$$(@D)/route.odb STAGE_OUT=$$@ \
 	  $(OPENROAD) -threads $(THREADS) flow/eco.tcl)
 
-$(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/eco.sha FORCE
+$(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/$$($(1)_FINAL_IN).sha FORCE
 	$$(call stamp,$(1),$$< flow/final.tcl flow/parasitics.tcl flow/gds.py $$($(1)_GDS),$$(call late_env,$(1)))
 
 # The GDS is written by the final stage's recipe, so a level that reads
 # another's GDS waits for that final stage.
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb ;
 
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sha $(BUILD)/$(1)/eco.odb $$($(1)_GDS)
-	$$(call run,$(1),final,env $$(call late_env,$(1)) STAGE_IN=$$(@D)/eco.odb STAGE_OUT=$$@ \
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sha $(BUILD)/$(1)/$$($(1)_FINAL_IN).odb $$($(1)_GDS)
+	$$(call run,$(1),final,env $$(call late_env,$(1)) STAGE_IN=$$(@D)/$$($(1)_FINAL_IN).odb STAGE_OUT=$$@ \
 	  $(OPENROAD) -threads $(THREADS) flow/final.tcl)
 	$$(call run,$(1),gds,env DESIGN=$(1) PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$$(@D)/final.def \
 	  GDS_FILE=$$(@D)/final.gds LEF_FILES="$(TECH_LEF) $(CELL_LEF) $$($(1)_MACRO_LEFS)" \
@@ -306,6 +308,15 @@ endef
 
 $(eval $(call level_rules,hpd_part))
 $(eval $(call level_rules,hpd_top))
+
+# The top's antenna repair on its routed database, between the ECO and
+# the final stage
+$(TOP_DIR)/antenna.sha: $(TOP_DIR)/eco.sha FORCE
+	$(call stamp,hpd_top,$< flow/antenna_repair_top.tcl,$(call late_env,hpd_top))
+
+$(TOP_DIR)/antenna.odb: $(TOP_DIR)/antenna.sha $(TOP_DIR)/eco.odb
+	$(call run,hpd_top,antenna,env $(call late_env,hpd_top) STAGE_IN=$(TOP_DIR)/eco.odb STAGE_OUT=$@ \
+	  $(OPENROAD) -threads $(THREADS) flow/antenna_repair_top.tcl)
 
 # ------------------------------------------------------------------
 # Partition abstract for the top
