@@ -8,7 +8,11 @@ module reset_race_part_tb;
   localparam real    CORE_HALF_NS  = 3.75;
   localparam real    MONITOR_HALF  = 10.0;
   localparam real    MONITOR_PHASE = 1.3;
-  localparam real    INPUT_DELAY   = 1.0;
+  // Inputs change 1.0 ns after the partition's mean register clock
+  // (about 1.6 ns after the clk_core pin at the slow corner), inside the
+  // north input budget of 0.1 to 2.0 ns from that arrival. At 1.0 ns
+  // from the pin they landed on the clock edges of the input registers.
+  localparam real    INPUT_DELAY   = 2.6;
   localparam int     PERIOD_PS     = 7500;
   localparam real    RESET_NS      = 150.0;
   localparam int     LANE0_ELEMENT = 2;
