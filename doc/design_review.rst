@@ -11,7 +11,7 @@ as first written. Cases R8 to R12 were found later, when the loop and the reset
 rules were worked through in detail, and each is settled in the specification. No
 requirement was eased. The last column names the testbench run that covers each
 case (``hpd_tb +test=NAME``), or the flow check that does. Every run named there
-passes on the current RTL in the bench of the recorded sign-off runs 48 and 49 (20
+passes on the current RTL in the bench of the recorded sign-off runs 52 and 53 (20
 of 20 at the top, 16 of 16 at the partition), ``+test=offsets`` included, and on
 both netlists in their gate-level runs. Case R13 was found by the mutant work on the top
 bench. Release 1.1 specified it in the interface specification without an RTL
@@ -19,7 +19,8 @@ change, and release 1.2 fixed it in the sequencer. Cases R14 to R16 were found b
 a review of that change. Cases R17 to R20 were found in release 1.2 and are fixed
 in release 1.3. R18 and R19 are reset-domain crossings that zero-delay simulation
 cannot show, so they are covered by gate-level runs with cell delays in which the
-reset assertion is swept across the receiving clock's period.
+reset assertion is swept across the receiving clock's period. Case R21 was found in
+release 1.3 and is fixed in release 1.4.
 
 The cases, their fixes and their coverage are listed below.
 

@@ -6,9 +6,9 @@ ITASCA-HPD chip integration
 =========
 
 The HPD is delivered as the hardened block ``hpd_top``, 4,302.72 um by 1,874.88 um
-in IHP SG13G2 (release 1.3, runs 48 and 49), with its four partitions ``u_part0`` to
-``u_part3`` inside. Release 1.3 is not signed off, because two of the project's own
-checks fail (section 12). It takes ``clk_core`` from the chip clock generator, the 32 fire strobes from the transmit
+in IHP SG13G2 (release 1.4, runs 52 and 53), with its four partitions ``u_part0`` to
+``u_part3`` inside. Release 1.4 is not signed off, because three of the project's
+own checks fail (section 12). It takes ``clk_core`` from the chip clock generator, the 32 fire strobes from the transmit
 beamformer and the forwarded clocks and data of four monitor ADCs. It drives 512
 bits of waveform samples per cycle to the driver bank and is programmed over an
 AHB-Lite slave at 40 MHz. The block has one supply domain (``VDD`` and ``VSS``,
@@ -108,13 +108,13 @@ is not the insertion to the registers. The views carry no derate, so the chip mu
 give the ``hpd_top`` cell the 5% on-chip variation of every other cell.
 
 ``make handoff-check`` times the top's view in a wrapper against the routed netlist
-with the run's parasitics, on the same port budgets. On run 49's database, with
+with the run's parasitics, on the same port budgets. On run 53's database, with
 the view derated by 5%, clock-to-output of ``wave_out`` and ``hrdata`` came within
 0.067 ns of the netlist at the slow corner and 0.015 ns at the fast corner, and
-the output slacks within 0.067 ns (runs/excerpts/handoff_check_run49.txt). The
+the output slacks within 0.067 ns (runs/excerpts/handoff_check_run53.txt). The
 input checks of the view are slightly optimistic, because a derate does not
-reach a setup or hold check. The worst input setup slack read up to 0.18 ns
-better than the netlist at the slow corner (the AHB inputs), and 1.16 ns better
+reach a setup or hold check. The worst input setup slack read up to 0.17 ns
+better than the netlist at the slow corner (the AHB inputs), and 1.49 ns better
 on ``hresetn``, whose checks stand for the synchronizers of two clocks. A chip that times the block's inputs close to their
 budgets should use the netlist and parasitics.
 
@@ -169,8 +169,8 @@ inside the block.
 
 The static IR-drop limit of 3% per rail (36 mV at 1.2 V) is measured from the
 block's pins. It is divided as 2.0% (24 mV) inside a partition and 1.0% (12 mV)
-at the top, because the drops of the two levels add at a partition cell. Runs 48
-and 49 measured 0.07% in the partition and 0.06% at the top (sign-off). The rows
+at the top, because the drops of the two levels add at a partition cell. Runs 52
+and 53 measured 0.076% in the partition and 0.060% at the top (sign-off). The rows
 between the partitions and the top band's lowest TopMetal1 strap hold no cells,
 because their rails reach the grid only at the die's ends. The drop of the
 chip grid up to the TopMetal2 straps must be budgeted by the chip.
@@ -194,7 +194,7 @@ the same values.
 ====================
 
 The clocks enter at the pins of section 4. Their insertion from the pin to the
-registers, measured on run 49 with sign-off's parasitics at the slow corner
+registers, measured on run 53 with sign-off's parasitics at the slow corner
 (``hclk`` on run 37), is listed below; ``doc/clock_report.rst`` gives the full figures at the slow and fast
 corners. The chip clock generator must balance the logic that talks to the block
 against these figures.
@@ -202,14 +202,14 @@ against these figures.
 +-------------------+-----------------+----------------------+-----------------+-----------------+
 | Clock             | Period          | Source               | Insertion (ns)  | Skew (ns)       |
 +===================+=================+======================+=================+=================+
-| clk_core          | 7.5 ns          | chip clock generator | top registers   | 0.308 top,      |
-|                   | (133.33 MHz)    |                      | 2.705 to 3.297, | 0.278 in a      |
+| clk_core          | 7.5 ns          | chip clock generator | top registers   | 0.240 top,      |
+|                   | (133.33 MHz)    |                      | 2.835 to 3.373, | 0.198 in a      |
 |                   |                 |                      | partition       | partition,      |
 |                   |                 |                      | registers up to | top to          |
-|                   |                 |                      | 3.456           | partition up to |
-|                   |                 |                      |                 | 0.467           |
+|                   |                 |                      | 3.449           | partition up to |
+|                   |                 |                      |                 | 0.316           |
 +-------------------+-----------------+----------------------+-----------------+-----------------+
-| clk_mon0 to       | 20 ns (50 MHz)  | monitor ADC p,       | up to 2.224     | 0.249           |
+| clk_mon0 to       | 20 ns (50 MHz)  | monitor ADC p,       | up to 2.055     | 0.306           |
 | clk_mon3          |                 | forwarded with its   |                 |                 |
 |                   |                 | data                 |                 |                 |
 +-------------------+-----------------+----------------------+-----------------+-----------------+
@@ -220,7 +220,7 @@ against these figures.
 +-------------------+-----------------+----------------------+-----------------+-----------------+
 
 The ``clk_core`` specification allows 5.1 ns of insertion, 0.6 ns of skew in a
-level and 0.8 ns from top to partition, and run 49 meets all three. ``clk_mon<p>``
+level and 0.8 ns from top to partition, and run 53 meets all three. ``clk_mon<p>``
 reaches only partition p, and the clocks are asynchronous to each other in func.
 
 The resets are active low and asserted asynchronously. The requirements are
@@ -322,7 +322,7 @@ while the scan clock is held and reach every flop within 20 ns. ``scan_en`` and
 The block has ten scan chains. In shift, every clock port carries the 25 MHz scan
 clock, ``scan_en`` and ``test_mode`` are 1, the clock gates are forced on and the
 reset synchronizers pass their pin through. In func both controls must be 0. The
-chains of run 49 (``scripts/scan_shift.py``) are listed below.
+chains of run 53 (``scripts/scan_shift.py``) are listed below.
 
 +--------+--------------+---------------+------------+-------+--------------------------------+
 | Chain  | scan_in      | scan_out      | Clock port | Flops | Contents                       |
@@ -343,7 +343,7 @@ a clock domain and none needs a lockup latch, so the chip test controller may
 drive each chain from its own clock port.
 
 The arrival of ``scan_en`` and ``test_mode`` at the pins they drive was measured
-flat on the sign-off netlists and parasitics of run 49, without the case analysis
+flat on the sign-off netlists and parasitics of run 53, without the case analysis
 of the modes and with the tester's 10 ns input delay (``make
 own-scan_controls_top``). The latest arrival of each control, counted from the
 scan clock edge, is listed below against the 20 ns of the specification (section
@@ -352,13 +352,13 @@ scan clock edge, is listed below against the 20 ns of the specification (section
 +-----------+--------+--------------+-------------------------------------------+--------+
 | Control   | Corner | Arrival (ns) | Pin                                       | Result |
 +===========+========+==============+===========================================+========+
-| scan_en   | slow   | 17.027       | u_part1/u_playback/wave_out_reg[26]/SCE   | pass   |
+| scan_en   | slow   | 16.298       | u_part1/u_part_ctrl/u_cg_arm/u_cell/SCE   | pass   |
 +-----------+--------+--------------+-------------------------------------------+--------+
-| scan_en   | fast   | 12.556       | u_part2/u_playback/wave_out_reg[26]/SCE   | pass   |
+| scan_en   | fast   | 12.366       | u_part3/u_part_ctrl/u_cg_arm/u_cell/SCE   | pass   |
 +-----------+--------+--------------+-------------------------------------------+--------+
-| test_mode | slow   | 12.907       | u_part3/u_reset_monitor_core/_06_/A       | pass   |
+| test_mode | slow   | 13.171       | u_part3/u_reset_monitor_core/_06_/A       | pass   |
 +-----------+--------+--------------+-------------------------------------------+--------+
-| test_mode | fast   | 11.224       | u_part3/u_reset_monitor_core/_06_/A       | pass   |
+| test_mode | fast   | 11.486       | u_part3/u_reset_monitor_core/_06_/A       | pass   |
 +-----------+--------+--------------+-------------------------------------------+--------+
 
 The top's flow bounds both controls at 8.5 ns from the port, so its own
@@ -424,16 +424,18 @@ should be repeated.
 12. Status
 ==========
 
-Release 1.3 is not signed off. The sign-off command gave SIGNOFF PASS at each
-level, on run 48 (``hpd_part``) and run 49 (``hpd_top``), and the hand-off views of
-``make handoff`` are theirs. Two of the project's own checks fail: idle power over
-the receive interval of a scan (98.18% of full load against 15%), and one net of
-the top in the strict antenna deck (225.6 against 220). The two runs were also not
-one ``make signoff`` from a clean checkout at one commit, because the top was built
-again from its grid stage at a later commit (README, open items). The clock figures of section 6 but ``hclk``,
-the check of the views (section 3), the IR figures (section 5) and the scan
-chains and control arrivals (section 9) come from runs 48 and 49. The pin lists,
-the grid's straps, the view's clock-tree arc and the mean arrival of section 8
-were measured on run 35, and ``hclk`` on run 37, as each names; they were not
-measured again, since the pin scripts and the grid's straps are those of run 35.
-The README lists the open items.
+Release 1.4 is not signed off. The sign-off command gave SIGNOFF PASS at each
+level, on run 52 (``hpd_part``) and run 53 (``hpd_top``), and the hand-off views
+of ``make handoff`` are theirs. Three of the project's own checks fail: idle power
+over the receive interval of a scan (98.12% of full load against 15%), flat hold
+at the fast corner (-0.003 ns at ``wave_out[125]``, measured from a register
+inside a partition, where sign-off's port check reads +0.092 ns), and one
+partition input gate in the strict antenna deck (240.6 against 220). The two runs
+were also not one ``make signoff`` at one commit, because the top was built again
+from a stage added after run 52 (README, open items). The clock figures of
+section 6 but ``hclk``, the check of the views (section 3), the IR figures
+(section 5) and the scan chains and control arrivals (section 9) come from runs
+52 and 53. The pin lists, the grid's straps, the view's clock-tree arc and the
+mean arrival of section 8 were measured on run 35, and ``hclk`` on run 37, as
+each names. They were not measured again, since the pin scripts and the grid's
+straps are those of run 35. The README lists the open items.

@@ -89,7 +89,7 @@ picosecond on the top's worst path. Setup fails in both on the top's host
 read-data paths, which are listed in ``signoff/pending``.
 
 Runs 41 and 45, output hold
-==========================
+===========================
 
 In run 41 flat timing read hold +0.008 ns at the fast corner in func, while the
 top's sign-off read +0.099 ns. The flat script's worst path

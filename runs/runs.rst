@@ -182,3 +182,20 @@ is placed standard cells plus macros.
 | 49  | hpd_top    | grid stage on,   | 1            | +0.107   | 0           | +0.102   |          | 0   | cells        | release_run48.rst                 |
 |     |            | signoff, PASS    |              |          |             |          |          |     | 169,291      |                                   |
 +-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 50  | hpd_part   | route FAIL       | 1            | -1.737   |             | -0.071   |          |     |              | release_run52.rst                 |
+|     |            | (GRT-0116)       |              |          |             |          |          |     |              |                                   |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 51  | hpd_part   | eco FAIL         | 1            | +0.108   |             | -0.134   |          |     |              | release_run52.rst                 |
+|     |            | (DRT-0352)       |              |          |             |          |          |     |              |                                   |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 52  | hpd_part   | clean build,     | 1            | +0.138   | 0           | +0.052   |          | 0   | cells        | release_run52.rst                 |
+|     |            | signoff, PASS    |              |          |             |          |          |     | 492,403      |                                   |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 52  | hpd_top    | signoff FAIL     | 1            |          |             |          |          |     |              | release_run52.rst                 |
+|     |            | (antenna, 3      |              |          |             |          |          |     |              |                                   |
+|     |            | nets)            |              |          |             |          |          |     |              |                                   |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 53  | hpd_top    | antenna stage    | 1            | +0.186   | 0           | +0.092   |          | 0   | cells        | release_run52.rst                 |
+|     |            | on, signoff,     |              |          |             |          |          |     | 167,112      |                                   |
+|     |            | PASS             |              |          |             |          |          |     |              |                                   |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+

@@ -10,19 +10,19 @@ hpd_part,bench_receive_start_ns,234814
 hpd_part,bench_wave_bits_per_cycle,512
 hpd_part,bench_workload_end_ns,210405
 hpd_part,bench_workload_start_ns,115683
-hpd_part,cell_area_um2,490436
+hpd_part,cell_area_um2,492403
 hpd_part,core_area_um2,1.59791e+06
 hpd_part,die_area_um2,1.62065e+06
-hpd_part,excepted_endpoints,7266
+hpd_part,excepted_endpoints,7282
 hpd_part,exceptions,14
-hpd_part,hold_slack_ns,0.020767
+hpd_part,hold_slack_ns,0.051844
 hpd_part,max_delays_ns,27.5
 hpd_part,period_ns,7.5
-hpd_part,power_mw,16.092
-hpd_part,setup_slack_ns,0.093074
-hpd_part,synth_cells,25956
-hpd_part,timed_endpoints,22597
-hpd_part,wire_length_um,2.10907e+06
+hpd_part,power_mw,16.6512
+hpd_part,setup_slack_ns,0.13805
+hpd_part,synth_cells,25953
+hpd_part,timed_endpoints,22605
+hpd_part,wire_length_um,2.12736e+06
 hpd_top,bench_cycles,28053
 hpd_top,bench_host_wait_max_cycles,254
 hpd_top,bench_idle_end_ns,195776
@@ -34,20 +34,20 @@ hpd_top,bench_receive_start_ns,234814
 hpd_top,bench_wave_bits_per_cycle,512
 hpd_top,bench_workload_end_ns,210405
 hpd_top,bench_workload_start_ns,115683
-hpd_top,cell_area_um2,169291
+hpd_top,cell_area_um2,167112
 hpd_top,core_area_um2,8.02738e+06
 hpd_top,die_area_um2,8.06708e+06
 hpd_top,excepted_endpoints,3276
 hpd_top,exceptions,15
-hpd_top,hold_slack_ns,0.101511
+hpd_top,hold_slack_ns,0.091795
 hpd_top,loop_latency_margin_cycles,-243
 hpd_top,max_delays_ns,48.75
 hpd_top,period_ns,7.5
-hpd_top,power_mw,82.9173
-hpd_top,setup_slack_ns,0.106787
+hpd_top,power_mw,84.3928
+hpd_top,setup_slack_ns,0.185805
 hpd_top,synth_cells,4079
 hpd_top,timed_endpoints,12850
-hpd_top,wire_length_um,1.31084e+06
+hpd_top,wire_length_um,1.30083e+06
 hpd_top_eco1,bench_cycles,28053
 hpd_top_eco1,bench_host_wait_max_cycles,254
 hpd_top_eco1,bench_idle_end_ns,195776
