@@ -39,8 +39,11 @@ What was run
 A clone of the repository in the project's parent folder, with an empty
 ``build/``, ran ``make signoff SIGNOFF_FLAGS=--record THREADS=8``. ``make signoff``
 now signs off the partition while the top is laid out, and runs the own checks
-three at a time. Two attempts stopped in the partition's stages and were started
-again from an empty build at the commit of their fix (runs 50 and 51). Run 52, at
+three at a time. Two earlier starts were stopped within minutes, the first
+(``c1ed05b``) because ``make -j`` found no rule for the partition's GDS, which
+``0f9bdd5`` adds, and the second to take in the testbench change. Two attempts
+then stopped in the partition's stages and were started again from an empty build
+at the commit of their fix (runs 50 and 51). Run 52, at
 ``ae34ce3``, built both levels and signed off the partition (SIGNOFF PASS), but
 the top's sign-off failed on three antenna nets. The top's antenna repair stage was
 added at ``5c9b758``, the clone was moved to it, and ``make signoff-top`` rebuilt
