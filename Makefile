@@ -63,8 +63,8 @@ PART_DIR    := $(BUILD)/hpd_part
 TOP_DIR     := $(BUILD)/hpd_top
 ABSTRACT    := $(PART_DIR)/hpd_part_place.lef $(PART_DIR)/hpd_part_place.lib
 PART_LEF    := $(PART_DIR)/hpd_part.lef
-PART_VIEWS  := $(foreach corner,slow typical fast,$(PART_DIR)/hpd_part_$(corner).lib) \
-               $(PART_DIR)/clock_latency.txt
+PART_VIEWS  := $(foreach corner,slow typical fast,$(PART_DIR)/hpd_part_$(corner).lib \
+                 $(PART_DIR)/clock_arrival_$(corner).txt) $(PART_DIR)/clock_latency.txt
 
 # Synthesis reads every SRAM of the design as a black box, because the
 # SystemVerilog reader checks each module it parses, used or not.

@@ -5,6 +5,55 @@
 source constraints/hpd_top_common.sdc
 
 # ------------------------------------------------------------------
+# clk_core budgets against every register
+# ------------------------------------------------------------------
+
+# The port budgets count from the clock's mean arrival over all the
+# block's registers, most of which lie in the partitions. Their views
+# hide those registers, so core_reference is the top register nearest
+# the mean of the top's own. At the fast corner the mean over all lay
+# 0.058 ns later in run 53, and flat timing missed hold at
+# wave_out[125] by 0.003 ns. The flow therefore moves the clk_core
+# budgets by the largest offset between the two at any corner, in the
+# direction that tightens them. Each partition adds its register count
+# and mean latency from its views (flow/views.tcl) to the arrival at its
+# clk_core pin.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set reference_vertex [lindex [[lindex $core_reference end] vertices] 0]
+  lassign [::clock_arrival::measure clk_core] name top_registers top_means
+  set late_offset 0.0
+  set early_offset 0.0
+  dict for {corner top_mean} $top_means {
+    set view_corner [expr {$corner in {slow typical fast} ? $corner : $::env(CORNERS)}]
+    set handle [open [file join [file dirname $::env(PART_LATENCY)] clock_arrival_$view_corner.txt]]
+    lassign [read $handle] partition_mean partition_count
+    close $handle
+
+    set count [dict size $top_registers]
+    set total [expr {$count * $top_mean}]
+    foreach pin [get_pins u_part*/clk_core] {
+      set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core $corner]
+      set total [expr {$total + $partition_count * ($arrival + [sta::time_ui_sta $partition_mean])}]
+      incr count $partition_count
+    }
+    set reference [dict get [::clock_arrival::at_vertex $reference_vertex rise] clk_core $corner]
+    set offset [sta::time_sta_ui [expr {$total / $count - $reference}]]
+    puts [format "clk_core budgets at %s: mean over all registers %+.3f ns from the reference" $corner $offset]
+    set late_offset [expr {max($late_offset, $offset)}]
+    set early_offset [expr {min($early_offset, $offset)}]
+  }
+
+  set_input_delay  {*}$core_reference -max [expr {3.4 + $late_offset}]  [get_ports fire*]
+  set_input_delay  {*}$core_reference -min [expr {3.4 + $early_offset}] [get_ports fire*]
+  set_output_delay {*}$core_reference -max [expr {3.0 - $early_offset}] [get_ports wave_out*]
+  set_output_delay {*}$core_reference -min [expr {-0.3 - $late_offset}] [get_ports wave_out*]
+  set_input_delay  {*}$core_reference -max [expr {1.0 + $late_offset}]  $scan_core
+  set_input_delay  {*}$core_reference -min [expr {0.0 + $early_offset}] $scan_core
+  set_output_delay {*}$core_reference -max [expr {1.0 - $early_offset}] $scan_core_out
+  set_output_delay {*}$core_reference -min [expr {0.0 - $late_offset}]  $scan_core_out
+}
+
+# ------------------------------------------------------------------
 # Test controls
 # ------------------------------------------------------------------
 

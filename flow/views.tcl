@@ -29,3 +29,12 @@ set_input_delay 0.0 -clock clk_mon  [get_ports rst_mon_n]
 write_timing_model -library_name hpd_part -cell_name hpd_part $::env(VIEW)
 
 source flow/view_resets.tcl
+
+# The top's flow counts its clk_core port budgets from the mean over all
+# registers, these included, so it needs their mean and count at every
+# corner. Measured before the view is written, the fast view's
+# clock-to-output rose by 0.02 ns, so it is measured after.
+lassign [::clock_arrival::measure clk_core] name registers means
+set handle [open $::env(LEVEL_DIR)/clock_arrival_$::env(CORNERS).txt w]
+puts $handle [format "%.4f %d" [mean_clock_arrival clk_core] [dict size $registers]]
+close $handle
