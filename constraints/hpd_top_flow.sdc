@@ -17,8 +17,19 @@ source constraints/hpd_top_common.sdc
 # budgets by the largest offset between the two at any corner, in the
 # direction that tightens them. Each partition adds its register count
 # and mean latency from its views (flow/views.tcl) to the arrival at its
-# clk_core pin.
+# clk_core pin. The partitions' latencies are extracted, so the top's
+# arrivals are compared with them only when its wires carry parasitics.
+# Without any, the route stage read +0.311 ns at the slow corner where
+# placement estimates gave +0.055 ns, and put in 539 hold buffers.
+set wired 0
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set unannotated [sta::redirect_string_end]
+  set wired [expr {[est::have_estimated_parasitics] || ![regexp -line {^ clk_core$} $unannotated]}]
+}
+
+if {$wired} {
   set reference_vertex [lindex [[lindex $core_reference end] vertices] 0]
   lassign [::clock_arrival::measure clk_core] name top_registers top_means
   set late_offset 0.0

@@ -468,6 +468,12 @@ proc eco_round {round edits} {
 
 set last_spef $::env(LEVEL_DIR)/eco_before.spef
 extract_database $::env(STAGE_IN) $last_spef
+
+# The top's constraints move its clk_core budgets only once its wires
+# carry parasitics, so they are read again on the extracted wires.
+if {$::env(DESIGN) eq "hpd_top"} {
+  read_sdc $::env(SDC)
+}
 timing_summary
 
 # ------------------------------------------------------------------
