@@ -11,16 +11,14 @@ source constraints/hpd_top_common.sdc
 # The port budgets count from the clock's mean arrival over all the
 # block's registers, most of which lie in the partitions. Their views
 # hide those registers, so core_reference is the top register nearest
-# the mean of the top's own. At the fast corner the mean over all lay
-# 0.058 ns later in run 53, and flat timing missed hold at
-# wave_out[125] by 0.003 ns. The flow therefore moves the clk_core
-# budgets by the largest offset between the two at any corner, in the
-# direction that tightens them. Each partition adds its register count
-# and mean latency from its views (flow/views.tcl) to the arrival at its
-# clk_core pin. The partitions' latencies are extracted, so the top's
-# arrivals are compared with them only when its wires carry parasitics.
-# Without any, the route stage read +0.311 ns at the slow corner where
-# placement estimates gave +0.055 ns, and put in 539 hold buffers.
+# the mean of the top's own, and at the fast corner the mean over all
+# lies later (0.055 ns on run 53's database). The flow moves the
+# clk_core budgets by the largest offset between the two at any corner,
+# in the direction that tightens them. Each partition adds its register
+# count and mean latency from its views (flow/views.tcl) at the arrival
+# on its clk_core pin. Those latencies are extracted, so the offset is
+# taken only once the top's wires carry parasitics. On bare cells it
+# read several times too large.
 set wired 0
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   sta::redirect_string_begin

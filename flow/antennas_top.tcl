@@ -30,13 +30,12 @@ proc add_diode {net x y} {
 # ------------------------------------------------------------------
 
 # The rows between the partitions and the lowest TopMetal1 strap hold
-# no logic (pdn_top.tcl), and legalized beyond them, a north pin's diode
-# went up to 26 um away. The router then joined it to the pin's Metal4
-# only through Metal5, and the strict deck counts a diode only from the
-# layer that joins it: run 53 read 240.6 at a hold buffer inside u_part0
-# on cfg_gain_q[0]. A diode draws no current, so each north pin's diode
-# is fixed in those rows straight above its pin, and the blockage is
-# cut down to the sites that the diodes leave free.
+# no logic (pdn_top.tcl). A north pin's diode legalized beyond them can
+# join the pin's Metal4 only through a higher metal, and the strict
+# antenna deck counts a diode only from the layer that joins it. A diode
+# draws no current, so each north pin's diode is fixed in those rows
+# straight above its pin, and the blockage is cut down to the sites
+# that the diodes leave free.
 set partition_top 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "hpd_part"} {

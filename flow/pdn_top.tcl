@@ -60,7 +60,8 @@ pdngen
 # Metal1 rails of the rows in between reach the grid only at the die's
 # ends. Run 48 placed clock and sequencer cells in the first of those
 # rows and read 1.01% of drop there against the top's 1.0%, so the rows
-# below the lowest strap of either net hold no cells.
+# below the lowest strap of either net hold no cells but the diodes of
+# the partitions' north pins (flow/antennas_top.tcl).
 set block [ord::get_db_block]
 set partition_top ""
 foreach inst [$block getInsts] {
