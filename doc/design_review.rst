@@ -11,7 +11,7 @@ as first written. Cases R8 to R12 were found later, when the loop and the reset
 rules were worked through in detail, and each is settled in the specification. No
 requirement was eased. The last column names the testbench run that covers each
 case (``hpd_tb +test=NAME``), or the flow check that does. Every run named there
-passes on the current RTL in the bench of the recorded sign-off runs 52 and 53 (20
+passes on the current RTL in the bench of the recorded sign-off run 55 (20
 of 20 at the top, 16 of 16 at the partition), ``+test=offsets`` included, and on
 both netlists in their gate-level runs. Case R13 was found by the mutant work on the top
 bench. Release 1.1 specified it in the interface specification without an RTL

@@ -6,9 +6,9 @@ ITASCA-HPD chip integration
 =========
 
 The HPD is delivered as the hardened block ``hpd_top``, 4,302.72 um by 1,874.88 um
-in IHP SG13G2 (release 1.4, runs 52 and 53), with its four partitions ``u_part0`` to
-``u_part3`` inside. Release 1.4 is not signed off, because three of the project's
-own checks fail (section 12). It takes ``clk_core`` from the chip clock generator, the 32 fire strobes from the transmit
+in IHP SG13G2 (release 1.5, run 55), with its four partitions ``u_part0`` to
+``u_part3`` inside. Release 1.5 is not signed off, because one of the project's own
+checks fails (section 12). It takes ``clk_core`` from the chip clock generator, the 32 fire strobes from the transmit
 beamformer and the forwarded clocks and data of four monitor ADCs. It drives 512
 bits of waveform samples per cycle to the driver bank and is programmed over an
 AHB-Lite slave at 40 MHz. The block has one supply domain (``VDD`` and ``VSS``,
@@ -108,14 +108,14 @@ is not the insertion to the registers. The views carry no derate, so the chip mu
 give the ``hpd_top`` cell the 5% on-chip variation of every other cell.
 
 ``make handoff-check`` times the top's view in a wrapper against the routed netlist
-with the run's parasitics, on the same port budgets. On run 53's database, with
+with the run's parasitics, on the same port budgets. On run 55's database, with
 the view derated by 5%, clock-to-output of ``wave_out`` and ``hrdata`` came within
-0.067 ns of the netlist at the slow corner and 0.015 ns at the fast corner, and
-the output slacks within 0.067 ns (runs/excerpts/handoff_check_run53.txt). The
+0.062 ns of the netlist at the slow corner and 0.015 ns at the fast corner, and
+the output slacks within 0.062 ns (runs/excerpts/handoff_check_run55.txt). The
 input checks of the view are slightly optimistic, because a derate does not
 reach a setup or hold check. The worst input setup slack read up to 0.17 ns
-better than the netlist at the slow corner (the AHB inputs), and 1.49 ns better
-on ``hresetn``, whose checks stand for the synchronizers of two clocks. A chip that times the block's inputs close to their
+better than the netlist at the slow corner (the fire strobes and the AHB
+inputs), and 1.43 ns better on ``hresetn``, whose checks stand for the synchronizers of two clocks. A chip that times the block's inputs close to their
 budgets should use the netlist and parasitics.
 
 4. Pins
@@ -169,9 +169,10 @@ inside the block.
 
 The static IR-drop limit of 3% per rail (36 mV at 1.2 V) is measured from the
 block's pins. It is divided as 2.0% (24 mV) inside a partition and 1.0% (12 mV)
-at the top, because the drops of the two levels add at a partition cell. Runs 52
-and 53 measured 0.076% in the partition and 0.060% at the top (sign-off). The rows
-between the partitions and the top band's lowest TopMetal1 strap hold no cells,
+at the top, because the drops of the two levels add at a partition cell. Run 55
+measured 0.076% in the partition and 0.061% at the top (sign-off). The rows
+between the partitions and the top band's lowest TopMetal1 strap hold no cells
+but the antenna diodes of the partitions' north pins, which draw no current,
 because their rails reach the grid only at the die's ends. The drop of the
 chip grid up to the TopMetal2 straps must be budgeted by the chip.
 
@@ -194,7 +195,7 @@ the same values.
 ====================
 
 The clocks enter at the pins of section 4. Their insertion from the pin to the
-registers, measured on run 53 with sign-off's parasitics at the slow corner
+registers, measured on run 55 with sign-off's parasitics at the slow corner
 (``hclk`` on run 37), is listed below; ``doc/clock_report.rst`` gives the full figures at the slow and fast
 corners. The chip clock generator must balance the logic that talks to the block
 against these figures.
@@ -202,12 +203,12 @@ against these figures.
 +-------------------+-----------------+----------------------+-----------------+-----------------+
 | Clock             | Period          | Source               | Insertion (ns)  | Skew (ns)       |
 +===================+=================+======================+=================+=================+
-| clk_core          | 7.5 ns          | chip clock generator | top registers   | 0.240 top,      |
-|                   | (133.33 MHz)    |                      | 2.835 to 3.373, | 0.198 in a      |
+| clk_core          | 7.5 ns          | chip clock generator | top registers   | 0.281 top,      |
+|                   | (133.33 MHz)    |                      | 2.787 to 3.361, | 0.198 in a      |
 |                   |                 |                      | partition       | partition,      |
 |                   |                 |                      | registers up to | top to          |
-|                   |                 |                      | 3.449           | partition up to |
-|                   |                 |                      |                 | 0.316           |
+|                   |                 |                      | 3.429           | partition up to |
+|                   |                 |                      |                 | 0.349           |
 +-------------------+-----------------+----------------------+-----------------+-----------------+
 | clk_mon0 to       | 20 ns (50 MHz)  | monitor ADC p,       | up to 2.055     | 0.306           |
 | clk_mon3          |                 | forwarded with its   |                 |                 |
@@ -220,7 +221,7 @@ against these figures.
 +-------------------+-----------------+----------------------+-----------------+-----------------+
 
 The ``clk_core`` specification allows 5.1 ns of insertion, 0.6 ns of skew in a
-level and 0.8 ns from top to partition, and run 53 meets all three. ``clk_mon<p>``
+level and 0.8 ns from top to partition, and run 55 meets all three. ``clk_mon<p>``
 reaches only partition p, and the clocks are asynchronous to each other in func.
 
 The resets are active low and asserted asynchronously. The requirements are
@@ -268,8 +269,13 @@ per firing. Software tells the block which element each lane watches through
 ===============
 
 In func every budget counts from the clock's mean arrival at the block's
-registers, and the func constraints name the register nearest that mean as the
-reference pin. Counted from the clock pin, a budget is therefore later by that
+registers, the partitions' included, and the func constraints name a register
+near that mean as the reference pin. Timed on the partitions' views, as sign-off
+and the hand-off constraints time the block, they name the top register nearest
+the mean of the top's registers. Timed flat, they name the register nearest the
+mean of all. For ``clk_core`` the second lies later, by up to 0.06 ns at the
+fast corner on run 55, and the block meets every ``clk_core`` budget counted
+from either. Counted from the clock pin, a budget is therefore later by that
 register's insertion. On the run 35 database at the slow corner this was 3.579 ns
 early and 4.025 ns late for ``clk_core`` and 0.491 ns early and 0.569 ns late for
 ``hclk`` (``make handoff-check``). The ``clk_mon<p>`` budgets count from the clock
@@ -322,7 +328,7 @@ while the scan clock is held and reach every flop within 20 ns. ``scan_en`` and
 The block has ten scan chains. In shift, every clock port carries the 25 MHz scan
 clock, ``scan_en`` and ``test_mode`` are 1, the clock gates are forced on and the
 reset synchronizers pass their pin through. In func both controls must be 0. The
-chains of run 53 (``scripts/scan_shift.py``) are listed below.
+chains of run 55 (``scripts/scan_shift.py``) are listed below.
 
 +--------+--------------+---------------+------------+-------+--------------------------------+
 | Chain  | scan_in      | scan_out      | Clock port | Flops | Contents                       |
@@ -343,7 +349,7 @@ a clock domain and none needs a lockup latch, so the chip test controller may
 drive each chain from its own clock port.
 
 The arrival of ``scan_en`` and ``test_mode`` at the pins they drive was measured
-flat on the sign-off netlists and parasitics of run 53, without the case analysis
+flat on the sign-off netlists and parasitics of run 55, without the case analysis
 of the modes and with the tester's 10 ns input delay (``make
 own-scan_controls_top``). The latest arrival of each control, counted from the
 scan clock edge, is listed below against the 20 ns of the specification (section
@@ -352,13 +358,13 @@ scan clock edge, is listed below against the 20 ns of the specification (section
 +-----------+--------+--------------+-------------------------------------------+--------+
 | Control   | Corner | Arrival (ns) | Pin                                       | Result |
 +===========+========+==============+===========================================+========+
-| scan_en   | slow   | 16.298       | u_part1/u_part_ctrl/u_cg_arm/u_cell/SCE   | pass   |
+| scan_en   | slow   | 16.325       | u_part1/u_part_ctrl/u_cg_arm/u_cell/SCE   | pass   |
 +-----------+--------+--------------+-------------------------------------------+--------+
-| scan_en   | fast   | 12.366       | u_part3/u_part_ctrl/u_cg_arm/u_cell/SCE   | pass   |
+| scan_en   | fast   | 12.347       | u_part3/u_part_ctrl/u_cg_arm/u_cell/SCE   | pass   |
 +-----------+--------+--------------+-------------------------------------------+--------+
-| test_mode | slow   | 13.171       | u_part3/u_reset_monitor_core/_06_/A       | pass   |
+| test_mode | slow   | 12.607       | u_part3/u_reset_monitor_core/_06_/A       | pass   |
 +-----------+--------+--------------+-------------------------------------------+--------+
-| test_mode | fast   | 11.486       | u_part3/u_reset_monitor_core/_06_/A       | pass   |
+| test_mode | fast   | 11.120       | u_part3/u_reset_monitor_core/_06_/A       | pass   |
 +-----------+--------+--------------+-------------------------------------------+--------+
 
 The top's flow bounds both controls at 8.5 ns from the port, so its own
@@ -424,18 +430,14 @@ should be repeated.
 12. Status
 ==========
 
-Release 1.4 is not signed off. The sign-off command gave SIGNOFF PASS at each
-level, on run 52 (``hpd_part``) and run 53 (``hpd_top``), and the hand-off views
-of ``make handoff`` are theirs. Three of the project's own checks fail: idle power
-over the receive interval of a scan (98.12% of full load against 15%), flat hold
-at the fast corner (-0.003 ns at ``wave_out[125]``, measured from a register
-inside a partition, where sign-off's port check reads +0.092 ns), and one
-partition input gate in the strict antenna deck (240.6 against 220). The two runs
-were also not one ``make signoff`` at one commit, because the top was built again
-from a stage added after run 52 (README, open items). The clock figures of
-section 6 but ``hclk``, the check of the views (section 3), the IR figures
-(section 5) and the scan chains and control arrivals (section 9) come from runs
-52 and 53. The pin lists, the grid's straps, the view's clock-tree arc and the
-mean arrival of section 8 were measured on run 35, and ``hclk`` on run 37, as
+Release 1.5 is not signed off. One ``make signoff`` at one commit (run 55) gave
+SIGNOFF PASS at both levels, ``signoff run --release`` passed at both levels, and
+the hand-off views of ``make handoff`` are run 55's. One of the project's own
+checks fails: idle power over the receive interval of a scan reads 98.12% of full
+load against 15%. The clock figures of section 6 but ``hclk``, the check of the
+views (section 3), the IR figures (section 5) and the scan chains and control
+arrivals (section 9) come from run 55. The pin lists, the grid's straps, the
+view's clock-tree arc and the clock pin offsets of section 8 were measured on run
+35, and ``hclk`` on run 37, as
 each names. They were not measured again, since the pin scripts and the grid's
 straps are those of run 35. The README lists the open items.

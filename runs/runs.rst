@@ -199,3 +199,13 @@ is placed standard cells plus macros.
 |     |            | on, signoff,     |              |          |             |          |          |     | 167,112      |                                   |
 |     |            | PASS             |              |          |             |          |          |     |              |                                   |
 +-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 54  | hpd_top    | route, stopped   | 1            | +0.108   |             | +0.051   |          |     |              | release_run55.rst                 |
+|     |            | (539 hold        |              |          |             |          |          |     |              |                                   |
+|     |            | buffers)         |              |          |             |          |          |     |              |                                   |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 55  | hpd_part   | ECO again,       | 1            | +0.138   | 0           | +0.052   |          | 0   | cells        | release_run55.rst                 |
+|     |            | signoff, PASS    |              |          |             |          |          |     | 492,403      |                                   |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+
+| 55  | hpd_top    | clean top,       | 1            | +0.213   | 0           | +0.101   |          | 0   | cells        | release_run55.rst                 |
+|     |            | signoff, PASS    |              |          |             |          |          |     | 167,790      |                                   |
++-----+------------+------------------+--------------+----------+-------------+----------+----------+-----+--------------+-----------------------------------+

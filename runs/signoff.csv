@@ -34,20 +34,20 @@ hpd_top,bench_receive_start_ns,234814
 hpd_top,bench_wave_bits_per_cycle,512
 hpd_top,bench_workload_end_ns,210405
 hpd_top,bench_workload_start_ns,115683
-hpd_top,cell_area_um2,167112
+hpd_top,cell_area_um2,167790
 hpd_top,core_area_um2,8.02738e+06
 hpd_top,die_area_um2,8.06708e+06
 hpd_top,excepted_endpoints,3276
 hpd_top,exceptions,15
-hpd_top,hold_slack_ns,0.091795
+hpd_top,hold_slack_ns,0.101073
 hpd_top,loop_latency_margin_cycles,-243
 hpd_top,max_delays_ns,48.75
 hpd_top,period_ns,7.5
-hpd_top,power_mw,84.3928
-hpd_top,setup_slack_ns,0.185805
+hpd_top,power_mw,84.4096
+hpd_top,setup_slack_ns,0.21305
 hpd_top,synth_cells,4079
 hpd_top,timed_endpoints,12850
-hpd_top,wire_length_um,1.30083e+06
+hpd_top,wire_length_um,1.28508e+06
 hpd_top_eco1,bench_cycles,28053
 hpd_top_eco1,bench_host_wait_max_cycles,254
 hpd_top_eco1,bench_idle_end_ns,195776
