@@ -10,48 +10,53 @@ partition `hpd_part` (eight elements, four SRAMs), placed four times, and a top
 `hpd_top` with the AHB-Lite registers, the firing sequencer, the regional clock
 gates and two template SRAMs.
 
-![hpd_part routed, run 52](runs/img/hpd_part_final.png)
+![hpd_part routed, run 55](runs/img/hpd_part_final.png)
 
-![hpd_top routed, run 53](runs/img/hpd_top_final.png)
+![hpd_top routed, run 55](runs/img/hpd_top_final.png)
 
-Release 1.4 is a new layout of both levels (runs 52 and 53). It is not signed
-off. The sign-off command gave SIGNOFF PASS at `hpd_part` and at `hpd_top`, with
-the lock compared, but three of the project's own checks fail and stand in
+Release 1.5 lays the top out again on release 1.4's partition (run 55). It is
+not signed off. One `make signoff` at commit `e5f758b` gave SIGNOFF PASS at
+`hpd_part` and at `hpd_top`, with the lock compared, and `signoff run --release`
+passed at both levels. One of the project's own checks fails and stands in
 `signoff/pending`: idle power over the receive interval of a scan reads 98.12% of
-full load against 15%, flat hold at the fast corner reads -0.003 ns at one
-`wave_out` port, and the kit's antenna deck in its strict form flags one
-partition input gate at a ratio of 240.6 against the 220 that the project
-accepts. The two runs were also not one `make signoff` at one commit, since the
-top was built again from a stage added after run 52 (Open items). The block is
-signed off only when one such run gives SIGNOFF PASS at both levels and every own
-check passes.
+full load against 15%. The block is signed off only when one such run gives
+SIGNOFF PASS at both levels and every own check passes.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit `050bfae`, the records of runs 52 and 53. It mends one fault
-of release 1.3 in the partition's RTL, case R21 of the design review
-(runs/release_run52.rst).
+Release 1.5 is commit `c0598ec`, the records of run 55. It mends two faults of
+release 1.4's top layout (runs/release_run55.rst).
 
-- A strobe accepted to play in the three cycles before a rebuild's first pass
-  began played 256 zeros with `overrun` left at 0, because the sequencer had
-  sampled every partition idle before the strobe entered the element's start
-  pipe. A rebuild that reaches an element whose accepted strobe is still in that
-  pipe now raises `overrun` with the zeros. The `hazards` run of the bench sweeps
-  a strobe one cycle per rebuild across the `CMD.REBUILD` write (32 rebuilds).
-  On the RTL before the mend it fails at three offsets in all four partitions.
-- `ID` reads 0x4850_4404.
+- The port budgets count from the clock's mean arrival over all the block's
+  registers. The partitions' views hide theirs, so the top's constraints name
+  the top register nearest the mean of the top's own, which lies up to 0.06 ns
+  earlier at the fast corner. The top's flow now moves its `clk_core` port
+  budgets by that offset, taken from each partition's register count and mean
+  latency (`flow/views.tcl`), once its wires carry parasitics. Flat hold at the
+  fast corner went from -0.003 ns at `wave_out[125]` to +0.099 ns at the worst
+  `wave_out` port.
+- A north partition pin's diode was legalized beyond the two rows above the
+  partitions that the grid keeps free of cells, and the router could join it to
+  the pin's Metal4 only through Metal5, which the strict antenna deck does not
+  count. Every north pin's diode now stands in those rows straight above its pin
+  (`flow/antennas_top.tcl`). The strict deck's worst item went from 240.6 at
+  the top to 200.4 inside the partition, within the 220 that the specification
+  accepts.
 
-The flow changed in three places, each after a failed attempt of this layout.
-The incremental global routes after repair and the ECO's antenna repair leave
-overflow to the detailed router, as the first global route does, and a top stage
-between the ECO and the final stage (`flow/antenna_repair_top.tcl`) repeats the
-antenna repair with layer hops while nets remain. `make signoff` now signs off
-the partition while the top is laid out, and runs the own checks three at a
-time.
+The partition's ECO stage ran again, because its script changed for the top
+alone, and gave run 52's database byte for byte. The partition's figures are
+therefore those of release 1.4. `make handoff` wrote the 22 views of both levels
+from run 55, and `make handoff-check` passed
+(runs/excerpts/handoff_check_run55.txt).
 
-`make handoff` wrote the 22 views of both levels from runs 52 and 53, and `make
-handoff-check` passed (runs/excerpts/handoff_check_run53.txt). `signoff run
---release` was not run on this build.
+Release 1.4 (commit `050bfae`) was the layout of runs 52 and 53, with the
+playback mend of case R21 of the design review, release 1.3 (commit `70b47cc`)
+the layout of runs 48 and 49, release 1.2 (commit `c27321d`) ECO 1 on release
+1.1's routed top, and release 1.1 (commit `9fb10e7`) the layout of run 45.
+Release 1.2's RTL change is part of `rtl/` now. Its ECO scripts stay in the tree
+outside the build and CI (`eco/eco1/`, `mk/eco.mk`, `flow/eco_diff.tcl`,
+`flow/eco_patch.py`, `flow/eco_route.tcl`, `signoff/hpd_top_eco1.toml`,
+`designs/hpd_top_eco1.json`), and they run at commit `e13a12b` (runs/eco1.rst).
 
 The reset sweeps (`make own-reset_race_part`, `own-reset_race_top`,
 `scripts/reset_race.py`) simulate the sign-off netlists with slow-corner delays
@@ -60,30 +65,20 @@ the receiving clock's period. At the top each wire delay is added to the arc of
 its load or driver cell (`--fold-wires`), because Icarus annotates the routed
 top's interconnect delays too slowly to finish. On synthesized netlists of
 release 1.2's RTL the sweep hung the loop at two offsets and the AHB at one
-offset of each case. On the routed netlists of runs 52 and 53 every one of the
-partition's 400 trials and the top's 800 passes. The partition's sweep passed
-once its bench drove the inputs inside the partition's input budget, after a
-first run in which all 400 trials hung (runs/release_run52.rst).
-
-Release 1.3 (commit `70b47cc`) was the layout of runs 48 and 49, release 1.2
-(commit `c27321d`) ECO 1 on release 1.1's routed top, and release 1.1 (commit
-`9fb10e7`) the layout of run 45. Release 1.2's RTL change is part of `rtl/` now.
-Its ECO scripts stay in the tree outside the build and CI (`eco/eco1/`,
-`mk/eco.mk`, `flow/eco_diff.tcl`, `flow/eco_patch.py`, `flow/eco_route.tcl`,
-`signoff/hpd_top_eco1.toml`, `designs/hpd_top_eco1.json`), and they run at commit
-`e13a12b` (runs/eco1.rst).
+offset of each case. On the routed netlists of run 55 every one of the
+partition's 400 trials and the top's 800 passes.
 
 ## Targets and results
 
-The specification's targets are listed below with the figures of release 1.4.
+The specification's targets are listed below with the figures of release 1.5.
 Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 3% setup
 uncertainty, hold also at the fast corner. "signoff" is `signoff run --record`
-(figures in runs/signoff.csv): the partition's of run 52 and the top's of run 53
-(runs/excerpts/signoff_hpd_part_run52.txt, signoff_hpd_top_run53.txt). The
+of run 55 at each level (figures in runs/signoff.csv;
+runs/excerpts/signoff_hpd_part_run55.txt, signoff_hpd_top_run55.txt). The
 project's own checks ran on the netlists and parasitics of the same sign-off
-runs (runs/excerpts/own_checks_run53.txt).
+runs (runs/excerpts/own_checks_run55.txt).
 
-| Target | Limit | Release 1.4 (runs 52 and 53) | Source |
+| Target | Limit | Release 1.5 (run 55) | Source |
 |---|---|---|---|
 | Output throughput | 512 bits per cycle | 512 | `hpd_tb +test=workload`, signoff |
 | Loop latency (L = 1) | 600 + 512/L = 1,112 cycles | 869, an upper bound measured at the ports | `hpd_tb +test=workload`, signoff |
@@ -94,25 +89,25 @@ runs (runs/excerpts/own_checks_run53.txt).
 | Partition utilization | 52% | 51.66% | `scripts/floorplan_figures.py` |
 | Plain channels at the top | 30 um or less | 30.00 um between partitions, 28.23 um south strip | `scripts/floorplan_figures.py` |
 | Gated clk_core flops | at least 90% | 98.9% of the design | `scripts/gated_share.py` |
-| Idle power | 15% of full load or less, at the slow corner | 98.12% slow over the receive interval (66.06 mW against 67.33 mW of standard cells), 98.27% typical (miss) | `scripts/power_idle.py` |
+| Idle power | 15% of full load or less, at the slow corner | 98.12% slow over the receive interval (66.08 mW against 67.35 mW of standard cells), 98.27% typical (miss) | `scripts/power_idle.py` |
 | Setup, partition | met | +0.138 ns | signoff |
 | Hold, partition | met at every corner | +0.052 ns | signoff |
-| Setup, top | met | +0.186 ns | signoff |
-| Hold, top | met at every corner | +0.092 ns | signoff |
-| Flat timing across the levels | met | setup +0.146 ns; hold -0.003 ns at the fast corner in func (miss), +0.062 ns in shift | `scripts/sta_check.py flat` |
-| clk_core insertion | 5.1 ns | 3.449 ns to partition registers, 3.373 ns to top registers | `scripts/sta_check.py clock` |
-| Regional gates from the port | 1.2 ns | 0.125 ns | `scripts/sta_check.py clock` |
-| clk_core skew | 0.6 ns per level, 0.8 ns top to partition | partition 0.198 ns, top 0.240 ns, top to partition 0.316 ns | `scripts/sta_check.py clock` |
+| Setup, top | met | +0.213 ns | signoff |
+| Hold, top | met at every corner | +0.101 ns | signoff |
+| Flat timing across the levels | met | setup +0.146 ns; hold +0.062 ns at the fast corner in func and in shift | `scripts/sta_check.py flat` |
+| clk_core insertion | 5.1 ns | 3.429 ns to partition registers, 3.361 ns to top registers | `scripts/sta_check.py clock` |
+| Regional gates from the port | 1.2 ns | 0.110 ns | `scripts/sta_check.py clock` |
+| clk_core skew | 0.6 ns per level, 0.8 ns top to partition | partition 0.198 ns, top 0.281 ns, top to partition 0.349 ns | `scripts/sta_check.py clock` |
 | clk_mon insertion, skew | 2.7 ns; 0.5 ns | 2.055 ns; 0.306 ns | `scripts/sta_check.py clock` |
 | Routing, DRC, LVS | clean | clean at both levels | signoff |
-| Antennas, kit deck in its strict form | ratio 200 (220 tolerated) | one partition input gate at 240.6 (miss) | `scripts/antenna_strict.py` |
-| scan_en and test_mode arrival | 20 ns from the scan clock edge | scan_en 16.298 ns slow, 12.366 ns fast; test_mode 13.171 ns slow, 11.486 ns fast | `scripts/sta_check.py controls` |
+| Antennas, kit deck in its strict form | ratio 200 (220 tolerated) | 200.4 at worst, inside the partition | `scripts/antenna_strict.py` |
+| scan_en and test_mode arrival | 20 ns from the scan clock edge | scan_en 16.325 ns slow, 12.347 ns fast; test_mode 12.607 ns slow, 11.120 ns fast | `scripts/sta_check.py controls` |
 | Reset assertion swept across the clock, with delays | every trial passes | partition 400 trials, top 800 trials, none failed | `scripts/reset_race.py` |
-| Static IR drop | 2.0% partition, 1.0% top | 0.076% partition, 0.060% top | signoff |
-| Power at the workload | none | partition 16.65 mW, top 84.39 mW | signoff |
+| Static IR drop | 2.0% partition, 1.0% top | 0.076% partition, 0.061% top | signoff |
+| Power at the workload | none | partition 16.65 mW, top 84.41 mW | signoff |
 | Scan shift | every chain | partition 2 chains (3,451 and 147 flops), top 10 chains (15,892 flops) | `scripts/scan_shift.py` |
 | Four-state reset | no unknown control output | passes at both levels | `scripts/reset_xcheck.py` |
-| Full sign-off | SIGNOFF PASS at every level and every own check passing, in one `make signoff` | SIGNOFF PASS at both levels, three own checks fail, the top rebuilt from a later stage (not signed off) | signoff, own checks |
+| Full sign-off | SIGNOFF PASS at every level and every own check passing, in one `make signoff` | SIGNOFF PASS at both levels in one `make signoff` (run 55), one own check fails (not signed off) | signoff, own checks |
 
 ## RTL freeze
 
@@ -121,49 +116,35 @@ last change, made for the gate-level runs from random starts). Later RTL changes
 need a reason from a report, a review or a failing test; coverage and mutants run
 in CI. The partition's outline is frozen with it and locked with the limits: a die
 of 1,040.64 um by 1,557.36 um, held in `flow/floorplan.py` (specification,
-section 9.1). The areas below are the sign-off figures of runs 52 and 53.
+section 9.1). The areas below are the sign-off figures of run 55.
 
 | Level | Standard-cell area | Macro area | Core |
 |---|---|---|---|
 | hpd_part | 492,403 um2 | 333,117 um2 (4 SRAMs) | 1,031.04 x 1,549.80 um |
-| hpd_top | 167,112 um2 | 141,700 um2 (2 SRAMs) and 4 partitions | 4,298.88 x 1,874.88 um |
+| hpd_top | 167,790 um2 | 141,700 um2 (2 SRAMs) and 4 partitions | 4,298.88 x 1,874.88 um |
 
 ## Open items
 
-Three own checks fail, and each stands in `signoff/pending`.
+One own check fails and stands in `signoff/pending`.
 
 - `power_idle`: the receive interval of a scan, with `RUN` and `ADAPT` at 1,
   firings every 15 us and the window from the end of one firing's playback to
   the next strobe, draws 98.12% of the full-load standard-cell power at the slow
-  corner (66.06 mW against 67.33 mW), against 15%. While `RUN` is 1 every
+  corner (66.08 mW against 67.35 mW), against 15%. While `RUN` is 1 every
   regional gate stays open, each interval holds the end of a capture and the
   whole loop, and the workload that gives full load is itself a scan at the
   15 us interval with playback in about 15% of it. The figure that releases 1.1
   and 1.2 gave (4.9%) was the stopped block with `RUN` cleared, a state that a
   scanning system does not enter between firings. No change of the gating alone
   brings the interval near 15% of that full load, so the target is missed.
-- `flat_timing`: flat hold at the fast corner in func reads -0.003 ns at
-  `wave_out[125]` of `u_part0`. With both netlists flat, the register nearest the
-  mean clock arrival, from which the port budgets are measured, lies inside
-  `u_part2`. Sign-off's port check of the top, which times the partition by its
-  view, reads the same outputs at +0.092 ns. No ECO was made for it.
-- `antenna_top`: one gate inside `u_part0`, at a partition input 58 um below its
-  north edge, reads 240.6 in the strict deck (rule 200, 220 accepted). The rows
-  kept free for IR drop hold the diode of a partition input away from the
-  partition's edge, and the strict deck counts a diode only from the metal layer
-  at which it joins the net. That cause is likely but not confirmed. Sign-off's
-  antenna check on the kit's deck passes. The diodes beside the partition inputs
-  draw no current and can stand in those rows, which the flow does not yet allow.
 
 What else remains is listed below.
 
-- Runs 52 and 53 were not one `make signoff` at one commit. Run 52 built both
-  levels from an empty build at `ae34ce3`, and its top failed sign-off's antenna
-  check on three sequencer nets. The top was built again from the antenna stage
-  added at `5c9b758` (run 53), the partition's stages standing as run 52 built
-  them, and the partition's reset sweep ran again with the bench mended at
-  `cf779ba` (runs/release_run52.rst).
-- `signoff run --release` was not run on runs 52 and 53.
+- The partition's fast and typical views read up to 0.02 ns more
+  clock-to-output when the clock arrivals are measured in the session before the
+  view is written, as they are for the slow view. Which reading is right was not
+  settled. The views are written as in release 1.4, and the top's hold margin
+  and the flat check cover the difference.
 - The reset sweeps simulate in Icarus, which has no setup or hold checks and no
   metastability, so a flop takes its D input as it stands at the clock edge, and
   the SRAMs have no delays. In the partition's run, 411 wires from ports found
@@ -232,7 +213,7 @@ database under `build/LEVEL/`.
 The top's floorplan reads the partition abstract that `flow/abstract_antenna.py`
 writes from the routed partition, with the gate area behind each input pin, so
 the top is built once the partition is routed. With `THREADS=8` on this machine,
-beside other runs, run 52's partition stages took 62 minutes and its top stages
-17. The partition's sign-off took 21 minutes beside the top's stages, the top's
-24, and the own checks about 45 minutes, the longest the top's reset sweep (26
-minutes at 5 threads) and idle power (25 minutes).
+beside other runs, run 52's partition stages took 62 minutes, and run 55's top
+stages 15. The partition's sign-off took 20 minutes beside the top's stages, the
+top's 20, and the own checks about 55 minutes, the longest the partition's reset
+sweep (49 minutes at 5 threads) and idle power (36 minutes).
