@@ -273,9 +273,9 @@ registers, the partitions' included, and the func constraints name a register
 near that mean as the reference pin. Timed on the partitions' views, as sign-off
 and the hand-off constraints time the block, they name the top register nearest
 the mean of the top's registers. Timed flat, they name the register nearest the
-mean of all. For ``clk_core`` the second lies later, by up to 0.06 ns at the
-fast corner on run 55, and the block meets every ``clk_core`` budget counted
-from either. Counted from the clock pin, a budget is therefore later by that
+mean of all. For ``clk_core`` the second lies later, on run 55 by 0.080 ns at
+the slow corner and 0.064 ns at the fast corner, and the block meets every
+``clk_core`` budget counted from either. Counted from the clock pin, a budget is therefore later by that
 register's insertion. On the run 35 database at the slow corner this was 3.579 ns
 early and 4.025 ns late for ``clk_core`` and 0.491 ns early and 0.569 ns late for
 ``hclk`` (``make handoff-check``). The ``clk_mon<p>`` budgets count from the clock

@@ -211,7 +211,12 @@ Not checked
   when the clock arrivals are measured before the view is written, as they are
   for the slow view. Which reading is right was not settled, and the views are
   written as before.
-- The offset is taken from the mean latency of the partitions' registers, not
-  from the register nearest the flat mean, and is applied alike to every
-  ``clk_core`` port. Run 55's own measure of it after the ECO was +0.041 ns
-  (slow) and +0.060 ns (fast), against 0.055 ns read flat on run 53.
+- The offset is taken from the mean latency of the partitions' registers at
+  their own pins, not from the register nearest the flat mean, and is applied
+  alike to every ``clk_core`` port. Run 55's ECO read it at +0.041 ns (slow) and
+  +0.060 ns (fast). Flat, on run 55's sign-off netlists, the reference registers
+  (``u_part3/u_part_ctrl/coef_newer_reg[2]`` slow, ``u_part1/u_update/power_reg[10]``
+  fast) lie 0.080 and 0.064 ns after sign-off's (``u_sequencer/cfg_timeout_reg[9]``),
+  read in the same one-off ``sta`` session. The estimate is short by 0.04 ns at
+  the slow corner, where flat hold has 0.19 ns to spare, and the cause was not
+  found.

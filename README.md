@@ -29,8 +29,8 @@ release 1.4's top layout (runs/release_run55.rst).
 
 - The port budgets count from the clock's mean arrival over all the block's
   registers. The partitions' views hide theirs, so the top's constraints name
-  the top register nearest the mean of the top's own, which lies up to 0.06 ns
-  earlier at the fast corner. The top's flow now moves its `clk_core` port
+  the top register nearest the mean of the top's own, which lay 0.064 ns
+  earlier at the fast corner and 0.080 ns at the slow corner on run 55. The top's flow now moves its `clk_core` port
   budgets by that offset, taken from each partition's register count and mean
   latency (`flow/views.tcl`), once its wires carry parasitics. Flat hold at the
   fast corner went from -0.003 ns at `wave_out[125]` to +0.099 ns at the worst
@@ -145,6 +145,12 @@ What else remains is listed below.
   view is written, as they are for the slow view. Which reading is right was not
   settled. The views are written as in release 1.4, and the top's hold margin
   and the flat check cover the difference.
+- The top's flow estimates the offset between the two references from each
+  partition's mean latency at its own pin. After run 55's ECO it read +0.060 ns
+  at the fast corner and +0.041 ns at the slow, where flat timing of the
+  sign-off netlists reads +0.064 and +0.080 ns. The slow corner's hold has
+  0.19 ns to spare flat, so no budget was missed, but the estimate is short
+  there, and the cause was not found.
 - The reset sweeps simulate in Icarus, which has no setup or hold checks and no
   metastability, so a flop takes its D input as it stands at the clock edge, and
   the SRAMs have no delays. In the partition's run, 411 wires from ports found
